@@ -1,0 +1,184 @@
+=========================
+Tutuila-TMS design review
+=========================
+
+1. Scope
+========
+
+The plan of Tutuila-TMS was reviewed before design work started, against the
+requirements and the locked limits only. The review worked concrete cases
+through ordinary operation, limits and errors, mode changes, and the area,
+timing and power budgets. Each fault it could show is one row of the table in
+section 2, and the plan includes each change listed there. A change of the
+architecture after this point gets the same review.
+
+2. Findings
+===========
+
+The findings are listed in the following table. A testbench run is named by its
+plusargs, and a layout run by its record under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - A group's heap holds 255 future entries, none eligible. An older data
+       message for that group waits in the insert queue, so ``Q`` blocks
+       all heads while the heap has no room for it, and nothing is delivered
+       again. A data message held for a full group can also stand in front of
+       the time advance that would release the group.
+     - serious
+     - Admission reserves a heap node for each data message (heap entries,
+       queued inserts and buffered writes of a group at most 255), so a
+       queued insert always enters its heap. Time advances need no node. The
+       host flow-control rule of at most 255 undelivered data messages per
+       group, with the occupancy readable over AHB, is specified together with
+       the stop that breaking it can cause.
+     - ``+test=full``, which fills a group to 255 future entries and then
+       sends an older message and a time advance. ``tms_order`` model, whose
+       heaps fill to capacity.
+   * - 2
+     - With the output streaming, ``msg_out_ready`` falls in cycle ``r``. The
+       merge tree sees it in ``r + 1``, so three decisions are in flight while
+       the output register holds a fourth message, and a skid of two loses
+       one.
+     - serious
+     - A skid of three messages behind the output register, and issue against
+       a registered credit count. Full rate holds while the output stays
+       ready.
+     - ``+test=traffic`` and ``+test=single``, with random
+       ``msg_out_ready`` including long low stretches and single-cycle
+       pulses, and a scoreboard that checks each message once and in order.
+   * - 3
+     - After a core reset alone, the SRAM levels of a heap keep words marked
+       valid, and a later pop promotes a stale entry and sends an old slot,
+       possibly twice. Gate-level simulation from all-ones memories reads
+       all SRAM nodes as valid.
+     - serious
+     - No valid bit in the SRAM words. A node's validity follows from its
+       parent's free count, and an insert that fills an empty node writes its
+       child counts as all free. A reset clears only flops.
+     - ``+test=core_reset``, which resets the core in mid-traffic with the
+       heaps half full. All runs at gate level from all-ones memories.
+       ``tms_heap`` model with a core reset in any cycle.
+   * - 4
+     - ``core_rst_n`` falls just before a clock edge. An asynchronously
+       asserted reset reaches some flops before the edge and others after it,
+       so ``msg_out_valid`` can stay high over partly cleared data for one
+       edge.
+     - serious
+     - Both edges of each reset are synchronized, and the port handshake flops
+       take their reset from the first stage, one cycle ahead of the rest of
+       the domain.
+     - ``+test=core_reset`` and ``+test=fabric_reset``, which assert each
+       reset alone at each phase of a transfer and make an access in the
+       first cycle after each reset.
+   * - 5
+     - A channel with lookahead 1 is enabled while ``D`` steps every cycle.
+       Its new horizon reaches the registered ``Hmin`` several cycles later,
+       and ``D`` passes the channel's first legal time before its first
+       message arrives.
+     - serious
+     - ``D`` holds for the depth of the horizon pipeline after an enable.
+     - ``+test=latency``, which enables a channel while ``D`` steps every
+       cycle and sends its first message at the earliest legal time.
+       ``tms_order`` model with enables in any cycle.
+   * - 6
+     - With ``D`` at 10,000,000, late data at 1,000,000 is kept, so ``P``
+       stops ``D``, but its 24-bit key reads as far in the future and never
+       becomes eligible.
+     - serious
+     - Late data is keyed, and counts in ``Q`` and ``P``, as ``D + 1``, with
+       its header unchanged. Horizons never decrease.
+     - ``+test=errors``, with late data at ``D``, at ``D - 1`` and far below
+       ``D``, checking delivery, ``LATE`` and that ``D`` resumes.
+   * - 7
+     - The strip above the heap macros and below the north band is too small
+       for the heap logic. The heap flops alone fill most of it before any
+       gate is placed.
+     - serious
+     - The heap logic and merge tree also take the centre of the north band,
+       and the outline is set from the measured cell area at RTL freeze.
+     - Placement run recorded under ``runs/`` with the density map and a
+       picture of the centre region and the worst heap paths.
+   * - 8
+     - The two macro columns of a heap leave 1.6 µm for 722 pins, and about
+       2,000 to 2,900 nets must cross the line above the heap macros against
+       about 2,500 vertical tracks.
+     - serious
+     - The two columns of each heap are mirrored so that their pin edges face
+       a channel of 12 to 15 µm, and the payload channels narrow to about
+       10 µm. The widths still add up to about 284 µm.
+     - Global route run recorded under ``runs/``, with no overflow and the
+       congestion map.
+   * - 9
+     - The locked ceiling of 94,000 cells lets synthesis reach 141,000 cells,
+       three times the estimate of about 47,000.
+     - serious as reported, not accepted
+     - None. The ceiling is twice the estimate because synthesis settings
+       alone move the count by about half. The estimate is met by the choice
+       of ``CHANNELS`` within 24 to 40 after the first synthesis, and the
+       README reports the measured count against 47,000.
+     - Cell count at first synthesis and at RTL freeze, in the specification,
+       section 15.
+   * - 10
+     - A feed at single points on the M9 straps with bumps at 50 µm gives
+       about 2.7% drop at 1.6 W/mm² in ASAP7, and the heap strip reaches
+       about 4 W/mm².
+     - serious
+     - The straps are sized for the heap strip, each bump is modelled as a
+       pad-sized patch, bumps of both rails lie over the heap strip and the
+       payload macros, and the drop is checked on the floorplan grid before
+       placement.
+     - IR-drop run on the floorplan grid recorded under ``runs/``, and the
+       sign-off IR check. The feed points are stated in the integration
+       notes.
+   * - 11
+     - Heap 1 holds 3 and 5, heap 0 holds 10. The merge tree sends 3 and marks
+       heap 1 busy, then sends 10 from heap 0 in the next cycle, and 5 follows
+       out of order. With a replace, the queued entry has left ``Q`` and is
+       counted nowhere.
+     - serious
+     - A busy heap takes part in each decision with its registered
+       after-operation head, and nothing is sent while that head is the
+       oldest.
+     - ``+test=latency`` with these times, and ``+test=traffic`` for random
+       variants with replaces. ``tms_order`` model.
+   * - 12
+     - Times rising by one with the groups in pairs (0, 0, 1, 1, ...) give
+       only 667 messages per 1,000 cycles, and a random group order about
+       800, because a heap completes one operation every second cycle.
+     - serious
+     - No change to the heap rate, which the requirements fix. The
+       throughput workload is the four groups in rotation, and the paired and
+       random rates are printed and reported beside the goals as a stated
+       limit.
+     - ``+test=workload`` for the spread goals, and ``+test=rates`` for the
+       single-group goals and the paired and random rates.
+   * - 13
+     - With lookahead 0, a channel sends A and then B at the same time. B can
+       replace at the root above A and leave first.
+     - serious
+     - The lookahead is at least 1, and a write of 0 stores 1. The times of
+       one channel then strictly increase, and equal times occur only between
+       channels, where the order is free.
+     - ``+test=errors``, which writes lookahead 0 and sends a message below
+       its channel's horizon, counted in ``ERR_ORDER``.
+   * - 14
+     - With ``D`` at 99, the only message (time 100) is popped. Two cycles
+       later it exists only as bank read data, so ``P`` becomes unbounded and
+       ``D`` steps to 100 while the message waits behind a low
+       ``msg_out_ready``.
+     - serious
+     - The winner's time travels with its slot through each egress stage
+       into ``P``, and all sources of ``P`` and ``Q`` have the same number of
+       register stages.
+     - ``+test=latency``, which holds ``msg_out_ready`` low with one message
+       in flight and checks that ``dtime_value`` stays below its time until
+       the handshake. ``tms_order`` model.

@@ -1,0 +1,166 @@
+=============================
+Tutuila-TMS integration notes
+=============================
+
+1. Outline and pin sides
+========================
+
+Tutuila-TMS is one flat hard block, ``tms``, placed in a corner of the chip
+whose only neighbour is the host transaction hub. Its outline is a 2:1
+rectangle with the long edge north. The core is planned at about 285 x 142 µm
+and is set from the measured cell area at RTL freeze. The die adds a margin of
+2.16 µm on each side. The pins are placed on two edges as listed in the
+following table.
+
+=====  =====  ======  ===================================================
+Edge   Pins   Layer   Ports
+=====  =====  ======  ===================================================
+north  565    M5      message in, message out, design time
+west   124    M4      AHB-Lite, clocks, resets, scan
+south  0      n/a     none
+east   0      n/a     none
+=====  =====  ======  ===================================================
+
+The north pins are about 0.5 µm apart on average. The west pins run from north
+to south as clocks and resets, AHB-Lite and scan, in the order of the same
+table as the north pins. They stay above 88 µm from the south core edge, clear
+of the payload macros that stand flush with the south edge.
+
+2. North pin order
+==================
+
+The north pins follow the hub's interface order, which interleaves inbound and
+outbound message bits by byte. The order is kept in one committed table,
+``flow/pin_order.csv``, which ``flow/make_pin_order.tcl`` writes from the hub's
+interface order, and the pin placement reads only that table. The positions are
+counted from west to east in the following table.
+
+=========  ===============================================================
+Positions  Pins
+=========  ===============================================================
+0          ``dtime_valid``
+1-48       ``dtime_value[0]`` to ``dtime_value[47]``
+49-304     byte pairs 0 to 15, each ``msg_in_data[8k+7:8k]`` then
+           ``msg_out_data[8k+7:8k]``
+305-308    ``msg_in_valid``, ``msg_in_ready``, ``msg_out_valid``,
+           ``msg_out_ready``
+309-564    byte pairs 16 to 31, in the same form
+=========  ===============================================================
+
+Byte pair ``k`` takes the 16 positions from ``49 + 16k`` (``k`` below 16) or
+``53 + 16k`` (``k`` from 16). Within a byte the bits run in the order of the
+table. The four handshake pins sit at the middle of the edge, above the heap
+strip and the merge tree, because ``msg_in_valid`` and ``msg_out_ready`` each
+fan out to 257 flop enables across the north band.
+
+3. Clocks and port budgets
+==========================
+
+The block has two clocks, listed in the following table. Neither is divided or
+generated inside the block.
+
+==============  ========  =========  =========================  ============
+Clock           ``func``  ``shift``  Uncertainty (setup, hold)  Relation
+==============  ========  =========  =========================  ============
+``core_clk``    800 MHz   100 MHz    38 ps, 8 ps                asynchronous
+``fabric_clk``  200 MHz   100 MHz    150 ps, 8 ps               asynchronous
+==============  ========  =========  =========================  ============
+
+Timing is signed off at SS with 5% OCV for setup and at FF as well for hold.
+Each crossing between the two clocks is a two-flop synchronizer or a
+handshake built on it, and its path is bounded at 1.25 ns.
+
+The port budgets are listed below. They count from the mean clock arrival at
+the block's port registers, all minimum delays are 0, and each port is
+modelled with a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load. The last column
+is what is left inside the block after the outside delay and the setup
+uncertainty.
+
+===========================  ==============  ===========  ============  ===========
+Ports                        Clock           Input (max)  Output (max)  Inside
+===========================  ==============  ===========  ============  ===========
+``msg_in_*``                 ``core_clk``    450 ps       n/a           762 ps
+``msg_out_*``                ``core_clk``    n/a          500 ps        712 ps
+``dtime_*``                  ``core_clk``    n/a          680 ps        532 ps
+``ahb_*``                    ``fabric_clk``  2.0 ns       2.0 ns        2.85 ns
+``scan_*`` in ``shift``      both            4.0 ns       4.0 ns        5.85 ns
+===========================  ==============  ===========  ============  ===========
+
+The handshake pins ``msg_in_ready`` and ``msg_out_valid`` are inside the
+``msg_in_*`` and ``msg_out_*`` budgets of their buses. The design-time output
+has the largest outside delay because it crosses the hub to the emulator clock
+controller.
+
+4. Supply and bumps
+===================
+
+The block has one supply, VDD, and its ground, VSS. Signals use M1 to M7. The
+supply pins are the M9 straps of the M8 and M9 mesh, which lies over the whole
+core at a planned pitch of 10.8 µm. The chip's bumps connect to these straps.
+
+The plan places bumps of both rails over the heap strip, which is the densest
+region at about 4 W/mm², and over the payload macros, at a pitch of 50 µm.
+Sign-off models each bump as a pad-sized patch on the M9 straps and feeds the
+rail there. The static drop inside the block is limited to 2% on VDD and on
+VSS, with 3.5 mW per payload macro and 1.0 mW per heap macro. This 2% is the
+block's share only. The drop in the chip's bumps, package and upper grid adds
+to it and must be budgeted at chip level.
+
+5. Scan
+=======
+
+Full scan uses 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
+14 hold the ``core_clk`` flops and chain 15 holds the ``fabric_clk`` flops, so
+no chain mixes clock domains. The scan controls are listed in the following
+table.
+
+===============  ========  =========  =============================================
+Port             ``func``  ``shift``  Effect
+===============  ========  =========  =============================================
+``scan_en``      0         1          selects the shift path and enables all
+                                      clock gate
+``scan_mode``    0         1          both resets follow their pins directly
+``scan_in``      any       data       chain inputs
+``scan_out``     not used  data       chain outputs
+===============  ========  =========  =============================================
+
+Both clocks shift at 100 MHz. The tester holds ``core_rst_n`` and
+``fabric_rst_n`` high during shift and capture unless it means to reset,
+because in test mode the pins reach the flops without the synchronizers.
+
+6. Reset sequencing
+===================
+
+Each domain has an active-low reset pin, synchronized inside the block on
+both edges. Each reset must be held low for at least four cycles of its clock
+with the clock running, because the flops reset synchronously. The two resets
+are independent and may be released in any order.
+
+After a core reset the host waits for ``msg_in_ready`` before it sends, the
+emulator uses ``dtime_value`` only while ``dtime_valid`` is high, and software
+writes the lookaheads and then the channel enables again, because the core
+registers return to their defaults. A fabric reset alone leaves the core and
+its configuration running. The Tutuila-TMS interface, section 8, gives what
+the ports show during each reset.
+
+7. Hand-off views
+=================
+
+The views handed to chip integration are built by ``make`` from a clean
+checkout for each revision. They are listed in the following table.
+
+===========  =========================================================
+View         Content
+===========  =========================================================
+GDS          routed layout of the block
+LEF          abstract with pins, obstructions on M1 to M7 and the M8 and
+             M9 supply straps
+Liberty      timing model at the SS corner and at the FF corner
+Netlist      final Verilog netlist with scan
+SPEF         extracted parasitics at the SS corner and at the FF corner
+SDC          constraints of ``func`` and ``shift``
+===========  =========================================================
+
+``make views`` writes them to ``build/<variant>/views/``, where ``VARIANT`` is
+``base`` or ``eco``. Figures in the Liberty that rest on the abstract fakeram
+and fakeregfile models are estimates. None of these files is committed.

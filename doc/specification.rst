@@ -1,0 +1,654 @@
+=========================
+Tutuila-TMS specification
+=========================
+
+1. Design
+=========
+
+Tutuila-TMS is the time-ordered message scheduler of the co-emulation host
+chip. The host transaction hub sends it 256-bit messages, each stamped with the
+design cycle at which its emulator transactor must see it. The block stores the
+messages, releases them in timestamp order as soon as no older message can
+still arrive, and publishes the design time up to which the emulator may run.
+It is one flat level, ``tms``, built in ASAP7 for 800 MHz at SS, 0.63 V and
+100 C.
+
+The parameter ``CHANNELS`` sets the number of channels. It is planned at 32,
+and any value from 24 to 40 is accepted without a change in throughput. Channel
+``c`` belongs to group ``c % 4``, and group ``g`` owns payload bank ``g`` and
+heap ``g``.
+
+A data message takes the following path through the block.
+
+#. Ingress registers the message, checks its header and reserves a heap node in
+   its group.
+#. The payload is written to a free slot of the group's payload bank, and an
+   entry holding the key, the slot and the channel is queued for the group's
+   heap.
+#. The heap sorts the entries of its group and offers its oldest entry as head.
+#. The merge tree compares the four heads and sends the oldest one that is
+   eligible.
+#. Egress reads the slot from the bank and presents the message on the output
+   bus with its header unchanged.
+
+The horizon unit and the design-time counter decide which heads are eligible.
+A time-advance message is never delivered. It only moves its channel's horizon,
+so that a quiet channel does not hold back the others.
+
+The heap layout follows the sorter of "Sorting of STS-XYTER2 data for
+microslice building for CBM experiment" (section 3, Sorting). There, too, a
+binary heap completes one operation every second cycle and keeps its upper
+levels apart from the memory blocks that hold its lower levels. The paper also
+shortens the sort key to part of the timestamp. This block keeps the low 24
+bits and compares them in serial-number order. Four heaps merged by a stage
+that selects the oldest head follow section 5 (Merging of sorted data) of the
+same paper, and the time-advance message takes the place of the dummy hits of
+its section 7 (Time update). The division of the work among parallel pipelines
+whose results are merged again under backpressure follows "Split and Merge
+Functions for Supporting Multiple Processing Pipelines in Mercury BLASTN"
+(sections Architecture and Operation). That merge alternates between its
+inputs by count, whereas the merge tree here selects by time.
+
+2. Messages
+===========
+
+Both buses carry the same 256-bit message. Its low 64 bits are the header,
+with the 48-bit ``time``, the 6-bit ``channel`` and the 2-bit ``kind`` (0 data,
+1 time advance), and the upper 192 bits are an opaque payload. The header is
+carried to the output unchanged. The Tutuila-TMS interface, section 2, gives
+the bit layout.
+
+A data message is stored and delivered. A time-advance message is neither
+stored nor delivered. Each accepted message of either kind sets its channel's
+horizon to ``time + lookahead[c]`` if that is larger, and a horizon never
+decreases. A legal message has a time of at least its channel's horizon.
+Because the lookahead is at least 1, the times of one channel strictly
+increase, and equal times occur only between channels. Their order is free.
+
+Data whose time is not above the design time ``D`` is late. It is still
+delivered as soon as possible. Its heap key, and the time it counts with in
+``Q`` and ``P`` (section 8), is ``D + 1``, while its header keeps the original
+time. The other rule breaks, their status counters and whether the message is
+dropped are given in the Tutuila-TMS interface, section 7.
+
+3. Ports
+========
+
+The ports are summarized in the following table. The Tutuila-TMS interface
+gives each port with its timing and handshake.
+
+==================  ==============================================  ==============  =====
+Interface           Ports                                           Clock           Edge
+==================  ==============================================  ==============  =====
+Message in          ``msg_in_valid``, ``msg_in_ready``,             ``core_clk``    north
+                    ``msg_in_data[255:0]``
+Message out         ``msg_out_valid``, ``msg_out_ready``,           ``core_clk``    north
+                    ``msg_out_data[255:0]``
+Design time         ``dtime_valid``, ``dtime_value[47:0]``          ``core_clk``    north
+AHB-Lite slave      ``ahb_hsel``, ``ahb_haddr[11:0]``,              ``fabric_clk``  west
+                    ``ahb_htrans[1:0]``, ``ahb_hwrite``,
+                    ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
+                    ``ahb_hready``, ``ahb_hreadyout``,
+                    ``ahb_hrdata[31:0]``, ``ahb_hresp``
+Clocks and resets   ``core_clk``, ``core_rst_n``, ``fabric_clk``,   n/a             west
+                    ``fabric_rst_n``
+Scan                ``scan_en``, ``scan_mode``, ``scan_in[15:0]``,  both            west
+                    ``scan_out[15:0]``
+==================  ==============================================  ==============  =====
+
+All message and design-time outputs are driven straight from a flop. Inputs
+reach flops through the handshake enables at most, so ``msg_in_valid`` and
+``msg_out_ready`` each fan out to 257 flop enables along the north band.
+
+4. Clocks, resets and modes
+===========================
+
+``core_clk`` runs at 800 MHz and ``fabric_clk`` at 200 MHz, and the two are
+asynchronous. Each crossing bit passes through ``tms_sync`` (two flops), and
+register accesses cross in a four-phase request and acknowledge handshake built
+on it. Neither clock is divided inside the block.
+
+Each domain has an active-low reset pin. Its synchronizer in ``tms_reset_sync``
+synchronizes both edges, and the domain resets synchronously because the ASAP7
+scan flops have no asynchronous reset. The port handshake flops
+(``msg_in_ready``, ``msg_out_valid``, ``dtime_valid``, ``ahb_hreadyout``) take
+their reset from the first synchronizer stage, one cycle ahead of the rest of
+their domain. No port therefore accepts a transfer while the logic behind it is
+in reset.
+
+A core reset alone empties the block. Stored messages are discarded, the slot
+free maps refill, horizons and the design time clear, and the core-domain
+registers return to their defaults. Only flops are reset, and the heap never
+trusts SRAM contents after a reset (section 7). A fabric reset alone resets the
+AHB slave and its side of the crossing while the core keeps running. The
+Tutuila-TMS interface, section 8, gives what the ports show during and after
+each reset.
+
+The block has two modes, listed below.
+
+=========  ===========  =============  ============  ==============
+Mode       ``scan_en``  ``scan_mode``  ``core_clk``  ``fabric_clk``
+=========  ===========  =============  ============  ==============
+``func``   0            0              800 MHz       200 MHz
+``shift``  1            1              100 MHz       100 MHz
+=========  ===========  =============  ============  ==============
+
+In ``shift`` the reset pins drive both domains directly, so the tester controls
+reset while the synchronizer flops sit on a scan chain.
+
+5. Units
+========
+
+The RTL has one module per file with the prefix ``tms_``. Memories, clock gates
+and synchronizers appear only behind the wrappers ``tms_payload_ram``,
+``tms_heap_ram_*``, ``tms_clock_gate``, ``tms_sync`` and ``tms_reset_sync``.
+The units are listed in the following table.
+
+=====================  =====  ==============================================  ===========================
+Unit                   Count  Function                                        Main storage
+=====================  =====  ==============================================  ===========================
+``tms_ingress``        1      input register, header checks, admission,       3 x 256 flops
+                              write buffer of two messages, bank write,
+                              insert queue of four entries per group
+``tms_slot_alloc``     4      free map of 256 slots, two free slots ready     256 flops
+``tms_payload_bank``   4      two ``fakeram_256x128`` (bits 127:0 and         2 macros
+                              255:128), read before write
+``tms_heap``           4      binary heap of 255 entries, one operation       4 macros, about 1,500 flops
+                              every second cycle
+``tms_merge``          1      three compare-select nodes, eligibility,        heads
+                              pop and replace issue
+``tms_egress``         1      bank read mux, output register, skid of three   4 x 256 flops
+                              messages, credit count
+``tms_horizon``        1      channel horizons, ``CHANNELS``-way 48-bit       ``CHANNELS`` x 48 flops
+                              minimum in three pipeline stages
+``tms_dtime``          1      oldest-pending minimum, design-time counter     48 flops
+``tms_ahb_slave``      1      AHB-Lite slave in the fabric domain             request and answer flops
+``tms_regs``           1      registers in the core domain                    lookahead ``CHANNELS`` x 16
+=====================  =====  ==============================================  ===========================
+
+6. Admission and host flow control
+==================================
+
+A data message is admitted only when its group's heap has a node reserved for
+it. The group's heap entries, queued inserts and buffered bank writes together
+stay at or below 255. An admitted message is written to its bank in a cycle in
+which that bank is not read, and its entry joins the heap only after the
+payload is written. Because the node is reserved, a queued insert always enters
+its heap within a few cycles. A data message for a group without room holds the
+input until that group delivers. Time-advance messages need no node and are
+never held for room.
+
+The host must therefore keep at most 255 undelivered data messages in each
+group. The register ``OCCUPANCYg`` shows the group's count. A host that
+breaks the rule can stop the block, because the held message can stand in
+front of the time advance that would release its group. A core reset always
+recovers the block.
+
+When the merge tree pops a heap whose group also has an insert queued, the pop
+and the insert become one replace. This is how a single group reaches one
+message every second cycle in both directions.
+
+7. Heap
+=======
+
+Each heap has eight levels. Levels 0 to 3 (15 nodes) are flops, and levels 4 to
+7 are one macro each, as the following table shows.
+
+=====  =====  ========================  ==========  ============
+Level  Nodes  Storage                   Words used  Bits used
+=====  =====  ========================  ==========  ============
+0-3    15     flops                     n/a         n/a
+4      16     ``fakeregfile_32x46``     16 of 32    44 of 46
+5      32     ``fakeregfile_32x46``     32          42 of 46
+6      64     ``fakeregfile_64x64``     64          40 of 64
+7      128    ``fakeregfile_128x64``    128         38 of 64
+=====  =====  ========================  ==========  ============
+
+A node word holds the entry (24-bit key, 8-bit slot, 6-bit channel) and, on
+levels 0 to 6, the free count of each child subtree in ``7 - level`` bits.
+One register holds the free count of the whole heap. The smaller-child bit of
+each node on levels 0 to 6 is kept in flops (127 bits).
+
+No valid bit is stored. A node holds an entry exactly when its parent's free
+count says its subtree is not all free, and an insert that fills an empty node
+writes that node's child counts as all free. A core reset therefore clears only
+the flops, and whatever the SRAM words hold afterwards is never read as an
+entry. Keys are compared in serial-number order over 24 bits, and an empty node
+compares greater than any key. Admission keeps all live keys within 2^23 of
+one another, so the order is well defined.
+
+An operation moves top-down, one level per cycle, and a new one may start at
+the root every second cycle. An operation that starts in cycle ``s`` decides and
+writes level ``j`` in cycle ``s + j``. Level ``j``'s read port serves it in
+cycles ``s + j - 2`` and ``s + j - 1`` with the two children of its level
+``j - 1`` node. A pop or replace reads the smaller child first, as named by the
+smaller-child bit, and then its sibling. An insert reads the left child and
+then the right one. At full rate each level's read port is thus busy in each
+cycle and never twice in one.
+
+The three operations work as follows.
+
+* A replace carries the new entry down the smaller-child path and stops where
+  it is no greater than the smaller child.
+* A pop carries an empty entry down the same path, stops where both children
+  are empty, and adds one to the free counts along its path.
+* An insert keeps the smaller of the carried entry and the node, carries the
+  larger toward a child with a free node, stops at the first empty node, and
+  subtracts one from the free counts along its path.
+
+Each decision at level ``j`` also rewrites the smaller-child bit of the level
+``j - 1`` node from the new level ``j`` value and its sibling. The bit names
+the right child only when it is valid and strictly older than the left one, or
+when the left one is empty. An insert goes to the left child while the left
+subtree has a free node. On equal keys an insert keeps the node's entry and
+carries the new one down, and a pop or replace moves a child up only when it
+is strictly older than the carried entry. A pop that stops writes nothing into
+the emptied node, because its parent's free count already marks it empty.
+
+The registered read data of a level holds the second read of an operation in
+the cycle of its decision, while the decision still needs the first word (its
+child free counts, and for an insert to the left child its key). Each SRAM
+level therefore keeps its first read in a one-word register for one cycle.
+
+The overlap of operations creates two hazards. The next operation reads level
+``j`` in the cycle in which the current one writes it, so each SRAM level keeps
+its last write (address and data) for one cycle and substitutes it for a read
+of the same word. The next operation's first read of level ``j`` also uses the
+smaller-child bit that the current one rewrites in that cycle, so the bit goes
+straight from the level ``j`` compare to the read address. These are the
+tightest loops of the block. Level ``j + 1`` read data, the bypass mux, one
+24-bit compare and select, and the level ``j`` write data or read address must
+fit in one cycle.
+
+A third path of the same kind feeds the after-operation head. The register for
+a pop that starts in cycle ``s`` is loaded in ``s - 1`` from the state after
+that cycle's decisions, which includes the previous operation's level 1
+decision in the same cycle. The path runs from level 2 data through the level 1
+compare and select to a compare with the sibling (and with the queued entry for
+a replace) and into the register. Loading it from the registered level 1 state
+gives a wrong head.
+
+The heap offers the merge tree its head and, in a register, the head it will
+have after a pop or replace. A replace takes the insert-queue head as it stood
+in the decision cycle, and an entry that reaches the queue in the pop's start
+cycle waits for the next free start. A heap is full at 255 entries.
+
+Only a few heap flops need a reset: the whole-heap free count (all free), the
+valid bits of the operations in flight, the read and bypass valid bits of each
+SRAM port, and the flag of an operation starting. Node words in flops and the
+smaller-child bits are never used before they are written.
+
+8. Ordering and design time
+===========================
+
+The horizon of channel ``c`` is ``H[c]``, the largest ``time + lookahead[c]``
+of its accepted messages. A disabled channel counts as unbounded, and ``Hmin``
+is the minimum over all channels. Two further minima cover messages in flight.
+``Q`` is the oldest time among messages accepted but not yet in a heap. ``P`` is
+the oldest time among all messages held anywhere from the input register to the
+output handshake. The winner's time travels with its slot through each egress
+stage for this purpose. Both count data messages only, and the message in the
+input register counts with its key.
+
+``Q`` and ``P`` are registered, and all sources reach them through the same
+number of register stages, at most three. This is fewer than the horizon
+pipeline, so a message counts in ``Q`` and ``P`` before its own horizon update
+can take effect, and it stays counted while it moves between units.
+
+A heap head is eligible when its time is below ``Hmin`` and not above ``Q``.
+The merge tree takes the oldest registered head of the four heaps and sends it
+only if it is eligible, its heap can start a pop and an output credit is free.
+It does not fall back to a younger head. The base revision breaks equal times
+by the lowest heap index, and the ECO revision rotates this priority among the
+heaps with a two-bit pointer. A heap that is busy with the operation for its
+last pop still takes part in each decision with its registered
+after-operation head. While that head is the oldest, nothing is sent.
+
+The design time ``D`` steps to ``D + 1`` in a cycle when ``D + 1 < Hmin`` and
+``D + 1 < P``. ``dtime_value`` is thus the last design cycle whose messages have
+all been delivered. The step costs one 48-bit compare against each registered
+minimum and one increment, which fits one cycle.
+
+A time-advance message reaches the registered ``Hmin`` at most nine cycles
+after its input handshake. Its path runs through the input register, the
+lookahead add, the horizon array write, the three stages of the minimum and
+the ``Hmin`` register, and the bound leaves a spare cycle.
+
+A channel's lookahead and enable may change only while the channel is disabled.
+Enabling channel ``c`` sets ``H[c] = D + 1 + lookahead[c]``. Because an enable
+lowers ``Hmin`` from unbounded, ``D`` holds for the depth of the horizon
+pipeline after an enable, so that the registered ``Hmin`` includes the new
+horizon before the next step. ``D`` may still step in the cycle of the enable
+itself, because the new horizon lies at least two beyond the old ``D``. The
+horizons of channels enabled by one write are filled one per cycle, and the
+hold lasts until the last of them has reached the registered ``Hmin``.
+
+Late data needs one more rule. It is keyed ``D + 1`` with ``D`` of the cycle in
+which its header is checked, and ``P`` shows it only after its register stages.
+Its horizon does not stop ``D`` in that window as a legal message's does, so
+``D`` must not step in the check cycle nor in the following cycles until ``P``
+includes the message. The counter of the enable hold serves for this too. Late
+data then leaves as a message at ``D + 1`` would, once ``Hmin`` is above ``D +
+1``.
+
+9. Egress timing
+================
+
+The egress pipeline is shown in the following table for a decision in cycle
+``t``.
+
+=========  ================================================================
+Cycle      Action
+=========  ================================================================
+``t``      merge decision on registered heads, popped heap marked busy,
+           winner's slot, bank and time registered near the banks
+``t + 1``  bank read (the read wins the bank, a pending write waits)
+``t + 2``  four-way bank mux into the output register
+``t + 3``  ``msg_out_valid`` high with the message
+=========  ================================================================
+
+``msg_out_ready`` reaches the merge tree only through a flop, so up to three
+decisions are in flight when it falls. The merge tree issues against a
+registered credit count for a skid of three messages behind the output
+register. The credits return quickly enough for full rate while the output
+stays ready.
+
+10. Throughput
+==============
+
+The block moves one message per cycle in and out (204.8 Gb/s at 800 MHz) when
+traffic spreads over the four groups, and one message every second cycle from a
+single group. The heap sets the single-group rate, because it completes one
+operation every second cycle and a replace both delivers and accepts one
+message. In rotation, each heap serves one replace every fourth cycle and each
+bank one read and one write, well within their rates. The goals are 1,000
+messages per 1,000 cycles in and out for spread traffic and 500 for a single
+group, measured by the testbench as the Tutuila-TMS interface, section 11,
+states.
+
+Other group orders fall between these limits. When one group supplies two
+consecutive oldest messages, the second must wait one cycle for the heap. With
+groups in pairs (0, 0, 1, 1, ...) and times rising by one, each pair costs
+three cycles, which gives about 667 messages per 1,000 cycles. With a random
+group order the next message comes from the same group with probability 1/4,
+so a message costs 1.25 cycles on average, or about 800 per 1,000 cycles. The
+testbench prints the paired and random rates as well, and the README reports
+them beside the goals as a stated limit of the design.
+
+11. Floorplan
+=============
+
+The floorplan follows the data flow. Messages enter and leave on the north
+edge, the payload banks and heaps stand flush with the south edge, and the
+logic between them sits where its wires are shortest. The size of the core is
+derived from the areas in the following table, which are planned from the
+architecture.
+
+==========================================  ===========
+Item                                        Area (µm²)
+==========================================  ===========
+8 x ``fakeram_256x128`` (16.72 x 84)        11,236
+8 x ``fakeregfile_32x46`` (6.08 x 16.8)     817
+4 x ``fakeregfile_64x64`` (8.36 x 28)       936
+4 x ``fakeregfile_128x64`` (8.36 x 33.6)    1,124
+Macros                                      14,113
+Standard cells (planned)                    about 7,500
+Total                                       about 21,600
+==========================================  ===========
+
+At 54% utilization this needs about 40,000 µm². A 2:1 outline with the long
+edge north gives a core of about 285 x 142 µm. The outline is set again from
+the measured cell area at RTL freeze.
+
+The macros stand in one row along the south edge. The low halves (bits 127:0)
+of the four payload banks stand at the west edge under message bytes 0 to 15,
+and the high halves at the east edge under bytes 16 to 31, each half in bank
+order from west to east. The payload macros are upright. Banks 0 and 1, and
+banks 2 and 3, face each other across a pin channel, and banks 1 and 2 stand
+back to back. The 16 heap macros fill the middle in heap order. Each heap
+takes two columns, level 4 above level 5 in one and level 6 above level 7 in
+the other, mirrored so that their pin edges face each other across a channel.
+A heap is then about 28 µm wide and 62 µm tall. The widths add up as the
+following table shows.
+
+=======================================  ==========
+Item                                     Width (µm)
+=======================================  ==========
+8 payload macros, 16.72 each             133.8
+4 x (6.08 + 8.36) heap macro columns     57.8
+4 heap channels, about 13 each           52
+4 payload channels, about 10 each        40
+Total                                    about 284
+=======================================  ==========
+
+A core of 285 µm leaves about 1.5 µm, which is split on both sides of the heap
+strip.
+
+A band about 50 µm deep under the north edge holds the input and output
+registers, each bit near its pin, and the ingress write buffer. The payload
+macros rise 84 µm from the south edge, which leaves about 8 µm below the band,
+and the heap columns rise 62 µm. The
+heap logic (about 4,000 µm² of cells) and the merge tree fill the strip above
+the heap macros, about 110 x 30 µm, and the centre of the north band, so that
+a bank's read address reaches both halves of the bank from the middle. The
+input and output registers of the central bytes take the top rows of the band
+there. The horizon and design-time logic sit in the north-west corner beside
+the ``dtime_*`` pins, and the AHB slave and the crossings stand on the west
+edge.
+
+Placement blockages keep logic out of the channels between facing macros,
+except for pin buffers. The north edge carries 565 pins, about 0.5 µm apart on
+average. Their order is given in the Tutuila-TMS integration notes, section 2.
+
+12. Power grid and IR drop
+==========================
+
+Signals use M1 to M7, and M8 and M9 are kept for power. The grid has rails on
+M1 and M2, straps on M5, M6 and M7, and a mesh on M8 and M9 whose M9 straps are
+the supply pins of the block. Each macro gets M5 straps over its supply rails,
+tied into the M6 straps above it.
+
+The power estimate used to size the grid is planned from the architecture and
+listed in the following table.
+
+====================================  ==============
+Item                                  Planned figure
+====================================  ==============
+Payload macro                         3.5 mW each
+Heap macro                            1.0 mW each
+All 24 macros                         44 mW
+Block average                         about 1.8 W/mm²
+Block total over 285 x 142 µm         about 73 mW
+Heap strip                            about 4 W/mm²
+====================================  ==============
+
+Static IR drop must stay at or below 2% on VDD and on VSS. The heap strip is
+the densest region, so the M8 and M9 straps are sized for it. Sign-off feeds
+each rail at the chip's bumps. Each bump is modelled as a pad-sized patch on
+the M9 straps, and bumps of both rails lie over the heap strip and over the
+payload macros. At the bump pitch that the integration notes state (section 4),
+about 16 bump sites lie over the core, shared between the two rails. The drop
+is checked on the floorplan grid before placement, and again at sign-off. The
+2% is the block's share. The drop in the chip's bump and package network comes
+on top of it and belongs to the chip's budget.
+
+13. Clock tree and scan
+=======================
+
+``core_clk`` reaches about 15,000 flops and the 24 macros. The macro clock pins
+join the register tree, and their read data comes from the macros' output
+registers one cycle after the address. ``fabric_clk`` reaches only the AHB slave
+and its side of the crossing. Clock gates come from ``tms_clock_gate`` around
+``ICGx1_ASAP7_75t_R``, and their test enable is ``scan_en``. LVT is the base
+threshold voltage. SLVT is used only where timing needs it and stays at or
+below 35% of the cells.
+
+Full scan uses 16 chains from ``scan_in[i]`` to ``scan_out[i]``, and no chain
+mixes clock domains. Chains 0 to 14 take the ``core_clk`` flops, planned at
+about 1,000 each, and chain 15 takes the ``fabric_clk`` flops. The flow swaps
+each flop for its scan twin after synthesis and stitches the chains after
+placement, and in the RTL ``scan_out`` is tied low. ``scan_en`` selects the
+shift path and enables all clock gates. ``scan_mode`` makes both resets follow
+their pins.
+
+14. Sign-off targets
+====================
+
+The targets of the block are listed in the following table.
+
+==============================  ===============================================
+Target                          Value
+==============================  ===============================================
+Core clock                      800 MHz at SS with 5% OCV, hold also at FF
+Core clock uncertainty          38 ps setup, 8 ps hold
+Fabric clock                    200 MHz, asynchronous to the core clock
+Fabric clock uncertainty        150 ps setup, 8 ps hold
+Crossings                       at most 1.25 ns
+Message-in input delay          450 ps
+Message-out output delay        500 ps
+Design-time output delay        680 ps
+AHB input and output delay      2.0 ns each way
+Modes                           ``func``, and ``shift`` at 100 MHz on both
+                                clocks
+Scan                            full scan in 16 chains
+Utilization at RTL freeze       54%
+Layers                          signals M1 to M7, power M8 and M9
+Threshold voltage mix           SLVT at most 35% of cells, LVT unrestricted
+Static IR drop                  at most 2% on VDD and on VSS, with 3.5 mW per
+                                payload macro and 1.0 mW per heap macro
+Outline                         2:1 rectangle, long edge north
+Throughput                      Tutuila-TMS interface, section 11
+==============================  ===============================================
+
+The same targets apply to the base revision and to the ECO revision.
+
+15. Size and channel count
+==========================
+
+The block is planned at about 47,000 cells, 15,000 flops and 7,500 µm² of
+standard cells with ``CHANNELS`` at 32. Most flops sit in the storage listed in
+the following table, planned from the architecture.
+
+=======================================  ==============
+Storage                                  Planned flops
+=======================================  ==============
+Heaps, 4 x about 1,500                   6,000
+Horizons, ``CHANNELS`` x 48              1,536
+Slot free maps, 4 x 256                  1,024
+Egress output register and skid          1,024
+Ingress input register and write buffer  768
+Lookahead, ``CHANNELS`` x 16             512
+First-read registers, 4 x 4 x 64         about 1,000
+=======================================  ==============
+
+The first-read registers of the SRAM levels (section 7) come on top of the
+architecture's heap estimate. The rest are heads, queues, pipeline registers
+and the register block. The
+channel count moves the size most. Each channel adds 64 flops of horizon and
+lookahead and one leaf of the 48-bit minimum tree, while the throughput does
+not depend on it. The locked limits allow up to 94,000 cells, a ceiling set at
+twice the estimate because synthesis settings alone move the count by about
+half. ``CHANNELS`` stays at 32 unless the first synthesis shows that another
+value in the range of 24 to 40 is needed to meet about 47,000 cells. The
+measured cell count, flop count and cell area are recorded in this section at
+first synthesis and again at RTL freeze.
+
+16. Model checking
+==================
+
+The ordering rules and the heap pipeline are model-checked in Murphi, each at
+the smallest size at which requests collide. ``make model`` generates each
+verifier with Rumur, compiles it with ``-O2 -mcx16`` and runs it outside CI,
+and a run that finds an error, passes five minutes or prints no verdict fails.
+The configurations are listed in the following table. Each found no error in
+its last run.
+
+=======================  ====================================================  =========
+Configuration            Size                                                  States
+=======================  ====================================================  =========
+``tms_order``            2 channels in 2 groups, lookahead 1, times up to 3    721,257
+``tms_order_group``      both channels in one group                            124,358
+``tms_order_lookahead``  2 groups, lookahead 2, times up to 4                  741,208
+``tms_heap``             4 levels (2 flop, 2 SRAM), at most 9 entries,         1,437,189
+                         keys 0 and 1
+``tms_heap_full``        3 levels (2 flop, 1 SRAM), full heap, keys 0 to 2     1,383,023
+=======================  ====================================================  =========
+
+The ordering model (``model/tms_order.m``) follows messages cycle by cycle from
+the input register through the header check, the write buffer, the insert
+queue, the heap, the two egress stages and an output buffer to the output
+handshake, with ``msg_out_ready`` free in each cycle. It holds the horizons,
+the registered ``Hmin``, ``P`` and ``Q``, the design-time step, channel enables,
+late data and the merge rule of section 8. The host may send any legal stamp,
+late data and time advances, and may enable a channel in any cycle, within the
+flow-control rule. The model checks that released keys are above ``D`` and
+never decrease, that the times of one channel strictly increase, that ``D``
+stays below the key of each held data message, that no message is lost or sent
+twice, that no queue or buffer overflows, and that the block cannot stop. A
+pop that arrives one cycle after a heap start, a replace with an empty queue
+or a bank write into a full queue is an error.
+
+The heap model (``model/tms_heap.m``) follows one heap cycle by cycle with the
+node words, free counts, smaller-child bits, registered SRAM read data, the
+write bypass and both same-cycle paths of section 7. A core reset may come in
+any cycle. It leaves the SRAM words undefined, and the verifier stops if an
+undefined value is ever used. The model checks each pop against a reference
+multiset, the root and the after-operation head in each cycle, the whole tree
+whenever no operation is in flight, and that each level is read at most once
+per cycle.
+
+Writing the models settled several points that the plan left open. The tie
+rules of the heap, the first-read register, the queue head of a replace, the
+merge rule and the counting in ``P`` and ``Q`` are given in sections 7 and 8.
+The others are listed below.
+
+* The header check and the horizon write repeat in each cycle in which the
+  input register holds a message, also while a data message waits for room.
+  The write gives the same result each time, and a message below its horizon
+  never raises it.
+* Admission counts the heap entries, queued inserts and buffered writes of a
+  group from the registered state at the start of the cycle, so a pop frees
+  room only in the next cycle.
+* The write buffer is first in, first out. Its head waits while its bank is
+  read, and the second entry does not pass it.
+* ``pop_ready`` is high when no heap operation starts in the cycle. An insert
+  starts when no operation started in the previous cycle and no pop arrives.
+* The second read of a level is issued even when the operation stops at the
+  level above, and its data is then not used.
+
+Four results changed or confirmed the plan, and each is a testbench case.
+
+* Late data could let ``D`` pass its key ``D + 1`` before ``P`` showed it.
+  ``D`` now holds after the check of late data (section 8). Its testbench case
+  raises ``Hmin`` far ahead so that ``D`` steps in each cycle, then sends late
+  data in each of the four cycles after a time-advance handshake.
+* An enable hold one cycle short lets ``D`` pass the first legal message of the
+  channel. Its testbench case enables a channel while ``D`` steps and sends at
+  the earliest legal time, also with two channels enabled in consecutive
+  cycles.
+* With one data message more than the flow-control rule allows in a group, the
+  block stops as section 6 states. Its testbench case fills a group to 255
+  future entries, sends one more data message and the releasing time advance,
+  and checks that the input holds while the group stays full.
+* An after-operation head loaded from registered level 1 state is wrong. Its
+  testbench case inserts two entries in one group in consecutive heap starts,
+  the second older, pops at the earliest cycle, and interleaves times in a
+  second group.
+
+Each model was also run once with one mechanism removed (the write bypass, the
+same-cycle smaller-child bit, the busy heap in the merge decision, the egress
+stages in ``P``, the enable hold, the ``Q`` bound and the late-data hold), and
+each of these runs failed as expected.
+
+The models leave out the following, which the testbench covers instead.
+
+* Ordering model: 32 channels and 255-entry heaps, the output register with
+  its skid of three and credit count, three stages of ``P`` and ``Q``, the
+  24-bit serial compare and its window, dropped messages and data counted in
+  ``ERR_ORDER``, disabling a channel, lookahead writes, both resets, AHB timing
+  and the ECO rotation. The heap is a sorted list there.
+* Heap model: more than 9 entries on four levels, more than two operations in
+  flight (the RTL has up to four, but only consecutive operations interact),
+  serial wrap of keys, the channel and slot fields, and the reset
+  synchronizer. The merge and the insert queue are free choices of the
+  environment there.
