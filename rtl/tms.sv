@@ -43,4 +43,325 @@ module tms #(
   output logic [15:0]  scan_out
 );
 
+  import tms_pkg::*;
+
+  // =========================================================================
+  // Resets
+  // =========================================================================
+  logic core_rst;
+  logic core_rst_early;
+  logic fabric_rst;
+  logic fabric_rst_early;
+
+  tms_reset_sync core_reset (
+    .clk       (core_clk),
+    .rst_n_pin (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst       (core_rst),
+    .rst_early (core_rst_early)
+  );
+
+  tms_reset_sync fabric_reset (
+    .clk       (fabric_clk),
+    .rst_n_pin (fabric_rst_n),
+    .scan_mode (scan_mode),
+    .rst       (fabric_rst),
+    .rst_early (fabric_rst_early)
+  );
+
+  // =========================================================================
+  // Registers and AHB
+  // =========================================================================
+  logic                                    cross_req;
+  logic                                    cross_write;
+  logic [9:0]                              cross_word;
+  logic [31:0]                             cross_wdata;
+  logic                                    cross_ack;
+  logic [31:0]                             cross_rdata;
+  logic                                    cross_error;
+  logic                                    core_ready;
+  logic [CHANNELS-1:0]                     chan_enable;
+  logic [CHANNELS-1:0][LOOKAHEAD_BITS-1:0] lookahead;
+  logic [GROUPS-1:0][COUNT_BITS-1:0]       occupancy;
+  logic                                    count_kind;
+  logic                                    count_channel;
+  logic                                    count_order;
+  logic                                    count_far;
+  logic                                    count_late;
+
+  tms_ahb_slave #(
+    .CHANNELS (CHANNELS)
+  ) ahb (
+    .clk           (fabric_clk),
+    .rst           (fabric_rst),
+    .rst_early     (fabric_rst_early),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .cross_req     (cross_req),
+    .cross_write   (cross_write),
+    .cross_word    (cross_word),
+    .cross_wdata   (cross_wdata),
+    .cross_ack     (cross_ack),
+    .cross_rdata   (cross_rdata),
+    .cross_error   (cross_error),
+    .core_ready    (core_ready)
+  );
+
+  tms_regs #(
+    .CHANNELS (CHANNELS)
+  ) regs (
+    .clk           (core_clk),
+    .rst           (core_rst),
+    .cross_req     (cross_req),
+    .cross_write   (cross_write),
+    .cross_word    (cross_word),
+    .cross_wdata   (cross_wdata),
+    .cross_ack     (cross_ack),
+    .cross_rdata   (cross_rdata),
+    .cross_error   (cross_error),
+    .core_ready    (core_ready),
+    .chan_enable   (chan_enable),
+    .lookahead     (lookahead),
+    .dtime         (dtime_value),
+    .occupancy     (occupancy),
+    .count_kind    (count_kind),
+    .count_channel (count_channel),
+    .count_order   (count_order),
+    .count_far     (count_far),
+    .count_late    (count_late)
+  );
+
+  // =========================================================================
+  // Ingress
+  // =========================================================================
+  logic [TIME_BITS-1:0]               dtime_next;
+  logic [TIME_BITS-1:0]               far_limit;
+  logic                               enable_block;
+  logic                               enable_block_next;
+  logic                               update_valid;
+  logic [TIME_BITS-1:0]               header_time;
+  logic [CHANNEL_BITS-1:0]            header_channel;
+  logic                               header_advance;
+  logic                               header_late;
+  logic [GROUPS-1:0]                  slot_valid;
+  logic [GROUPS-1:0][SLOT_BITS-1:0]   slot;
+  logic [GROUPS-1:0][1:0]             slot_count;
+  logic [GROUPS-1:0]                  slot_take;
+  logic [GROUPS-1:0]                  bank_read;
+  logic [SLOT_BITS-1:0]               read_slot;
+  logic [GROUPS-1:0][MSG_BITS-1:0]    read_data;
+  logic [GROUPS-1:0]                  bank_write;
+  logic [GROUPS-1:0][SLOT_BITS-1:0]   write_slot;
+  logic [GROUPS-1:0][MSG_BITS-1:0]    write_data;
+  logic [GROUPS-1:0]                  pop;
+  logic [GROUPS-1:0]                  ins_valid;
+  heap_entry_t [GROUPS-1:0]           ins_entry;
+  logic [GROUPS-1:0]                  ins_take;
+  pending_t                           in_pending;
+  pending_t [1:0]                     buffer_pending;
+  pending_t [GROUPS-1:0][3:0]         queue_pending;
+
+  tms_ingress #(
+    .CHANNELS (CHANNELS)
+  ) ingress (
+    .clk               (core_clk),
+    .rst               (core_rst),
+    .rst_early         (core_rst_early),
+    .test_enable       (scan_en),
+    .core_ready        (core_ready),
+    .msg_in_valid      (msg_in_valid),
+    .msg_in_ready      (msg_in_ready),
+    .msg_in_data       (msg_in_data),
+    .chan_enable       (chan_enable),
+    .dtime_next        (dtime_next),
+    .far_limit         (far_limit),
+    .enable_block      (enable_block),
+    .enable_block_next (enable_block_next),
+    .update_valid      (update_valid),
+    .header_time       (header_time),
+    .header_channel    (header_channel),
+    .header_advance    (header_advance),
+    .header_late       (header_late),
+    .slot_valid        (slot_valid),
+    .slot              (slot),
+    .slot_count        (slot_count),
+    .slot_take         (slot_take),
+    .bank_read         (bank_read),
+    .bank_write        (bank_write),
+    .write_slot        (write_slot),
+    .write_data        (write_data),
+    .pop               (pop),
+    .ins_valid         (ins_valid),
+    .ins_entry         (ins_entry),
+    .ins_take          (ins_take),
+    .in_pending        (in_pending),
+    .buffer_pending    (buffer_pending),
+    .queue_pending     (queue_pending),
+    .count_kind        (count_kind),
+    .count_channel     (count_channel),
+    .count_far         (count_far),
+    .count_late        (count_late)
+  );
+
+  // =========================================================================
+  // Groups: slot allocator, payload bank and heap
+  // =========================================================================
+  logic [GROUPS-1:0]         head_valid;
+  heap_entry_t [GROUPS-1:0]  head;
+  logic [GROUPS-1:0]         pop_ready;
+  pending_t [GROUPS-1:0]     head_pending;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : group
+
+    tms_slot_alloc slots (
+      .clk        (core_clk),
+      .rst        (core_rst),
+      .take       (slot_take[g]),
+      .slot_valid (slot_valid[g]),
+      .slot       (slot[g]),
+      .slot_count (slot_count[g]),
+      .free       (bank_read[g]),
+      .free_slot  (read_slot),
+      .occupancy  (occupancy[g])
+    );
+
+    tms_payload_bank bank (
+      .clk        (core_clk),
+      .read_en    (bank_read[g]),
+      .read_slot  (read_slot),
+      .read_data  (read_data[g]),
+      .write_en   (bank_write[g]),
+      .write_slot (write_slot[g]),
+      .write_data (write_data[g])
+    );
+
+    tms_heap heap (
+      .clk        (core_clk),
+      .rst        (core_rst),
+      .ins_valid  (ins_valid[g]),
+      .ins_entry  (ins_entry[g]),
+      .ins_take   (ins_take[g]),
+      .pop        (pop[g]),
+      .pop_ready  (pop_ready[g]),
+      .head_valid (head_valid[g]),
+      .head       (head[g]),
+      .busy       ()
+    );
+
+    assign head_pending[g].valid = head_valid[g];
+    assign head_pending[g].key   = head[g].key;
+  end
+
+  // =========================================================================
+  // Merge and egress
+  // =========================================================================
+  pending_t                   q;
+  logic [KEY_BITS-1:0]        hmin_key;
+  logic                       credit_ok;
+  logic                       issue;
+  logic [GROUPS-1:0]          issue_select;
+  logic [SLOT_BITS-1:0]       issue_slot;
+  logic [KEY_BITS-1:0]        issue_key;
+  pending_t [5:0]             egress_pending;
+
+  tms_merge merge (
+    .clk          (core_clk),
+    .rst          (core_rst),
+    .head_valid   (head_valid),
+    .head         (head),
+    .pop_ready    (pop_ready),
+    .pop          (pop),
+    .q            (q),
+    .hmin_key     (hmin_key),
+    .credit_ok    (credit_ok),
+    .issue        (issue),
+    .issue_select (issue_select),
+    .issue_slot   (issue_slot),
+    .issue_key    (issue_key)
+  );
+
+  tms_egress egress (
+    .clk            (core_clk),
+    .rst            (core_rst),
+    .rst_early      (core_rst_early),
+    .test_enable    (scan_en),
+    .issue          (issue),
+    .issue_select   (issue_select),
+    .issue_slot     (issue_slot),
+    .issue_key      (issue_key),
+    .credit_ok      (credit_ok),
+    .bank_read      (bank_read),
+    .read_slot      (read_slot),
+    .read_data      (read_data),
+    .msg_out_valid  (msg_out_valid),
+    .msg_out_ready  (msg_out_ready),
+    .msg_out_data   (msg_out_data),
+    .egress_pending (egress_pending)
+  );
+
+  // =========================================================================
+  // Horizon and design time
+  // =========================================================================
+  logic                 hold;
+  logic                 hmin_valid;
+  logic [TIME_BITS-1:0] hmin;
+
+  tms_horizon #(
+    .CHANNELS (CHANNELS)
+  ) horizon (
+    .clk               (core_clk),
+    .rst               (core_rst),
+    .test_enable       (scan_en),
+    .chan_enable       (chan_enable),
+    .lookahead         (lookahead),
+    .dtime_next        (dtime_next),
+    .far_limit         (far_limit),
+    .update_valid      (update_valid),
+    .header_time       (header_time),
+    .header_channel    (header_channel),
+    .header_advance    (header_advance),
+    .header_late       (header_late),
+    .enable_block      (enable_block),
+    .enable_block_next (enable_block_next),
+    .hold              (hold),
+    .hmin_valid        (hmin_valid),
+    .hmin              (hmin),
+    .hmin_key          (hmin_key),
+    .count_order       (count_order)
+  );
+
+  tms_dtime dtime (
+    .clk            (core_clk),
+    .rst            (core_rst),
+    .rst_early      (core_rst_early),
+    .core_ready     (core_ready),
+    .hold           (hold),
+    .hmin_valid     (hmin_valid),
+    .hmin           (hmin),
+    .in_pending     (in_pending),
+    .buffer_pending (buffer_pending),
+    .queue_pending  (queue_pending),
+    .head_pending   (head_pending),
+    .egress_pending (egress_pending),
+    .q              (q),
+    .dtime_valid    (dtime_valid),
+    .dtime_value    (dtime_value),
+    .dtime_next     (dtime_next),
+    .far_limit      (far_limit)
+  );
+
+  // =========================================================================
+  // Scan
+  // =========================================================================
+  // Chains are stitched by the flow after synthesis.
+  assign scan_out = '0;
+
 endmodule

@@ -38,6 +38,14 @@ package tms_pkg;
 
   localparam int ENTRY_BITS = $bits(heap_entry_t);
 
+  // -------------------------------------------------------------------------
+  // Pending time, one source of the minima Q and P
+  // -------------------------------------------------------------------------
+  typedef struct packed {
+    logic                valid;
+    logic [KEY_BITS-1:0] key;
+  } pending_t;
+
   // Serial-number order over the 24-bit key: a is older than b
   function automatic logic key_older(input logic [KEY_BITS-1:0] a, input logic [KEY_BITS-1:0] b);
     logic [KEY_BITS-1:0] difference;

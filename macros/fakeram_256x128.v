@@ -1,0 +1,34 @@
+// ============================================================================
+// fakeram_256x128.v : behavioural model of the 256x128 single-port SRAM
+// ============================================================================
+module fakeram_256x128 (
+  output reg  [127:0] rd_out,
+  input       [7:0]   addr_in,
+  input               we_in,
+  input       [127:0] wd_in,
+  input               clk,
+  input               ce_in
+);
+
+  reg [127:0] mem [0:255];
+
+  // Random contents at power-up, as a real array holds no defined value
+`ifndef SYNTHESIS
+  integer i;
+  initial begin
+    for (i = 0; i < 256; i = i + 1)
+      mem[i] = {$random, $random, $random, $random};
+    rd_out = {$random, $random, $random, $random};
+  end
+`endif
+
+  // Read data is the word before a write to the same address
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in)
+        mem[addr_in] <= wd_in;
+    end
+  end
+
+endmodule

@@ -1,0 +1,328 @@
+// ============================================================================
+// tms_horizon.sv : channel horizons and their registered minimum
+// ============================================================================
+module tms_horizon
+  import tms_pkg::*;
+#(
+  parameter int CHANNELS = 32
+) (
+  input  logic                                    clk,
+  input  logic                                    rst,
+  input  logic                                    test_enable,
+
+  // configuration and design time
+  input  logic [CHANNELS-1:0]                     chan_enable,
+  input  logic [CHANNELS-1:0][LOOKAHEAD_BITS-1:0] lookahead,
+  input  logic [TIME_BITS-1:0]                    dtime_next,
+  input  logic [TIME_BITS-1:0]                    far_limit,
+
+  // accepted message leaving the input register
+  input  logic                                    update_valid,
+  input  logic [TIME_BITS-1:0]                    header_time,
+  input  logic [CHANNEL_BITS-1:0]                 header_channel,
+  input  logic                                    header_advance,
+  input  logic                                    header_late,
+
+  // enable handling
+  output logic                                    enable_block,
+  output logic                                    enable_block_next,
+  output logic                                    hold,
+
+  // minimum
+  output logic                                    hmin_valid,
+  output logic [TIME_BITS-1:0]                    hmin,
+  output logic [KEY_BITS-1:0]                     hmin_key,
+
+  output logic                                    count_order
+);
+
+  localparam int STAGE1 = (CHANNELS + 3) / 4;
+  localparam int STAGE2 = (STAGE1 + 3) / 4;
+
+  // A new row reaches the registered minimum three cycles after its write
+  localparam int HOLD_CYCLES = 3;
+
+  logic [CHANNELS-1:0]                row_enabled;
+  logic [CHANNELS-1:0][TIME_BITS-1:0] row;
+  logic [CHANNELS-1:0]                row_write;
+  logic [TIME_BITS-1:0]               row_data;
+
+  function automatic logic [CHANNELS-1:0] lowest(input logic [CHANNELS-1:0] bits);
+    return bits & (~bits + 1'b1);
+  endfunction
+
+  // =========================================================================
+  // Enable fill, one channel per cycle
+  // =========================================================================
+  // A newly enabled channel enters the update pipeline as a fill in a cycle
+  // in which ingress takes no message, and its row is written with
+  // D + 1 + lookahead unless a message has written it first.
+  logic [CHANNELS-1:0] waiting;
+  logic [CHANNELS-1:0] filling;
+  logic [CHANNELS-1:0] pick;
+
+  assign waiting           = chan_enable & ~row_enabled & ~filling;
+  assign enable_block_next = |waiting;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick         <= '0;
+      enable_block <= 1'b0;
+      filling      <= '0;
+    end else begin
+      pick         <= lowest(waiting);
+      enable_block <= |waiting;
+      filling      <= (filling | lowest(waiting)) & chan_enable & ~row_enabled;
+    end
+  end
+
+  // =========================================================================
+  // Update arrival: message or fill
+  // =========================================================================
+  logic                      arrival_valid;
+  logic                      arrival_fill;
+  logic [CHANNELS-1:0]       arrival_select;
+  logic [TIME_BITS-1:0]      arrival_time;
+  logic                      arrival_advance;
+  logic                      arrival_late;
+  logic [LOOKAHEAD_BITS-1:0] arrival_lookahead;
+  logic [CHANNELS-1:0]       header_select;
+  logic [CHANNELS-1:0]       next_select;
+  logic [LOOKAHEAD_BITS-1:0] next_lookahead;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++)
+      header_select[c] = header_channel == CHANNEL_BITS'(c);
+  end
+
+  // Ingress takes nothing while enable_block is high
+  assign next_select = enable_block ? pick : header_select;
+
+  always_comb begin
+    next_lookahead = '0;
+    for (int c = 0; c < CHANNELS; c++)
+      if (next_select[c])
+        next_lookahead = next_lookahead | lookahead[c];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      arrival_valid <= 1'b0;
+    else
+      arrival_valid <= update_valid | enable_block;
+  end
+
+  always_ff @(posedge clk) begin
+    if (update_valid | enable_block) begin
+      arrival_fill      <= enable_block;
+      arrival_select    <= next_select;
+      arrival_time      <= header_time;
+      arrival_advance   <= header_advance;
+      arrival_late      <= header_late;
+      arrival_lookahead <= next_lookahead;
+    end
+  end
+
+  // =========================================================================
+  // Update lookup: row read and lookahead add
+  // =========================================================================
+  logic [TIME_BITS-1:0] selected_row;
+  logic                 selected_live;
+  logic [TIME_BITS-1:0] fresh;
+
+  always_comb begin
+    selected_row = '0;
+    for (int c = 0; c < CHANNELS; c++)
+      if (arrival_select[c])
+        selected_row = selected_row | row[c];
+  end
+
+  assign selected_live = |(arrival_select & row_enabled);
+  assign fresh         = dtime_next + TIME_BITS'(arrival_lookahead);
+
+  logic                 lookup_valid;
+  logic                 lookup_fill;
+  logic [CHANNELS-1:0]  lookup_select;
+  logic [TIME_BITS-1:0] lookup_time;
+  logic                 lookup_advance;
+  logic                 lookup_late;
+  logic [TIME_BITS-1:0] lookup_sum;
+  logic [TIME_BITS-1:0] lookup_fresh;
+  logic [TIME_BITS-1:0] lookup_current;
+  logic                 lookup_live;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      lookup_valid <= 1'b0;
+    else
+      lookup_valid <= arrival_valid;
+  end
+
+  // A row not yet written since its enable counts as D + 1 + lookahead
+  always_ff @(posedge clk) begin
+    if (arrival_valid) begin
+      lookup_fill    <= arrival_fill;
+      lookup_select  <= arrival_select;
+      lookup_time    <= arrival_time;
+      lookup_advance <= arrival_advance;
+      lookup_late    <= arrival_late;
+      lookup_sum     <= arrival_time + TIME_BITS'(arrival_lookahead);
+      lookup_fresh   <= fresh;
+      lookup_current <= selected_live ? selected_row : fresh;
+      lookup_live    <= selected_live;
+    end
+  end
+
+  // =========================================================================
+  // Update write: compare and row write
+  // =========================================================================
+  // The row was read a cycle before the previous write landed, so a write
+  // to the same row in the previous cycle is forwarded.
+  logic                 forward;
+  logic [TIME_BITS-1:0] last_data;
+  logic                 live;
+  logic [TIME_BITS-1:0] current;
+  logic                 channel_on;
+  logic                 order_error;
+  logic                 raise;
+  logic                 write;
+
+  assign live       = lookup_live | forward;
+  assign current    = forward ? last_data : lookup_current;
+  assign channel_on = |(lookup_select & chan_enable);
+
+  assign order_error = lookup_time < current;
+  assign raise       = current < lookup_sum;
+
+  always_comb begin
+    if (lookup_fill)
+      write = lookup_valid & channel_on & ~live;
+    else
+      write = lookup_valid & channel_on & ~(lookup_advance & order_error) & (raise | ~live);
+  end
+
+  assign row_write = {CHANNELS{write}} & lookup_select;
+  assign row_data  = (~lookup_fill & raise) ? lookup_sum : lookup_fresh;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      forward <= 1'b0;
+    else
+      forward <= write & (|(lookup_select & arrival_select));
+  end
+
+  always_ff @(posedge clk) begin
+    last_data <= row_data;
+  end
+
+  // Late data counts in its own class only
+  always_ff @(posedge clk) begin
+    if (rst)
+      count_order <= 1'b0;
+    else
+      count_order <= lookup_valid & ~lookup_fill & order_error & ~lookup_late;
+  end
+
+  // =========================================================================
+  // Horizon array
+  // =========================================================================
+  always_ff @(posedge clk) begin
+    if (rst)
+      row_enabled <= '0;
+    else
+      row_enabled <= chan_enable & (row_enabled | row_write);
+  end
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : row_entry
+    logic                 row_clk;
+    logic [TIME_BITS-1:0] value;
+
+    tms_clock_gate gate (
+      .clk         (clk),
+      .enable      (row_write[c]),
+      .test_enable (test_enable),
+      .gclk        (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      value <= row_data;
+    end
+
+    assign row[c] = value;
+  end
+
+  // =========================================================================
+  // Design-time hold after an enable
+  // =========================================================================
+  logic [1:0] hold_count;
+  logic       unfilled;
+
+  assign unfilled = |(chan_enable & ~row_enabled);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      hold_count <= '0;
+    else if (unfilled)
+      hold_count <= 2'(HOLD_CYCLES);
+    else if (hold_count != 2'd0)
+      hold_count <= hold_count - 1'b1;
+  end
+
+  assign hold = unfilled | (hold_count != 2'd0);
+
+  // =========================================================================
+  // Minimum in three stages
+  // =========================================================================
+  logic [STAGE1-1:0]                stage1_valid;
+  logic [STAGE1-1:0][TIME_BITS-1:0] stage1_value;
+  logic [STAGE2-1:0]                stage2_valid;
+  logic [STAGE2-1:0][TIME_BITS-1:0] stage2_value;
+
+  for (genvar i = 0; i < STAGE1; i++) begin : stage1
+    localparam int COUNT = (CHANNELS - 4 * i < 4) ? CHANNELS - 4 * i : 4;
+
+    tms_min_stage #(.WIDTH(TIME_BITS), .INPUTS(COUNT), .SERIAL(1'b0), .PARALLEL(1'b1)) minimum (
+      .clk       (clk),
+      .rst       (rst),
+      .in_valid  (row_enabled[4*i +: COUNT]),
+      .in_value  (row[4*i +: COUNT]),
+      .min_valid (stage1_valid[i]),
+      .min_value (stage1_value[i])
+    );
+  end
+
+  for (genvar i = 0; i < STAGE2; i++) begin : stage2
+    localparam int COUNT = (STAGE1 - 4 * i < 4) ? STAGE1 - 4 * i : 4;
+
+    tms_min_stage #(.WIDTH(TIME_BITS), .INPUTS(COUNT), .SERIAL(1'b0), .PARALLEL(1'b1)) minimum (
+      .clk       (clk),
+      .rst       (rst),
+      .in_valid  (stage1_valid[4*i +: COUNT]),
+      .in_value  (stage1_value[4*i +: COUNT]),
+      .min_valid (stage2_valid[i]),
+      .min_value (stage2_value[i])
+    );
+  end
+
+  tms_min_stage #(.WIDTH(TIME_BITS), .INPUTS(STAGE2), .SERIAL(1'b0), .PARALLEL(1'b1)) stage3 (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (stage2_valid),
+    .in_value  (stage2_value),
+    .min_valid (hmin_valid),
+    .min_value (hmin)
+  );
+
+  // =========================================================================
+  // Clamped key for the release decision
+  // =========================================================================
+  // Every live key lies below D + 2^22, so a horizon at or past that bound
+  // is cut to it and the merge compares 24 bits in serial order.
+  always_ff @(posedge clk) begin
+    if (~hmin_valid | (hmin >= far_limit))
+      hmin_key <= far_limit[KEY_BITS-1:0];
+    else
+      hmin_key <= hmin[KEY_BITS-1:0];
+  end
+
+endmodule
