@@ -12,16 +12,6 @@ module fakeram_256x128 (
 
   reg [127:0] mem [0:255];
 
-  // Random contents at power-up, as a real array holds no defined value
-`ifndef SYNTHESIS
-  integer i;
-  initial begin
-    for (i = 0; i < 256; i = i + 1)
-      mem[i] = {$random, $random, $random, $random};
-    rd_out = {$random, $random, $random, $random};
-  end
-`endif
-
   // Read data is the word before a write to the same address
   always @(posedge clk) begin
     if (ce_in) begin

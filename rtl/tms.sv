@@ -151,6 +151,7 @@ module tms #(
   logic [CHANNEL_BITS-1:0]            header_channel;
   logic                               header_advance;
   logic                               header_late;
+  logic                               late_check;
   logic [GROUPS-1:0]                  slot_valid;
   logic [GROUPS-1:0][SLOT_BITS-1:0]   slot;
   logic [GROUPS-1:0][1:0]             slot_count;
@@ -190,6 +191,7 @@ module tms #(
     .header_channel    (header_channel),
     .header_advance    (header_advance),
     .header_late       (header_late),
+    .late_check        (late_check),
     .slot_valid        (slot_valid),
     .slot              (slot),
     .slot_count        (slot_count),
@@ -217,6 +219,7 @@ module tms #(
   logic [GROUPS-1:0]         head_valid;
   heap_entry_t [GROUPS-1:0]  head;
   logic [GROUPS-1:0]         pop_ready;
+  logic [GROUPS-1:0]         insert_hold;
   pending_t [GROUPS-1:0]     head_pending;
 
   for (genvar g = 0; g < GROUPS; g++) begin : group
@@ -244,16 +247,18 @@ module tms #(
     );
 
     tms_heap heap (
-      .clk        (core_clk),
-      .rst        (core_rst),
-      .ins_valid  (ins_valid[g]),
-      .ins_entry  (ins_entry[g]),
-      .ins_take   (ins_take[g]),
-      .pop        (pop[g]),
-      .pop_ready  (pop_ready[g]),
-      .head_valid (head_valid[g]),
-      .head       (head[g]),
-      .busy       ()
+      .clk         (core_clk),
+      .rst         (core_rst),
+      .test_enable (scan_en),
+      .ins_valid   (ins_valid[g]),
+      .ins_entry   (ins_entry[g]),
+      .ins_take    (ins_take[g]),
+      .pop         (pop[g]),
+      .insert_hold (insert_hold[g]),
+      .pop_ready   (pop_ready[g]),
+      .head_valid  (head_valid[g]),
+      .head        (head[g]),
+      .busy        ()
     );
 
     assign head_pending[g].valid = head_valid[g];
@@ -279,6 +284,7 @@ module tms #(
     .head         (head),
     .pop_ready    (pop_ready),
     .pop          (pop),
+    .insert_hold  (insert_hold),
     .q            (q),
     .hmin_key     (hmin_key),
     .credit_ok    (credit_ok),
@@ -329,6 +335,7 @@ module tms #(
     .header_channel    (header_channel),
     .header_advance    (header_advance),
     .header_late       (header_late),
+    .late_check        (late_check),
     .enable_block      (enable_block),
     .enable_block_next (enable_block_next),
     .hold              (hold),

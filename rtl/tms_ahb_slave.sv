@@ -48,6 +48,7 @@ module tms_ahb_slave #(
   } phase_t;
 
   phase_t      phase;
+  phase_t      phase_current;
   phase_t      phase_next;
   logic        acknowledge;
   logic        ready;
@@ -116,8 +117,8 @@ module tms_ahb_slave #(
   // waits SETTLE_CYCLES after the reset, so a late acknowledge is never taken
   // as its answer.
   assign cross_idle    = ~cross_req & ~acknowledge & (settle_count == 2'd0);
-  assign request_start = (phase == PHASE_WAIT) & ~requested & ready & cross_idle;
-  assign answer        = (phase == PHASE_WAIT) & requested & acknowledge;
+  assign request_start = (phase_current == PHASE_WAIT) & ~requested & ready & cross_idle;
+  assign answer        = (phase_current == PHASE_WAIT) & requested & acknowledge;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -157,63 +158,60 @@ module tms_ahb_slave #(
   // -------------------------------------------------------------------------
   // A transfer that gives up on a core in reset ends here, while its request
   // stays up until the core answers it after the reset.
+  //
+  // The early reset ends an open data phase one cycle before the slave state
+  // clears. It clears only the current phase and never the address phase,
+  // because the master may start a transfer as soon as the pin rises, while
+  // the synchronizer still holds the reset for two or three cycles.
+  assign phase_current = phase_t'(rst_early ? PHASE_IDLE : phase);
+
   always_comb begin
-    phase_next = phase;
-    if (rst) begin
-      phase_next = PHASE_IDLE;
-    end else begin
-      case (phase)
-        PHASE_IDLE, PHASE_ERROR_END: begin
-          if (!address_taken) begin
-            phase_next = PHASE_IDLE;
-          end else if (!address_legal || !address_mapped) begin
-            phase_next = PHASE_ERROR;
-          end else if (address_id) begin
-            phase_next = PHASE_IDLE;
-          end else if (!ready) begin
-            phase_next = PHASE_ERROR;
-          end else begin
-            phase_next = PHASE_WAIT;
-          end
+    phase_next = phase_current;
+    case (phase_current)
+      PHASE_IDLE, PHASE_ERROR_END: begin
+        if (!address_taken) begin
+          phase_next = PHASE_IDLE;
+        end else if (!address_legal || !address_mapped) begin
+          phase_next = PHASE_ERROR;
+        end else if (address_id) begin
+          phase_next = PHASE_IDLE;
+        end else if (!ready) begin
+          phase_next = PHASE_ERROR;
+        end else begin
+          phase_next = PHASE_WAIT;
         end
-        PHASE_WAIT: begin
-          if (answer && !cross_error) begin
-            phase_next = PHASE_IDLE;
-          end else if (answer || !ready) begin
-            phase_next = PHASE_ERROR;
-          end
+      end
+      PHASE_WAIT: begin
+        if (answer && !cross_error) begin
+          phase_next = PHASE_IDLE;
+        end else if (answer || !ready) begin
+          phase_next = PHASE_ERROR;
         end
-        PHASE_ERROR: begin
-          phase_next = PHASE_ERROR_END;
-        end
-      endcase
-    end
+      end
+      PHASE_ERROR: begin
+        phase_next = PHASE_ERROR_END;
+      end
+    endcase
   end
 
   always_ff @(posedge clk) begin
     phase <= phase_next;
   end
 
-  // HREADYOUT is high and HRESP is OKAY in reset, as AHB-Lite requires. Both
-  // take the early reset, so a data phase still open when the reset arrives
-  // ends one cycle before the slave state clears.
+  // HREADYOUT is high and HRESP is OKAY in reset, as AHB-Lite requires,
+  // because the master issues only IDLE transfers then.
   always_ff @(posedge clk) begin
-    if (rst_early) begin
-      ahb_hreadyout <= 1'b1;
-      ahb_hresp     <= 1'b0;
-    end else begin
-      ahb_hreadyout <= (phase_next == PHASE_IDLE) | (phase_next == PHASE_ERROR_END);
-      ahb_hresp     <= (phase_next == PHASE_ERROR) | (phase_next == PHASE_ERROR_END);
-    end
+    ahb_hreadyout <= (phase_next == PHASE_IDLE) | (phase_next == PHASE_ERROR_END);
+    ahb_hresp     <= (phase_next == PHASE_ERROR) | (phase_next == PHASE_ERROR_END);
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (address_taken & address_id) begin
+      ahb_hrdata <= ID_VALUE;
+    end else if (rst) begin
       ahb_hrdata <= 32'd0;
     end else if (answer) begin
       ahb_hrdata <= cross_rdata;
-    end else if (address_taken & address_id) begin
-      ahb_hrdata <= ID_VALUE;
     end
   end
 

@@ -6,6 +6,7 @@ module tms_heap
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
 
   // insert queue head
   input  logic        ins_valid,
@@ -14,6 +15,7 @@ module tms_heap
 
   // pop issue
   input  logic        pop,
+  input  logic        insert_hold,
   output logic        pop_ready,
 
   // head
@@ -93,7 +95,7 @@ module tms_heap
 
   assign root_valid   = (free_count != 8'd255);
   assign replace      = pop & replace_pending;
-  assign start_insert = idle & ins_valid & ~pop;
+  assign start_insert = idle & ins_valid & ~pop & ~insert_hold;
   assign start        = pop | start_insert;
 
   assign ins_take     = start_insert | replace;
@@ -116,9 +118,21 @@ module tms_heap
   assign root_forward    = stage_run[2] & (stage_node[2][1] == next_node[0][0]);
   assign next_smaller[0] = root_forward ? parent_smaller[2] : smaller_bits[1][6'(next_node[0][0])];
 
-  always_ff @(posedge clk) begin
-    if (start)
-      root_entry <= pop ? after_entry : (root_select ? root_entry : ins_entry);
+  // the root changes on a pop or on an insert of an older entry
+  logic root_write;
+  logic root_clk;
+
+  assign root_write = pop | (start_insert & ~root_select);
+
+  tms_clock_gate root_gate (
+    .clk         (clk),
+    .enable      (root_write),
+    .test_enable (test_enable),
+    .gclk        (root_clk)
+  );
+
+  always_ff @(posedge root_clk) begin
+    root_entry <= pop ? after_entry : ins_entry;
   end
 
   always_ff @(posedge clk) begin
@@ -218,12 +232,32 @@ module tms_heap
     assign self_index = stage_node[j][j-1:0];
     assign written    = write_word[j];
 
-    always_ff @(posedge clk) begin
-      if (stage_run[j]) begin
-        entry[self_index] <= written.entry;
-        left[self_index]  <= written.left[WIDTH-1:0];
-        right[self_index] <= written.right[WIDTH-1:0];
+    // one clock gate per node
+    for (genvar n = 0; n < 2 ** j; n++) begin : node
+      logic             write;
+      logic             node_clk;
+      heap_entry_t      node_entry;
+      logic [WIDTH-1:0] node_left;
+      logic [WIDTH-1:0] node_right;
+
+      assign write = stage_run[j] & (self_index == n);
+
+      tms_clock_gate gate (
+        .clk         (clk),
+        .enable      (write),
+        .test_enable (test_enable),
+        .gclk        (node_clk)
+      );
+
+      always_ff @(posedge node_clk) begin
+        node_entry <= written.entry;
+        node_left  <= written.left[WIDTH-1:0];
+        node_right <= written.right[WIDTH-1:0];
       end
+
+      assign entry[n] = node_entry;
+      assign left[n]  = node_left;
+      assign right[n] = node_right;
     end
 
     // both children of the stage j-1 node, then ordered by the stage node

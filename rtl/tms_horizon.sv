@@ -22,8 +22,9 @@ module tms_horizon
   input  logic [CHANNEL_BITS-1:0]                 header_channel,
   input  logic                                    header_advance,
   input  logic                                    header_late,
+  input  logic                                    late_check,
 
-  // enable handling
+  // enable and late-data handling
   output logic                                    enable_block,
   output logic                                    enable_block_next,
   output logic                                    hold,
@@ -41,6 +42,9 @@ module tms_horizon
 
   // A new row reaches the registered minimum three cycles after its write
   localparam int HOLD_CYCLES = 3;
+
+  // Late data reaches the registered P three cycles after its check
+  localparam int LATE_HOLD_CYCLES = 2;
 
   logic [CHANNELS-1:0]                row_enabled;
   logic [CHANNELS-1:0][TIME_BITS-1:0] row;
@@ -252,8 +256,10 @@ module tms_horizon
   end
 
   // =========================================================================
-  // Design-time hold after an enable
+  // Design-time hold after an enable or late data
   // =========================================================================
+  // Late data is keyed D + 1 before P shows it, so D holds in the check
+  // cycle and in the two cycles after it.
   logic [1:0] hold_count;
   logic       unfilled;
 
@@ -264,11 +270,13 @@ module tms_horizon
       hold_count <= '0;
     else if (unfilled)
       hold_count <= 2'(HOLD_CYCLES);
+    else if (late_check)
+      hold_count <= 2'(LATE_HOLD_CYCLES);
     else if (hold_count != 2'd0)
       hold_count <= hold_count - 1'b1;
   end
 
-  assign hold = unfilled | (hold_count != 2'd0);
+  assign hold = unfilled | late_check | (hold_count != 2'd0);
 
   // =========================================================================
   // Minimum in three stages

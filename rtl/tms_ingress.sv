@@ -30,6 +30,7 @@ module tms_ingress
   output logic [CHANNEL_BITS-1:0]             header_channel,
   output logic                                header_advance,
   output logic                                header_late,
+  output logic                                late_check,
 
   // slot allocators
   input  logic [GROUPS-1:0]                   slot_valid,
@@ -335,6 +336,7 @@ module tms_ingress
   assign header_channel = in_channel;
   assign header_advance = in_kind == KIND_ADVANCE;
   assign header_late    = late & (in_kind == KIND_DATA);
+  assign late_check     = in_valid & is_data & late;
 
   assign in_pending.valid = in_valid & is_data;
   assign in_pending.key   = in_key;

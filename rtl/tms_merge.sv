@@ -12,6 +12,7 @@ module tms_merge
   input  heap_entry_t [GROUPS-1:0]   head,
   input  logic [GROUPS-1:0]          pop_ready,
   output logic [GROUPS-1:0]          pop,
+  output logic [GROUPS-1:0]          insert_hold,
 
   // release bounds
   input  pending_t                   q,
@@ -108,6 +109,36 @@ module tms_merge
     end
   end
 
+  // =========================================================================
+  // Insert hold
+  // =========================================================================
+  // The heap expected to hold the oldest eligible head in the next cycle
+  // keeps its queued entry for a replace instead of starting an insert,
+  // because an insert would leave it busy for the pop. Without a credit no
+  // pop follows, so inserts go on while the output stalls.
+  logic [GROUPS-1:0][2:0] older;
+  logic [GROUPS-1:0]      second;
+
+  // heads older than each head, from the six compares
+  assign older[0] = {take_1, root_take[0][0], root_take[0][1]};
+  assign older[1] = {~take_1, root_take[1][0], root_take[1][1]};
+  assign older[2] = {~root_take[0][0], ~root_take[1][0], take_3};
+  assign older[3] = {~root_take[0][1], ~root_take[1][1], ~take_3};
+
+  for (genvar i = 0; i < GROUPS; i++) begin : rank
+    assign second[i] = (older[i] == 3'b001) | (older[i] == 3'b010) | (older[i] == 3'b100);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      insert_hold <= '0;
+    else
+      insert_hold <= (issue ? second : winner) & eligible & {GROUPS{credit_ok}};
+  end
+
+  // =========================================================================
+  // Pop
+  // =========================================================================
   always_ff @(posedge clk) begin
     if (rst)
       pop <= '0;

@@ -38,6 +38,8 @@ module tms_ahb_tb #(
     check_t      check;
     bit          zero_wait;
     bit          cut;
+    int          pin_epoch;
+    int          slave_epoch;
     longint      dtime_start;
     bit          ready_at_address;
     int          waits;
@@ -311,7 +313,9 @@ module tms_ahb_tb #(
   transfer_t   issue_queue [$];
   transfer_t   address_item;
   transfer_t   data_item;
+  int          pin_epoch = 0;
   bit          address_valid = 1'b0;
+  logic        address_live;
   bit          data_valid    = 1'b0;
   logic        other_ready   = 1'b1;
   int          completed     = 0;
@@ -321,8 +325,15 @@ module tms_ahb_tb #(
   logic        last_hreadyout;
   int          other_stall_percent = 40;
 
-  assign ahb_hsel   = address_valid & address_item.ours;
-  assign ahb_htrans = address_valid ? 2'b10 : 2'b00;
+  always @(negedge fabric_rst_n) begin
+    pin_epoch++;
+  end
+
+  // A reset at the pin resets the master too, so an address phase that it
+  // meets turns IDLE.
+  assign address_live = address_valid & fabric_rst_n & (address_item.pin_epoch == pin_epoch);
+  assign ahb_hsel     = address_live & address_item.ours;
+  assign ahb_htrans   = address_live ? 2'b10 : 2'b00;
   assign ahb_haddr  = address_item.addr;
   assign ahb_hwrite = address_item.write;
   assign ahb_hsize  = address_item.size;
@@ -451,12 +462,26 @@ module tms_ahb_tb #(
     end
   endtask
 
-  // Transfers that meet a fabric reset are cut and not checked.
+  // A transfer is cut, and not checked, when the pin falls before its address
+  // phase is taken, when the slave enters reset during its data phase, or
+  // when the pin is low as it ends. The master starts again in the first
+  // cycle after the pin rises, while the slave may still be in reset behind
+  // its synchronizer, and such a transfer is checked.
+  int   slave_epoch = 0;
+  logic slave_early_last;
+
+  always @(posedge fabric_clk) begin
+    if (fabric_rst_early && !slave_early_last) begin
+      slave_epoch++;
+    end
+    slave_early_last <= fabric_rst_early;
+  end
+
   always @(posedge fabric_clk) begin
     transfer_t next_address;
     transfer_t next_data;
     bit        reset_active;
-    reset_active = !fabric_rst_n || fabric_rst || fabric_rst_early;
+    reset_active = !fabric_rst_n || (data_valid && data_item.slave_epoch != slave_epoch);
     if (ahb_hready) begin
       if (data_valid) begin
         if (!reset_active) begin
@@ -467,12 +492,14 @@ module tms_ahb_tb #(
       end
       next_data                  = address_item;
       next_data.ready_at_address = slave.ready;
-      next_data.cut              = next_data.cut | reset_active;
+      next_data.cut              = next_data.cut | !fabric_rst_n | (address_item.pin_epoch != pin_epoch);
+      next_data.slave_epoch      = slave_epoch;
       data_valid <= address_valid;
       data_item  <= next_data;
-      if (issue_queue.size() != 0 && !master_hold && fabric_rst_n && !fabric_rst_early) begin
+      if (issue_queue.size() != 0 && !master_hold && fabric_rst_n) begin
         next_address             = issue_queue.pop_front();
         next_address.dtime_start = longint'(dtime);
+        next_address.pin_epoch   = pin_epoch;
         address_item  <= next_address;
         address_valid <= 1'b1;
       end else begin
@@ -528,6 +555,7 @@ module tms_ahb_tb #(
   logic [31:0] rdata_last;
   logic        error_last;
   logic        fabric_early_last;
+  logic        fabric_pin_low_last;
   bit          monitor_on = 1'b0;
 
   always @(posedge core_clk) begin
@@ -552,11 +580,12 @@ module tms_ahb_tb #(
   end
 
   always @(posedge fabric_clk) begin
-    if (monitor_on && fabric_early_last && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+    if (monitor_on && fabric_early_last && fabric_pin_low_last && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
       errors++;
       $display("ERROR %0t: hreadyout %b hresp %b during fabric reset", $time, ahb_hreadyout, ahb_hresp);
     end
-    fabric_early_last <= fabric_rst_early;
+    fabric_early_last   <= fabric_rst_early;
+    fabric_pin_low_last <= !fabric_rst_n;
   end
 
   // ==========================================================================

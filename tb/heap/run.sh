@@ -8,7 +8,11 @@ set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${HEAP_BUILD:-$root/build/heap/tb}
 seed=${SEED:-1}
+cells=${FLOW_HOME:?FLOW_HOME must point to the flow with the asap7 platform}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+test -f "$cells" || { echo "FAIL tms_heap_tb: no cell models at $cells"; exit 1; }
 sources="$root/rtl/tms_pkg.sv
+         $cells
+         $root/rtl/tms_clock_gate.sv
          $root/macros/fakeregfile_32x46.v
          $root/macros/fakeregfile_64x64.v
          $root/macros/fakeregfile_128x64.v

@@ -15,22 +15,25 @@ module tms_heap_tb;
   heap_entry_t ins_entry  = '0;
   logic        ins_take;
   logic        pop        = 1'b0;
+  logic        hold       = 1'b0;
   logic        pop_ready;
   logic        head_valid;
   heap_entry_t head;
   logic        busy;
 
   tms_heap dut (
-    .clk        (clk),
-    .rst        (rst),
-    .ins_valid  (ins_valid),
-    .ins_entry  (ins_entry),
-    .ins_take   (ins_take),
-    .pop        (pop),
-    .pop_ready  (pop_ready),
-    .head_valid (head_valid),
-    .head       (head),
-    .busy       (busy)
+    .clk         (clk),
+    .rst         (rst),
+    .test_enable (1'b0),
+    .ins_valid   (ins_valid),
+    .ins_entry   (ins_entry),
+    .ins_take    (ins_take),
+    .pop         (pop),
+    .insert_hold (hold),
+    .pop_ready   (pop_ready),
+    .head_valid  (head_valid),
+    .head        (head),
+    .busy        (busy)
   );
 
   always #1 clk = ~clk;
@@ -43,6 +46,7 @@ module tms_heap_tb;
 
   int unsigned insert_percent = 0;
   int unsigned pop_percent    = 0;
+  int unsigned hold_percent   = 0;
   int unsigned reset_permille = 0;
   int unsigned key_span       = 1 << 16;
   int unsigned base_step      = 1 << 8;
@@ -155,6 +159,7 @@ module tms_heap_tb;
       model.delete();
       ins_valid <= 1'b0;
       pop       <= 1'b0;
+      hold      <= 1'b0;
     end else begin
       phase_cycles++;
 
@@ -173,8 +178,10 @@ module tms_heap_tb;
         report("insert taken without a valid entry");
       if (pop & (ins_take != (ins_valid_last & ~ins_take_last)))
         report("replace chosen against the registered queue state");
-      if (~pop & ~busy_last & ins_valid & ~ins_take)
+      if (~pop & ~busy_last & ins_valid & ~ins_take & ~hold)
         report("queued insert not started on a free cycle");
+      if (hold & ins_take & ~pop)
+        report("insert started against the insert hold");
 
       // pop or replace removes the head offered in the previous cycle
       if (pop) begin
@@ -229,6 +236,9 @@ module tms_heap_tb;
         pop <= pop_ready & head_valid & ~alternate_insert & ~ins_valid;
       else
         pop <= pop_ready & head_valid & ($urandom_range(99, 0) < pop_percent);
+
+      // insert hold, as the merge raises it for an expected pop
+      hold <= $urandom_range(99, 0) < hold_percent;
     end
 
     busy_last       <= busy & ~rst;
@@ -273,10 +283,11 @@ module tms_heap_tb;
     end
   endtask
 
-  task automatic traffic(int unsigned inserts, int unsigned pops);
+  task automatic traffic(int unsigned inserts, int unsigned pops, int unsigned holds = 0);
     alternate      = 1'b0;
     insert_percent = inserts;
     pop_percent    = pops;
+    hold_percent   = holds;
   endtask
 
   task automatic run(int unsigned cycles);
@@ -328,7 +339,7 @@ module tms_heap_tb;
     key_span  = 1 << 20;
     base_step = 1 << 12;
     for (int i = 0; i < 4 * rounds; i++) begin
-      traffic($urandom_range(100, 10), $urandom_range(100, 10));
+      traffic($urandom_range(100, 10), $urandom_range(100, 10), $urandom_range(60, 0));
       run(1000);
     end
     drain();
@@ -414,7 +425,7 @@ module tms_heap_tb;
     base_step      = 1 << 12;
     reset_permille = 2;
     for (int i = 0; i < 6 * rounds; i++) begin
-      traffic($urandom_range(100, 20), $urandom_range(100, 20));
+      traffic($urandom_range(100, 20), $urandom_range(100, 20), $urandom_range(40, 0));
       run(1000);
     end
     reset_permille = 0;
