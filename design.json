@@ -1,0 +1,100 @@
+{
+  "top": "tms",
+  "files": [
+    "rtl/tms_pkg.sv",
+    "rtl/tms_sync.sv",
+    "rtl/tms_reset_sync.sv",
+    "rtl/tms_clock_gate.sv",
+    "rtl/tms_payload_ram.sv",
+    "rtl/tms_heap_ram_32x46.sv",
+    "rtl/tms_heap_ram_64x64.sv",
+    "rtl/tms_heap_ram_128x64.sv",
+    "rtl/tms_min_stage.sv",
+    "rtl/tms_merge_node.sv",
+    "rtl/tms_slot_alloc.sv",
+    "rtl/tms_payload_bank.sv",
+    "rtl/tms_heap.sv",
+    "rtl/tms_ingress.sv",
+    "rtl/tms_merge.sv",
+    "rtl/tms_egress.sv",
+    "rtl/tms_horizon.sv",
+    "rtl/tms_dtime.sv",
+    "rtl/tms_ahb_slave.sv",
+    "rtl/tms_regs.sv",
+    "rtl/tms.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "tms_tb",
+    "files": [
+      "tb/tms_model.sv",
+      "tb/tms_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 3,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=rates +seed=2",
+      "+test=traffic +seed=3",
+      "+test=traffic +seed=4",
+      "+test=single +seed=5",
+      "+test=full +seed=6",
+      "+test=errors +seed=7",
+      "+test=latency +seed=8",
+      "+test=core_reset +seed=9",
+      "+test=fabric_reset +seed=10"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/tms_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_32x46",
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/tms_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_spread_out_rate",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Sorting of STS-XYTER2 data for microslice building for CBM experiment",
+      "Split and Merge Functions for Supporting Multiple Processing Pipelines in Mercury BLASTN"
+    ]
+  }
+}

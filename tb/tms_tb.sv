@@ -1,0 +1,1697 @@
+// ============================================================================
+// tms_tb.sv : self-checking top-level testbench of the scheduler
+// ============================================================================
+`timescale 1ns/1ps
+
+module tms_tb;
+
+  import tms_model_pkg::*;
+
+  // ==========================================================================
+  // Register map and limits
+  // ==========================================================================
+  localparam logic [11:0] REG_ID          = 12'h000;
+  localparam logic [11:0] REG_CONFIG      = 12'h004;
+  localparam logic [11:0] REG_DTIME_LO    = 12'h010;
+  localparam logic [11:0] REG_DTIME_HI    = 12'h014;
+  localparam logic [11:0] REG_OCCUPANCY   = 12'h020;
+  localparam logic [11:0] REG_ERR_KIND    = 12'h040;
+  localparam logic [11:0] REG_ERR_CHANNEL = 12'h044;
+  localparam logic [11:0] REG_ERR_ORDER   = 12'h048;
+  localparam logic [11:0] REG_ERR_FAR     = 12'h04C;
+  localparam logic [11:0] REG_LATE        = 12'h050;
+  localparam logic [11:0] REG_ENABLE0     = 12'h080;
+  localparam logic [11:0] REG_ENABLE1     = 12'h084;
+  localparam logic [11:0] REG_LOOKAHEAD   = 12'h100;
+
+  localparam logic [31:0] ID_VALUE         = 32'h544D5301;
+  localparam int          DEFAULT_CHANNELS = 32;
+  localparam real         FABRIC_PERIOD    = 5.0;
+  localparam int          AHB_TIMEOUT      = 400;
+  localparam int          AHB_WAIT_LIMIT   = 16;
+  localparam int          ADVANCE_LATENCY  = 12;
+  localparam int          WINDOW_CYCLES    = 2000;
+  localparam int          RESET_PORT_EDGES = 4;
+  localparam int          LATE_OVERTAKES   = 7;
+  localparam int          INPUT_STALL      = 16;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_LOW    = 1;
+  localparam int READY_MIXED  = 2;
+
+  localparam int PATTERN_SPREAD = 0;
+  localparam int PATTERN_SINGLE = 1;
+  localparam int PATTERN_PAIRED = 2;
+  localparam int PATTERN_RANDOM = 3;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+  logic         core_clk      = 1'b0;
+  logic         core_rst_n    = 1'b0;
+  logic         fabric_clk    = 1'b0;
+  logic         fabric_rst_n  = 1'b0;
+  logic         msg_in_valid  = 1'b0;
+  logic         msg_in_ready;
+  logic [255:0] msg_in_data   = '0;
+  logic         msg_out_valid;
+  logic         msg_out_ready = 1'b0;
+  logic [255:0] msg_out_data;
+  logic         dtime_valid;
+  logic [47:0]  dtime_value;
+  logic         ahb_hsel      = 1'b0;
+  logic [11:0]  ahb_haddr     = '0;
+  logic [1:0]   ahb_htrans    = 2'b00;
+  logic         ahb_hwrite    = 1'b0;
+  logic [2:0]   ahb_hsize     = 3'd2;
+  logic [31:0]  ahb_hwdata    = '0;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hresp;
+  logic         scan_en       = 1'b0;
+  logic         scan_mode     = 1'b0;
+  logic [15:0]  scan_in       = '0;
+  logic [15:0]  scan_out;
+
+  // Single slave, so the bus ready is the slave's own
+  assign ahb_hready = ahb_hreadyout;
+
+  tms dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .fabric_clk    (fabric_clk),
+    .fabric_rst_n  (fabric_rst_n),
+    .msg_in_valid  (msg_in_valid),
+    .msg_in_ready  (msg_in_ready),
+    .msg_in_data   (msg_in_data),
+    .msg_out_valid (msg_out_valid),
+    .msg_out_ready (msg_out_ready),
+    .msg_out_data  (msg_out_data),
+    .dtime_valid   (dtime_valid),
+    .dtime_value   (dtime_value),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+  tms_model    model;
+  string       test_name    = "traffic";
+  int unsigned seed         = 1;
+  real         core_period  = 1.25;
+  longint      cycle_limit  = 400000;
+  int          channels     = DEFAULT_CHANNELS;
+  bit          failed       = 1'b0;
+  bit          trace        = 1'b0;
+  longint      cycle        = 0;
+  realtime     core_fall    = 0.0;
+  int unsigned serial_next  = 1;
+
+  int          ready_mode   = READY_ALWAYS;
+  bit          traffic_stop = 1'b0;
+  int          traffic_busy = 0;
+  bit          stream_stop  = 1'b0;
+  int          send_wait    = 0;
+  int          ahb_waits    = 0;
+  logic [1:0]  ahb_trans    = 2'b10;
+
+  longint      in_count       = 0;
+  longint      out_count      = 0;
+  longint      last_in_cycle  = 0;
+  longint      last_out_rise  = 0;
+  longint      core_reset_edges = 0;
+  longint      reset_ready_cycle    = 0;
+  longint      reset_first_in_cycle = 0;
+  bit          after_reset    = 1'b0;
+  bit          started        = 1'b0;
+  bit          dtime_seen     = 1'b0;
+  longint      dtime_prev     = 0;
+  bit          out_hold       = 1'b0;
+  logic [255:0] out_hold_data = '0;
+  bit          out_valid_prev = 1'b0;
+  bit          in_ready_prev  = 1'b0;
+  longint      delivered_keys [$];
+  int          outstanding_peak [4];
+  int unsigned late_serials [$];
+  int          input_stall  = 0;
+  bit          enable_writing = 1'b0;
+  int          late_overtakes [int unsigned];
+
+  // ==========================================================================
+  // Failure and pass
+  // ==========================================================================
+  function automatic void fail(string reason);
+    if (!failed)
+      $display("BENCH FAIL %s (cycle %0d, %0t)", reason, cycle, $time);
+    failed = 1'b1;
+    $finish;
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  task automatic run_clocks();
+    real core_phase;
+    real fabric_phase;
+    core_phase   = $urandom_range(0, 999) * core_period / 1000.0;
+    fabric_phase = $urandom_range(0, 999) * FABRIC_PERIOD / 1000.0;
+    fork
+      begin
+        #(core_phase);
+        forever begin
+          core_clk = 1'b1;
+          #(core_period / 2.0);
+          core_clk  = 1'b0;
+          core_fall = $realtime;
+          #(core_period / 2.0);
+        end
+      end
+      begin
+        #(fabric_phase);
+        forever begin
+          fabric_clk = 1'b1;
+          #(FABRIC_PERIOD / 2.0);
+          fabric_clk = 1'b0;
+          #(FABRIC_PERIOD / 2.0);
+        end
+      end
+    join_none
+  endtask
+
+  // ==========================================================================
+  // Monitor of the message and design-time ports
+  // ==========================================================================
+  always @(posedge core_clk) begin
+    string    problem;
+    longint   dtime_now;
+    outcome_t outcome;
+
+    cycle++;
+    if (cycle > cycle_limit)
+      fail($sformatf("watchdog: %0d cycles", cycle_limit));
+
+    // core reset at the pin
+    if (!core_rst_n)
+      core_reset_edges++;
+    else
+      core_reset_edges = 0;
+
+    // Two synchronizer flops take the pin at edges 1 and 2 and the port flops
+    // clear at edge 3, so from edge 4 on no port may offer or take a transfer.
+    if (core_reset_edges >= RESET_PORT_EDGES) begin
+      if (msg_in_ready)
+        fail("msg_in_ready high during core reset");
+      if (msg_out_valid)
+        fail("msg_out_valid high during core reset");
+      if (dtime_valid)
+        fail("dtime_valid high during core reset");
+      if (core_reset_edges >= RESET_PORT_EDGES + 2 && dtime_value != 0)
+        fail($sformatf("dtime_value %0d during core reset", dtime_value));
+      if (core_reset_edges == RESET_PORT_EDGES) begin
+        started = 1'b1;
+        model.reset();
+        late_serials.delete();
+        late_overtakes.delete();
+        reset_ready_cycle    = 0;
+        reset_first_in_cycle = 0;
+        after_reset = 1'b1;
+        dtime_seen  = 1'b0;
+      end
+    end
+
+    // Outputs are judged only once the first reset has acted
+    if (!started) begin
+      out_hold       = 1'b0;
+      out_valid_prev = msg_out_valid;
+      in_ready_prev  = msg_in_ready;
+    end else begin
+
+      // design time
+      dtime_now = longint'(dtime_value);
+      if (dtime_valid && core_reset_edges == 0) begin
+        if (dtime_seen && (dtime_now < dtime_prev || dtime_now > dtime_prev + 1))
+          fail($sformatf("design time moved from %0d to %0d", dtime_prev, dtime_now));
+        if (!dtime_seen && after_reset && dtime_now > 64)
+          fail($sformatf("design time %0d after core reset", dtime_now));
+        if (dtime_now >= model.min_bound())
+          fail($sformatf("design time %0d reached undelivered message time %0d", dtime_now, model.min_bound()));
+        if (dtime_now >= model.hmin())
+          fail($sformatf("design time %0d not below horizon minimum %0d", dtime_now, model.hmin()));
+        dtime_seen  = 1'b1;
+        dtime_prev  = dtime_now;
+        after_reset = 1'b0;
+      end else if (!dtime_valid && dtime_seen && core_reset_edges == 0) begin
+        fail("dtime_valid fell outside core reset");
+      end
+
+      // input handshake
+      if (msg_in_ready && !in_ready_prev && reset_ready_cycle == 0)
+        reset_ready_cycle = cycle;
+      if (msg_in_valid && msg_in_ready && reset_first_in_cycle == 0)
+        reset_first_in_cycle = cycle;
+      in_ready_prev = msg_in_ready;
+      if (msg_in_valid && msg_in_ready) begin
+        outcome = model.accept(msg_in_data, dtime_valid ? dtime_now : 0);
+        if (outcome == OUTCOME_LATE) begin
+          late_serials.push_back(message_serial(msg_in_data));
+          late_overtakes[message_serial(msg_in_data)] = 0;
+        end
+        if (trace)
+          $display("trace %0d in serial %0d time %0d channel %0d kind %0d: %s, D %0d", cycle, message_serial(msg_in_data),
+                   message_time(msg_in_data), message_channel(msg_in_data), message_kind(msg_in_data), outcome.name(), dtime_now);
+        in_count++;
+        last_in_cycle = cycle;
+      end
+
+      // msg_in_ready may stay low only while a group is full, a horizon is
+      // written for an enable, or the core is not yet ready
+      if (msg_in_valid && !msg_in_ready && core_reset_edges == 0 && reset_ready_cycle != 0 && !enable_writing) begin
+        bit group_full;
+        group_full = 1'b0;
+        for (int g = 0; g < 4; g++)
+          if (model.outstanding[g] >= GROUP_LIMIT - 1)
+            group_full = 1'b1;
+        input_stall = group_full ? 0 : input_stall + 1;
+        if (input_stall > INPUT_STALL)
+          fail($sformatf("msg_in_ready low %0d cycles with undelivered messages per group at %0d %0d %0d %0d",
+                         input_stall, model.outstanding[0], model.outstanding[1], model.outstanding[2], model.outstanding[3]));
+      end else begin
+        input_stall = 0;
+      end
+
+      // output handshake
+      if (out_hold && core_reset_edges == 0) begin
+        if (!msg_out_valid)
+          fail("msg_out_valid fell before its handshake");
+        else if (msg_out_data !== out_hold_data)
+          fail("msg_out_data changed before its handshake");
+      end
+      if (msg_out_valid && !out_valid_prev)
+        last_out_rise = cycle;
+      if (msg_out_valid && msg_out_ready) begin
+        longint key;
+        bit     order_break;
+        key         = -1;
+        order_break = 1'b0;
+        if (model.pending.exists(message_serial(msg_out_data))) begin
+          key         = model.pending[message_serial(msg_out_data)].key;
+          order_break = !model.pending[message_serial(msg_out_data)].ordinary && !model.pending[message_serial(msg_out_data)].late;
+        end
+        if (trace)
+          $display("trace %0d out serial %0d time %0d channel %0d key %0d, D %0d", cycle, message_serial(msg_out_data),
+                   message_time(msg_out_data), message_channel(msg_out_data), key, dtime_now);
+        problem = model.deliver(msg_out_data);
+        if (problem != "")
+          fail(problem);
+        if (!order_break)
+          delivered_keys.push_back(key);
+
+        // Late data goes in the order of its key. Newer messages may still leave
+        // first if they were decided before its key reached Q: four in the
+        // output register and skid, and three decisions during the Q stages.
+        for (int k = late_serials.size() - 1; k >= 0; k--) begin
+          int unsigned serial;
+          serial = late_serials[k];
+          if (serial == message_serial(msg_out_data)) begin
+            late_serials.delete(k);
+            late_overtakes.delete(serial);
+          end else if (model.pending.exists(serial) && key > model.pending[serial].key + 1) begin
+            late_overtakes[serial]++;
+            if (late_overtakes[serial] > LATE_OVERTAKES)
+              fail($sformatf("%0d newer messages delivered ahead of late message serial %0d keyed at most %0d",
+                             late_overtakes[serial], serial, model.pending[serial].key + 1));
+          end
+        end
+        out_count++;
+      end
+      for (int g = 0; g < 4; g++)
+        if (model.outstanding[g] > outstanding_peak[g])
+          outstanding_peak[g] = model.outstanding[g];
+      out_hold       = msg_out_valid && !msg_out_ready;
+      out_hold_data  = msg_out_data;
+      out_valid_prev = msg_out_valid;
+    end
+  end
+
+  // ==========================================================================
+  // Output ready patterns
+  // ==========================================================================
+  initial begin
+    int segment_kind;
+    int segment_left;
+    int pulse_gap;
+    segment_kind = 0;
+    segment_left = 0;
+    pulse_gap    = 4;
+    forever begin
+      @(negedge core_clk);
+      case (ready_mode)
+        READY_ALWAYS: msg_out_ready <= 1'b1;
+        READY_LOW:    msg_out_ready <= 1'b0;
+        default: begin
+          if (segment_left == 0) begin
+            segment_kind = $urandom_range(0, 3);
+            case (segment_kind)
+              0: segment_left = $urandom_range(50, 300);
+              1: segment_left = $urandom_range(10, 120);
+              2: segment_left = $urandom_range(60, 200);
+              default: segment_left = $urandom_range(50, 150);
+            endcase
+            pulse_gap = $urandom_range(2, 12);
+          end
+          segment_left--;
+          case (segment_kind)
+            0: msg_out_ready <= 1'b0;
+            1: msg_out_ready <= 1'b1;
+            2: msg_out_ready <= (segment_left % pulse_gap) == 0;
+            default: msg_out_ready <= 1'($urandom_range(0, 1));
+          endcase
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Message helpers
+  // ==========================================================================
+  function automatic logic [255:0] make_message(longint time_value, int channel, int kind);
+    logic [255:0] data;
+    for (int w = 0; w < 8; w++)
+      data[w*32 +: 32] = $urandom;
+    data[47:0]  = time_value[47:0];
+    data[53:48] = channel[5:0];
+    data[55:54] = kind[1:0];
+    data[95:64] = serial_next;
+    serial_next++;
+    return data;
+  endfunction
+
+  // Bench threads drive and sample on falling edges: a thread woken by a
+  // rising edge can see flops already updated by it, and only the monitor
+  // samples rising edges.
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic align_core();
+    if ($realtime != core_fall)
+      @(negedge core_clk);
+  endtask
+
+  task automatic send(logic [255:0] data);
+    int waited;
+    waited = 0;
+    align_core();
+    msg_in_valid <= 1'b1;
+    msg_in_data  <= data;
+    while (!msg_in_ready) begin
+      waited++;
+      @(negedge core_clk);
+    end
+    @(negedge core_clk);
+    msg_in_valid <= 1'b0;
+    send_wait = waited;
+  endtask
+
+  task automatic send_expect(longint time_value, int channel, int kind, outcome_t expected);
+    send(make_message(time_value, channel, kind));
+    if (model.last_outcome != expected)
+      fail($sformatf("bench set-up: message time %0d channel %0d kind %0d classed %s, meant %s (horizon %0d, D %0d)",
+                     time_value, channel, kind, model.last_outcome.name(), expected.name(), model.horizon[channel], dtime_value));
+  endtask
+
+  // Bring the horizon of a channel past a time with a time advance
+  task automatic advance(int channel, longint time_value);
+    if (model.horizon[channel] > time_value)
+      return;
+    send_expect(time_value, channel, 1, OUTCOME_ADVANCE);
+  endtask
+
+  function automatic int group_size(int group);
+    return (channels - group + 3) / 4;
+  endfunction
+
+  function automatic longint horizon_top();
+    longint top = 0;
+    for (int c = 0; c < channels; c++)
+      if (model.enabled[c] && model.horizon[c] > top)
+        top = model.horizon[c];
+    if (longint'(dtime_value) + 2 > top)
+      top = longint'(dtime_value) + 2;
+    return top;
+  endfunction
+
+  function automatic bit [63:0] all_channels();
+    bit [63:0] mask = '0;
+    for (int c = 0; c < channels; c++)
+      mask[c] = 1'b1;
+    return mask;
+  endfunction
+
+  function automatic bit [63:0] group_channels(int group);
+    bit [63:0] mask = '0;
+    for (int c = group; c < channels; c += 4)
+      mask[c] = 1'b1;
+    return mask;
+  endfunction
+
+  task automatic wait_drained(int limit, string where);
+    int waited = 0;
+    while (model.pending_count() != 0 || msg_out_valid) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("%s: %0d messages still undelivered after %0d cycles", where, model.pending_count(), limit));
+    end
+  endtask
+
+  // Bring every enabled channel to one time, so that everything held becomes eligible
+  task automatic flush(string where);
+    longint top;
+    top = horizon_top();
+    for (int c = 0; c < channels; c++)
+      if (model.enabled[c])
+        advance(c, top);
+    wait_drained(20000, where);
+  endtask
+
+  // Once nothing moves, D sits exactly one below the older of Hmin and the oldest message
+  task automatic check_settled_dtime(string where, bit exact);
+    longint expected;
+    longint previous;
+    int     still;
+    int     waited;
+    still  = 0;
+    waited = 0;
+    previous = longint'(dtime_value);
+    while (still < 30) begin
+      @(negedge core_clk);
+      still = (longint'(dtime_value) == previous) ? still + 1 : 0;
+      previous = longint'(dtime_value);
+      waited++;
+      if (waited > 100000)
+        fail($sformatf("%s: design time never settled", where));
+    end
+    expected = model.hmin();
+    if (model.min_bound() < expected)
+      expected = model.min_bound();
+    if (expected >= UNBOUNDED)
+      return;
+    expected = expected - 1;
+    if (exact && longint'(dtime_value) != expected)
+      fail($sformatf("%s: design time %0d, expected %0d", where, dtime_value, expected));
+    if (!exact && longint'(dtime_value) > expected)
+      fail($sformatf("%s: design time %0d above %0d", where, dtime_value, expected));
+  endtask
+
+  // ==========================================================================
+  // AHB-Lite master
+  // ==========================================================================
+  task automatic ahb_idle();
+    ahb_hsel   <= 1'b0;
+    ahb_htrans <= 2'b00;
+  endtask
+
+  // One single transfer. A fabric reset at the pin ends it at once, as it
+  // would reset the master.
+  task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            input logic [2:0] size, output logic [31:0] rdata, output bit error,
+                            output bit aborted);
+    int waited;
+    bit error_first;
+    waited      = 0;
+    error_first = 1'b0;
+    aborted     = 1'b0;
+    error       = 1'b0;
+    rdata       = '0;
+    @(negedge fabric_clk);
+    if (!fabric_rst_n) begin
+      aborted = 1'b1;
+      return;
+    end
+
+    // address phase, taken at the rising edge after a falling edge with hready high
+    ahb_hsel   <= 1'b1;
+    ahb_htrans <= ahb_trans;
+    ahb_haddr  <= address;
+    ahb_hwrite <= write;
+    ahb_hsize  <= size;
+    while (!ahb_hready) begin
+      @(negedge fabric_clk);
+      if (!fabric_rst_n) begin
+        ahb_idle();
+        aborted = 1'b1;
+        return;
+      end
+      waited++;
+      if (waited > AHB_TIMEOUT)
+        fail($sformatf("AHB address phase at %h not taken", address));
+    end
+    @(negedge fabric_clk);
+
+    // data phase
+    ahb_idle();
+    ahb_hwdata <= wdata;
+    ahb_waits  = 0;
+    forever begin
+      if (!fabric_rst_n) begin
+        aborted = 1'b1;
+        return;
+      end
+      if (ahb_hreadyout)
+        break;
+      if (ahb_hresp)
+        error_first = 1'b1;
+      ahb_waits++;
+      waited++;
+      if (waited > AHB_TIMEOUT)
+        fail($sformatf("AHB access at %h never completed", address));
+      @(negedge fabric_clk);
+    end
+    rdata = ahb_hrdata;
+    error = ahb_hresp;
+    if (trace)
+      $display("trace %0t ahb %s %h data %h: %s after %0d wait states", $time, write ? "write" : "read", address,
+               write ? wdata : rdata, error ? "ERROR" : "OKAY", ahb_waits);
+    @(negedge fabric_clk);
+    if (error && !error_first)
+      fail($sformatf("AHB ERROR at %h without its first cycle", address));
+    if (!error && error_first)
+      fail($sformatf("AHB response at %h started ERROR and ended OKAY", address));
+  endtask
+
+  // ID answers with no wait state, core registers with 1 to 16
+  function automatic void check_waits(logic [11:0] address);
+    if (address == REG_ID && ahb_waits != 0)
+      fail($sformatf("ID answered after %0d wait states", ahb_waits));
+    if (address != REG_ID && (ahb_waits < 1 || ahb_waits > AHB_WAIT_LIMIT))
+      fail($sformatf("register %h answered after %0d wait states", address, ahb_waits));
+  endfunction
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
+    bit error;
+    bit aborted;
+    ahb_access(1'b0, address, '0, 3'd2, value, error, aborted);
+    if (error || aborted)
+      fail($sformatf("read of %h: %s", address, aborted ? "aborted" : "ERROR response"));
+    check_waits(address);
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] unused;
+    bit          error;
+    bit          aborted;
+    ahb_access(1'b1, address, value, 3'd2, unused, error, aborted);
+    if (error || aborted)
+      fail($sformatf("write of %h: %s", address, aborted ? "aborted" : "ERROR response"));
+    check_waits(address);
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
+  endtask
+
+  task automatic reg_expect_error(input bit write, input logic [11:0] address, input logic [2:0] size, input string what);
+    logic [31:0] value;
+    bit          error;
+    bit          aborted;
+    ahb_access(write, address, 32'hFFFF_FFFF, size, value, error, aborted);
+    if (!error || aborted)
+      fail($sformatf("%s: access to %h size %0d got no ERROR response", what, address, size));
+    if (ahb_waits != 1)
+      fail($sformatf("%s: ERROR response at %h after %0d wait states", what, address, ahb_waits));
+  endtask
+
+  // IDLE and BUSY transfers: zero-wait OKAY and no effect
+  task automatic ahb_empty_transfer(input logic [1:0] trans, input logic [11:0] address);
+    @(negedge fabric_clk);
+    ahb_hsel   <= 1'b1;
+    ahb_htrans <= trans;
+    ahb_haddr  <= address;
+    ahb_hwrite <= 1'b1;
+    ahb_hsize  <= 3'd2;
+    @(negedge fabric_clk);
+    ahb_idle();
+    ahb_hwdata <= 32'hFFFF_FFFF;
+    repeat (3) begin
+      if (!ahb_hreadyout || ahb_hresp)
+        fail($sformatf("transfer type %0d at %h not answered with a zero-wait OKAY", trans, address));
+      @(negedge fabric_clk);
+    end
+  endtask
+
+  // Core registers answer ERROR until the core is ready
+  task automatic wait_core_ready();
+    logic [31:0] value;
+    bit          error;
+    bit          aborted;
+    int          tries;
+    tries = 0;
+    do begin
+      ahb_access(1'b0, REG_CONFIG, '0, 3'd2, value, error, aborted);
+      if (!aborted && (error ? ahb_waits != 1 : ahb_waits < 1 || ahb_waits > AHB_WAIT_LIMIT))
+        fail($sformatf("CONFIG answered %s after %0d wait states", error ? "ERROR" : "OKAY", ahb_waits));
+      tries++;
+
+      if (tries > 200)
+        fail("core registers never became ready");
+    end while (error || aborted);
+  endtask
+
+  // ==========================================================================
+  // Configuration
+  // ==========================================================================
+  task automatic set_lookahead(int channel, int value);
+    reg_write(REG_LOOKAHEAD + 12'(4 * channel), 32'(value));
+    model.set_lookahead(channel, value);
+  endtask
+
+  task automatic set_enables(bit [63:0] mask);
+    longint dtime_end;
+    for (int c = 0; c < channels; c++)
+      if (model.enabled[c] && !mask[c])
+        model.disable_channel(c);
+    enable_writing = 1'b1;
+    reg_write(REG_ENABLE0, mask[31:0]);
+    if (channels > 32)
+      reg_write(REG_ENABLE1, mask[63:32]);
+    enable_writing = 1'b0;
+
+    dtime_end = longint'(dtime_value);
+    for (int c = 0; c < channels; c++)
+      if (mask[c] && !model.enabled[c])
+        model.enable_channel(c, dtime_end);
+  endtask
+
+  // Lookahead of every channel in the mask, written while all are disabled, then enable
+  task automatic configure(bit [63:0] mask, int value);
+    set_enables('0);
+    for (int c = 0; c < channels; c++)
+      if (mask[c] && model.lookahead[c] != value)
+        set_lookahead(c, value);
+    set_enables(mask);
+    wait_cycles(20);
+  endtask
+
+  task automatic check_counters(string where);
+    reg_expect(REG_ERR_KIND,    32'(model.errors[ERR_KIND]),    {where, " ERR_KIND"});
+    reg_expect(REG_ERR_CHANNEL, 32'(model.errors[ERR_CHANNEL]), {where, " ERR_CHANNEL"});
+    reg_expect(REG_ERR_ORDER,   32'(model.errors[ERR_ORDER]),   {where, " ERR_ORDER"});
+    reg_expect(REG_ERR_FAR,     32'(model.errors[ERR_FAR]),     {where, " ERR_FAR"});
+    reg_expect(REG_LATE,        32'(model.errors[ERR_LATE]),    {where, " LATE"});
+  endtask
+
+  task automatic clear_counters();
+    reg_write(REG_ERR_KIND, 32'hFFFF_FFFF);
+    reg_write(REG_ERR_CHANNEL, '0);
+    reg_write(REG_ERR_ORDER, 32'h1);
+    reg_write(REG_ERR_FAR, '0);
+    reg_write(REG_LATE, '0);
+    for (int e = 0; e < 5; e++)
+      model.errors[e] = 0;
+  endtask
+
+  task automatic check_occupancy(string where);
+    for (int g = 0; g < 4; g++)
+      reg_expect(REG_OCCUPANCY + 12'(4 * g), 32'(model.outstanding[g]), $sformatf("%s OCCUPANCY%0d", where, g));
+  endtask
+
+  // ==========================================================================
+  // Traffic sources
+  // ==========================================================================
+  // Legal random traffic on the channels of the mask: data and time advances,
+  // times at or above each horizon around a shared cursor so that channels
+  // often meet on one time, and never more than 255 undelivered per group.
+  task automatic traffic(int count, bit [63:0] mask, int data_percent, int idle_percent, int late_percent = 0);
+    longint cursor;
+    int     channel;
+    int     kind;
+    longint time_value;
+    traffic_busy++;
+    cursor = horizon_top();
+    for (int n = 0; n < count && !traffic_stop; n++) begin
+      do
+        channel = $urandom_range(0, channels - 1);
+      while (!mask[channel]);
+      kind = ($urandom_range(0, 99) < data_percent) ? 0 : 1;
+      if (kind == 0 && model.outstanding[channel % 4] >= GROUP_LIMIT)
+        kind = 1;
+      if ($urandom_range(0, 9) == 0)
+        cursor += $urandom_range(1, 8);
+      time_value = cursor + (($urandom_range(0, 3) == 0) ? $urandom_range(0, 3) : 0);
+      if (time_value < model.horizon[channel])
+        time_value = model.horizon[channel];
+      if ($urandom_range(0, 99) < idle_percent)
+        wait_cycles($urandom_range(1, 4));
+
+      // now and then late data, older than anything waiting
+      if (late_percent != 0 && kind == 0 && $urandom_range(0, 99) < late_percent && longint'(dtime_value) > 40)
+        time_value = longint'(dtime_value) - $urandom_range(0, 30);
+      send(make_message(time_value, channel, kind));
+    end
+    traffic_busy--;
+  endtask
+
+  // Back-to-back data with times rising by one in the group order of the pattern
+  task automatic stream(int pattern, longint base);
+    int     index [4];
+    int     group;
+    int     channel;
+    longint n;
+    for (int g = 0; g < 4; g++)
+      index[g] = 0;
+    n = 0;
+    while (!stream_stop) begin
+      case (pattern)
+        PATTERN_SPREAD: group = int'(n % 4);
+        PATTERN_SINGLE: group = 0;
+        PATTERN_PAIRED: group = int'((n / 2) % 4);
+        default:        group = $urandom_range(0, 3);
+      endcase
+      channel = group + 4 * (index[group] % group_size(group));
+      index[group]++;
+      send(make_message(base + n, channel, 0));
+      n++;
+    end
+  endtask
+
+  function automatic int min_group_size();
+    int size = 64;
+    for (int g = 0; g < 4; g++)
+      if (group_size(g) < size)
+        size = group_size(g);
+    return size;
+  endfunction
+
+  // Rates over a steady window, output always ready
+  task automatic measure(int pattern, int warm_up, int window, output int in_rate, output int out_rate);
+    longint in_start;
+    longint out_start;
+    longint base;
+    base        = horizon_top() + 4;
+    ready_mode  = READY_ALWAYS;
+    stream_stop = 1'b0;
+    fork
+      stream(pattern, base);
+    join_none
+    wait_cycles(warm_up);
+    @(negedge core_clk);
+    in_start  = in_count;
+    out_start = out_count;
+    repeat (window) @(negedge core_clk);
+    in_rate  = int'((in_count - in_start) * 1000 / window);
+    out_rate = int'((out_count - out_start) * 1000 / window);
+    stream_stop = 1'b1;
+    while (msg_in_valid)
+      @(negedge core_clk);
+    wait_cycles(2);
+  endtask
+
+  // ==========================================================================
+  // Start-up
+  // ==========================================================================
+  task automatic start_up();
+    logic [31:0] value;
+    wait_cycles(8);
+    #(core_period * $urandom_range(5, 95) / 100.0);
+    core_rst_n = 1'b1;
+    repeat (6) @(negedge fabric_clk);
+    #(FABRIC_PERIOD * $urandom_range(5, 95) / 100.0);
+    fabric_rst_n = 1'b1;
+    repeat (8) @(negedge fabric_clk);
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    wait_core_ready();
+    reg_read(REG_CONFIG, value);
+    channels = int'(value[5:0]);
+    if (channels < 4 || channels > 40)
+      fail($sformatf("CONFIG reports %0d channels", channels));
+    model = new(channels);
+    wait_cycles(4);
+    if (!dtime_valid || !msg_in_ready)
+      fail("core ready on AHB but dtime_valid or msg_in_ready low");
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // Sustained spread traffic: throughput goals and activity for power
+  // --------------------------------------------------------------------------
+  task automatic test_workload();
+    int in_rate;
+    int out_rate;
+    configure(all_channels(), 4 * min_group_size());
+    measure(PATTERN_SPREAD, 1000, 3 * WINDOW_CYCLES, in_rate, out_rate);
+    $display("FIGURE spread_in_rate %0d", in_rate);
+    $display("FIGURE spread_out_rate %0d", out_rate);
+    flush("workload");
+    check_counters("workload");
+    check_occupancy("workload");
+    if (in_rate < 1000 || out_rate < 1000)
+      fail($sformatf("spread rates %0d in, %0d out, goal 1000", in_rate, out_rate));
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Single, paired and random group orders
+  // --------------------------------------------------------------------------
+  task automatic test_rates();
+    int in_rate;
+    int out_rate;
+    int single_in;
+    int single_out;
+
+    configure(group_channels(0), group_size(0));
+    measure(PATTERN_SINGLE, 400, WINDOW_CYCLES, single_in, single_out);
+    $display("FIGURE single_in_rate %0d", single_in);
+    $display("FIGURE single_out_rate %0d", single_out);
+    flush("single rate");
+
+    configure(all_channels(), 4 * min_group_size() - 8);
+    measure(PATTERN_PAIRED, 400, WINDOW_CYCLES, in_rate, out_rate);
+    $display("FIGURE paired_out_rate %0d", out_rate);
+    $display("rate paired_in_rate %0d", in_rate);
+    flush("paired rate");
+
+    configure(all_channels(), 1);
+    measure(PATTERN_RANDOM, 400, WINDOW_CYCLES, in_rate, out_rate);
+    $display("FIGURE random_out_rate %0d", out_rate);
+    $display("rate random_in_rate %0d", in_rate);
+    flush("random rate");
+
+    check_counters("rates");
+    check_occupancy("rates");
+    if (single_in < 500 || single_out < 500)
+      fail($sformatf("single-group rates %0d in, %0d out, goal 500", single_in, single_out));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Random legal traffic with back-pressure
+  // --------------------------------------------------------------------------
+  task automatic test_traffic(bit [63:0] mask, int count);
+    logic [31:0] value;
+    longint      dtime_start;
+    longint      dtime_end;
+
+    set_enables('0);
+    for (int c = 0; c < channels; c++)
+      if (mask[c])
+        set_lookahead(c, $urandom_range(1, 3));
+    set_enables(mask);
+    ready_mode   = READY_MIXED;
+    traffic_stop = 1'b0;
+    fork
+      traffic(count, mask, 85, 15, 3);
+
+    join_none
+
+    // status reads under traffic
+    while (traffic_busy == 0)
+      @(negedge core_clk);
+    while (traffic_busy != 0) begin
+      for (int g = 0; g < 4; g++) begin
+        outstanding_peak[g] = model.outstanding[g];
+        reg_read(REG_OCCUPANCY + 12'(4 * g), value);
+        if (value > outstanding_peak[g])
+          fail($sformatf("OCCUPANCY%0d reads %0d, more than the %0d undelivered", g, value, outstanding_peak[g]));
+        if ((group_channels(g) & mask) == 0 && value != 0)
+          fail($sformatf("OCCUPANCY%0d reads %0d with its channels disabled", g, value));
+      end
+      dtime_start = longint'(dtime_value);
+      reg_read(REG_DTIME_LO, value);
+      dtime_end = longint'(dtime_value);
+      if (longint'(value) < dtime_start[31:0] || longint'(value) > dtime_end[31:0])
+        fail($sformatf("DTIME_LO reads %0d, design time went from %0d to %0d", value, dtime_start, dtime_end));
+      reg_expect(REG_DTIME_HI, 32'(dtime_end[47:32]), "DTIME_HI");
+      wait_cycles($urandom_range(100, 400));
+    end
+
+    ready_mode = READY_ALWAYS;
+    flush("traffic");
+    check_settled_dtime("traffic", 1'b0);
+    check_counters("traffic");
+    check_occupancy("traffic");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Full heap and full banks
+  // --------------------------------------------------------------------------
+  task automatic fill_group(int group, int skip_channel, longint first_time, int count);
+    int     channel;
+    int     index;
+    index = 0;
+    for (int n = 0; n < count; n++) begin
+      do begin
+        channel = group + 4 * (index % group_size(group));
+        index++;
+      end while (channel == skip_channel);
+      send(make_message(first_time + n, channel, 0));
+      if (model.last_outcome != OUTCOME_DATA)
+        fail($sformatf("bench set-up: fill message %0d of group %0d classed %s", n, group, model.last_outcome.name()));
+      if (send_wait > 8)
+        fail($sformatf("input held %0d cycles with %0d undelivered in group %0d", send_wait, model.outstanding[group] - 1, group));
+    end
+  endtask
+
+  task automatic test_full();
+    longint base;
+    longint older_time;
+    int     limiter;
+    int     older_channel;
+    int     position;
+    int     held_cycles;
+    bit     advance_taken;
+    longint release_cycle;
+    longint out_before;
+    logic [255:0] older_message;
+    logic [255:0] advance_message;
+
+    configure(all_channels(), 1);
+    ready_mode = READY_ALWAYS;
+
+    // Full banks: every group at 255 with future times, held by channel 0
+    base = horizon_top() + 10;
+    for (int c = 1; c < channels; c++)
+      advance(c, base + 999);
+    advance(0, base + 599);
+    for (int g = 0; g < 4; g++)
+      fill_group(g, 0, base + 1000 + g * 300, GROUP_LIMIT);
+    wait_cycles(100);
+    if (out_count != 0 || model.delivered != 0)
+      fail("full banks: message released before its horizon");
+    check_occupancy("full banks");
+    check_settled_dtime("full banks", 1'b1);
+    delivered_keys.delete();
+    flush("full banks");
+    for (int k = 1; k < delivered_keys.size(); k++)
+      if (delivered_keys[k] < delivered_keys[k - 1])
+        fail($sformatf("full banks: time %0d delivered after %0d", delivered_keys[k], delivered_keys[k - 1]));
+    check_occupancy("full banks drained");
+
+    // Full heap: group 0 at 255, eight entries older than the rest, then one
+    // more message, older than most, for the group and a time advance behind
+    // it. Channel 1 holds every entry back until it is disabled.
+    limiter       = 1;
+    older_channel = 8;
+    base = horizon_top() + 10;
+    for (int c = 0; c < channels; c++)
+      if (c != limiter && c != older_channel)
+        advance(c, (c % 4 == 0) ? base + 639 : base + 100000);
+    advance(older_channel, base + 699);
+    advance(limiter, base + 599);
+    fill_group(0, older_channel, base + 640, 8);
+    fill_group(0, older_channel, base + 1000, GROUP_LIMIT - 8);
+    wait_cycles(60);
+    check_occupancy("full heap");
+    check_settled_dtime("full heap", 1'b1);
+
+    older_time      = base + 700;
+    older_message   = make_message(older_time, older_channel, 0);
+    advance_message = make_message(base + 1300, 4, 1);
+    fork
+      begin
+        send(older_message);
+        send(advance_message);
+      end
+    join_none
+
+    // The input holds while the group is full
+    out_before  = out_count;
+    held_cycles = 0;
+    repeat (300) begin
+      @(negedge core_clk);
+      if (msg_in_valid && !msg_in_ready)
+        held_cycles++;
+    end
+    advance_taken = model.horizon[4] > base + 1300;
+    if (advance_taken)
+      fail("full heap: time advance taken behind a message for the full group");
+    if (held_cycles < 290)
+      fail($sformatf("full heap: input held only %0d of 300 cycles", held_cycles));
+    if (out_count != out_before)
+      fail("full heap: release while every entry is held");
+
+    // Disabling the limiter releases the older entries; the input must then resume
+    delivered_keys.delete();
+    set_enables(all_channels() & ~(64'd1 << limiter));
+    release_cycle = cycle;
+    while (msg_in_valid) begin
+      @(negedge core_clk);
+      if (cycle - release_cycle > 200)
+        fail("full heap: input still held after the group delivered");
+    end
+    flush("full heap");
+    position = -1;
+    for (int k = 0; k < delivered_keys.size(); k++)
+      if (delivered_keys[k] == older_time)
+        position = k;
+    if (position != 8)
+      fail($sformatf("full heap: held message delivered at position %0d, expected 8", position));
+    check_counters("full");
+    check_occupancy("full");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Error classes, counters and registers
+  // --------------------------------------------------------------------------
+  task automatic test_errors();
+    longint base;
+    longint out_before;
+    logic [31:0] value;
+    int     disabled_channel;
+    bit [63:0] mask;
+
+    disabled_channel = 5;
+    mask = all_channels() & ~(64'd1 << disabled_channel);
+    configure(mask, 1);
+    ready_mode = READY_ALWAYS;
+
+    // identity and map
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_CONFIG, 32'(channels), "CONFIG");
+    reg_expect(REG_ENABLE0, mask[31:0], "ENABLE0");
+
+    // D held at a known time
+    base = horizon_top() + 10;
+    for (int c = 0; c < channels; c++)
+      if (mask[c])
+        advance(c, base);
+    check_settled_dtime("errors start", 1'b1);
+    if (longint'(dtime_value) != base)
+      fail($sformatf("design time %0d, expected %0d", dtime_value, base));
+    reg_expect(REG_DTIME_LO, 32'(base), "DTIME_LO");
+    reg_expect(REG_DTIME_HI, 32'(base >> 32), "DTIME_HI");
+    model.late_slack = 0;
+
+    // kind
+    send_expect(base + 1, 0, 2, OUTCOME_KIND);
+    send_expect(base + FAR_DISTANCE, 63, 3, OUTCOME_KIND);
+
+    // channel
+    if (channels < 64)
+      send_expect(base + 1, channels, 0, OUTCOME_CHANNEL);
+    send_expect(base + 1, 63, 1, OUTCOME_CHANNEL);
+    send_expect(base + 1, disabled_channel, 0, OUTCOME_CHANNEL);
+    send_expect(base + FAR_DISTANCE + 10, disabled_channel, 0, OUTCOME_CHANNEL);
+
+    // far, then a near entry for the release below
+    send_expect(base + FAR_DISTANCE, 2, 0, OUTCOME_FAR);
+    send_expect(base + FAR_DISTANCE + 100, 6, 1, OUTCOME_FAR);
+    send_expect(base + 2, 7, 0, OUTCOME_DATA);
+
+    // order: below the horizon but after D
+    send_expect(base + 10, 0, 1, OUTCOME_ADVANCE);
+    send_expect(base + 5, 0, 0, OUTCOME_ORDER_DATA);
+    send_expect(base + 6, 0, 1, OUTCOME_ORDER_ADVANCE);
+    send_expect(base + 3, 4, 0, OUTCOME_DATA);
+    send_expect(base + 3, 4, 0, OUTCOME_ORDER_DATA);
+
+    // late: at D, one below D and far below D; an advance at D breaks the horizon
+    send_expect(base - 1, 9, 0, OUTCOME_LATE);
+    send_expect(0, 10, 0, OUTCOME_LATE);
+    send_expect(base, 11, 0, OUTCOME_LATE);
+    send_expect(base, 12, 1, OUTCOME_ORDER_ADVANCE);
+
+    wait_cycles(60);
+    if (out_count != 0)
+      fail("errors: release before the horizon passed");
+    check_occupancy("errors");
+    check_counters("errors");
+    reg_expect(REG_DTIME_LO, 32'(base), "DTIME_LO with late data held");
+
+    // release: late data first at D+1, then in time order, and D resumes
+    delivered_keys.delete();
+    for (int c = 0; c < channels; c++)
+      if (mask[c])
+        advance(c, base + 20);
+    wait_drained(400, "errors");
+    if (delivered_keys.size() != 5)
+      fail($sformatf("errors: %0d messages delivered in time order, expected 5", delivered_keys.size()));
+    for (int k = 1; k < delivered_keys.size(); k++)
+      if (delivered_keys[k] < delivered_keys[k - 1])
+        fail($sformatf("errors: key %0d delivered after %0d", delivered_keys[k], delivered_keys[k - 1]));
+    check_settled_dtime("errors after release", 1'b1);
+    model.late_slack = 4;
+
+    // read-clear counters
+    check_counters("errors again");
+    clear_counters();
+    check_counters("errors cleared");
+
+    // lookahead: 0 stores 1, writes while enabled are ignored, 16 bits kept
+    reg_write(REG_LOOKAHEAD + 12'(4 * disabled_channel), 32'd0);
+    reg_expect(REG_LOOKAHEAD + 12'(4 * disabled_channel), 32'd1, "lookahead 0 written");
+    reg_write(REG_LOOKAHEAD + 12'(4 * disabled_channel), 32'h0001_0007);
+    reg_expect(REG_LOOKAHEAD + 12'(4 * disabled_channel), 32'd7, "lookahead 16 bits");
+    model.set_lookahead(disabled_channel, 7);
+    reg_write(REG_LOOKAHEAD, 32'd9);
+    reg_expect(REG_LOOKAHEAD, 32'd1, "lookahead written while enabled");
+    reg_expect(REG_LOOKAHEAD + 12'(4 * (channels - 1)), 32'd1, "lookahead default");
+
+    // enable bits above the channel count read 0
+    reg_write(REG_ENABLE1, 32'hFFFF_FFFF);
+    value = (channels > 32) ? 32'((64'd1 << (channels - 32)) - 1) : 32'd0;
+    reg_expect(REG_ENABLE1, value, "ENABLE1");
+    for (int c = 32; c < channels; c++)
+      model.enable_channel(c, longint'(dtime_value));
+    for (int c = 32; c < channels; c++)
+      if (!mask[c])
+        model.disable_channel(c);
+    reg_write(REG_ENABLE1, mask[63:32]);
+
+    // transfer errors: unmapped words and sizes other than a word
+    reg_expect_error(1'b0, 12'h008, 3'd2, "unmapped");
+    reg_expect_error(1'b0, 12'h054, 3'd2, "unmapped");
+    reg_expect_error(1'b1, 12'h0FC, 3'd2, "unmapped");
+    reg_expect_error(1'b0, 12'h200, 3'd2, "unmapped");
+    reg_expect_error(1'b0, 12'hFFC, 3'd2, "unmapped");
+    reg_expect_error(1'b0, REG_ID, 3'd0, "byte read");
+    reg_expect_error(1'b0, REG_CONFIG, 3'd1, "halfword read");
+    reg_expect_error(1'b1, REG_ENABLE0, 3'd0, "byte write");
+    reg_expect_error(1'b0, REG_CONFIG, 3'd3, "doubleword read");
+    reg_expect_error(1'b0, REG_CONFIG + 12'd2, 3'd2, "unaligned read");
+    reg_expect_error(1'b1, REG_ENABLE0 + 12'd1, 3'd2, "unaligned write");
+    if (channels < 64)
+      reg_expect_error(1'b0, REG_LOOKAHEAD + 12'(4 * channels), 3'd2, "lookahead above the channels");
+    reg_expect(REG_ENABLE0, mask[31:0], "ENABLE0 after refused writes");
+    reg_expect(REG_ID, ID_VALUE, "ID after errors");
+
+    // SEQ is served as NONSEQ, IDLE and BUSY have no effect
+    ahb_trans = 2'b11;
+    reg_expect(REG_CONFIG, 32'(channels), "CONFIG by SEQ");
+    ahb_trans = 2'b10;
+    ahb_empty_transfer(2'b00, REG_ENABLE0);
+    ahb_empty_transfer(2'b01, REG_ENABLE0);
+    reg_expect(REG_ENABLE0, mask[31:0], "ENABLE0 after IDLE and BUSY");
+
+    // read-only registers ignore writes
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_CONFIG, 32'h0);
+    reg_write(REG_DTIME_LO, 32'hFFFF_FFFF);
+    reg_write(REG_DTIME_HI, 32'hFFFF_FFFF);
+    reg_write(REG_OCCUPANCY, 32'h1FF);
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    reg_expect(REG_CONFIG, 32'(channels), "CONFIG after a write");
+    reg_expect(REG_DTIME_LO, 32'(dtime_value), "DTIME_LO after a write");
+    reg_expect(REG_DTIME_HI, 32'(dtime_value >> 32), "DTIME_HI after a write");
+    reg_expect(REG_OCCUPANCY, 32'(model.outstanding[0]), "OCCUPANCY0 after a write");
+
+    // the enabled channel takes traffic at its new lookahead
+    set_enables(all_channels());
+    advance(disabled_channel, model.horizon[disabled_channel]);
+    send_expect(model.horizon[disabled_channel] - 1, disabled_channel, 0, OUTCOME_ORDER_DATA);
+    send_expect(model.horizon[disabled_channel], disabled_channel, 0, OUTCOME_DATA);
+
+    // an advance below the horizon raises nothing, even where its time plus lookahead is above it
+    base = model.horizon[disabled_channel];
+    for (int c = 0; c < channels; c++)
+      if (c != disabled_channel)
+        advance(c, base + 100);
+    wait_drained(400, "lookahead 7");
+    check_settled_dtime("lookahead 7", 1'b1);
+    send_expect(base - 2, disabled_channel, 1, OUTCOME_ORDER_ADVANCE);
+    check_settled_dtime("ignored advance", 1'b1);
+    flush("errors");
+
+    check_counters("errors end");
+
+    // saturation at 0xFFFF
+    for (int n = 0; n < 65536 + 3; n++)
+      send(make_message(base, 0, 2 + n % 2));
+    check_counters("saturated");
+    clear_counters();
+
+    // Window edge: an entry just inside the far limit shares a heap with a
+    // near one, which must still go first; a core reset then discards it.
+    base = horizon_top();
+    for (int c = 0; c < channels; c++)
+      advance(c, base);
+    check_settled_dtime("window edge", 1'b1);
+    send_expect(longint'(dtime_value) + FAR_DISTANCE - 1, 3, 0, OUTCOME_DATA);
+    send_expect(model.horizon[7], 7, 0, OUTCOME_DATA);
+    send_expect(base, 2, 2, OUTCOME_KIND);
+    for (int c = 0; c < channels; c++)
+      if (c != 3)
+        advance(c, base + 5);
+    wait_cycles(60);
+    if (model.pending_count() != 1 || model.outstanding[3] != 1)
+      fail("window edge: near entry not delivered ahead of the far one");
+    check_occupancy("window edge");
+    out_before = out_count;
+    @(posedge core_clk);
+    #(core_period * $urandom_range(5, 95) / 100.0);
+    core_rst_n = 1'b0;
+    wait_cycles(20);
+    #(core_period * $urandom_range(5, 95) / 100.0);
+    core_rst_n = 1'b1;
+    wait_core_ready();
+    wait_cycles(200);
+    if (out_count != out_before)
+      fail("message delivered after core reset");
+    check_counters("after reset");
+    check_occupancy("after reset");
+    reg_expect(REG_ENABLE0, '0, "ENABLE0 after reset");
+    reg_expect(REG_LOOKAHEAD + 12'(4 * disabled_channel), 32'd1, "lookahead after reset");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Time-advance latency, held output, interleaved heaps and enabling
+  // --------------------------------------------------------------------------
+  task automatic test_latency();
+    longint base;
+    int     held;
+    int     limiter;
+    int     latency;
+    int     worst;
+    longint handshake;
+    longint dtime_hold;
+    longint dtime_final;
+    int     hold_length;
+    longint previous;
+    int     late_channel;
+    int     look;
+    bit     enable_done;
+    bit     hold_seen;
+    logic [255:0] first_message;
+
+    configure(all_channels(), 1);
+    ready_mode = READY_ALWAYS;
+    worst = 0;
+
+    // Latency from a time advance to the release of a held head
+    for (int iteration = 0; iteration < 8; iteration++) begin
+      limiter = $urandom_range(0, channels - 1);
+      do
+        held = $urandom_range(0, channels - 1);
+      while (held == limiter);
+      base = horizon_top() + 10;
+      for (int c = 0; c < channels; c++)
+        if (c != limiter && c != held)
+          advance(c, base + 200);
+      advance(held, base + 4);
+      advance(limiter, base);
+      send_expect(base + 5, held, 0, OUTCOME_DATA);
+      for (int extra = 0; extra < iteration % 4; extra++)
+        send_expect(base + 6 + extra, held, 0, OUTCOME_DATA);
+      wait_cycles(30 + iteration);
+      if (msg_out_valid)
+        fail("latency: held head released early");
+      advance(limiter, base + 10);
+      handshake = last_in_cycle;
+      while (!msg_out_valid) begin
+        @(negedge core_clk);
+        if (cycle - handshake > 100)
+          fail("latency: held head never released");
+      end
+      @(negedge core_clk);
+      latency = int'(last_out_rise - handshake);
+      if (latency > worst)
+        worst = latency;
+      if (latency > ADVANCE_LATENCY)
+        fail($sformatf("latency: msg_out_valid %0d cycles after the time advance, limit %0d", latency, ADVANCE_LATENCY));
+      flush("latency");
+    end
+    $display("latency advance_to_valid %0d", worst);
+
+    // One message held at the output: D stays below it until the handshake
+    limiter = 1;
+    held    = 6;
+    base = horizon_top() + 10;
+    for (int c = 0; c < channels; c++)
+      if (c != limiter && c != held)
+        advance(c, base + 200);
+    advance(held, base + 4);
+    advance(limiter, base);
+    ready_mode = READY_LOW;
+    send_expect(base + 5, held, 0, OUTCOME_DATA);
+    advance(limiter, base + 10);
+    check_settled_dtime("held output", 1'b1);
+    wait_cycles(100);
+    if (!msg_out_valid)
+      fail("held output: message not offered");
+    if (longint'(dtime_value) != base + 4)
+      fail($sformatf("held output: design time %0d, expected %0d", dtime_value, base + 4));
+    ready_mode = READY_ALWAYS;
+    wait_drained(100, "held output");
+    check_settled_dtime("held output released", 1'b1);
+
+    // Interleaved heaps: one heap with two near times, another with a later one
+    for (int iteration = 0; iteration < 6; iteration++) begin
+      int times [6];
+      int chans [6];
+      base = horizon_top() + 10;
+      limiter = 3;
+      for (int k = 0; k < 6; k++) begin
+        chans[k] = (k < 3) ? (1 + 4 * k) % channels : (4 * (k - 3)) % channels;
+        times[k] = (k < 3) ? 3 + 2 * k + $urandom_range(0, 1) : 10 + k + $urandom_range(0, 3);
+      end
+      if (iteration % 2 == 1)
+        for (int k = 0; k < 6; k++)
+          times[k] = 20 - times[k];
+      for (int c = 0; c < channels; c++)
+        if (c != limiter)
+          advance(c, base);
+      advance(limiter, base);
+      for (int k = 0; k < 6; k++)
+        send_expect(base + 1 + times[k], chans[k], 0, OUTCOME_DATA);
+      wait_cycles(40);
+      delivered_keys.delete();
+      advance(limiter, base + 40);
+      for (int c = 0; c < channels; c++)
+        if (c != limiter)
+          advance(c, base + 40);
+      wait_drained(400, "interleaved heaps");
+    end
+
+    // Enable k channels by one write while D steps every cycle: D holds at
+    // most 8 + k cycles and never passes the new horizons, and the first
+    // message goes at the earliest time that the horizon allows.
+    for (int round = 0; round < 2; round++) begin
+      int        count;
+      bit [63:0] enabling;
+      count    = (round == 0) ? 1 : 4;
+      enabling = '0;
+      flush("before enable");
+      set_enables('0);
+      look = $urandom_range(2, 4);
+      for (int k = 0; k < count; k++) begin
+        enabling[6 + 3 * k] = 1'b1;
+        set_lookahead(6 + 3 * k, look);
+      end
+      late_channel = 6;
+      wait_cycles(20);
+      previous = longint'(dtime_value);
+      wait_cycles(20);
+      if (longint'(dtime_value) != previous + 20)
+        fail($sformatf("design time moved %0d in 20 cycles with every channel disabled", longint'(dtime_value) - previous));
+      enable_done = 1'b0;
+      hold_seen   = 1'b0;
+      fork
+        begin
+          reg_write(REG_ENABLE0, enabling[31:0]);
+          enable_done = 1'b1;
+        end
+      join_none
+      previous = longint'(dtime_value);
+      while (!hold_seen) begin
+        @(negedge core_clk);
+        if (longint'(dtime_value) == previous) begin
+          hold_seen  = 1'b1;
+          dtime_hold = previous;
+        end
+        previous = longint'(dtime_value);
+        if (enable_done && !hold_seen)
+          fail("enable: design time never held after the enable");
+      end
+      hold_length = 1;
+      forever begin
+        @(negedge core_clk);
+        if (longint'(dtime_value) != dtime_hold)
+          break;
+        hold_length++;
+        if (hold_length > 8 + count)
+          fail($sformatf("enable: design time held more than %0d cycles", 8 + count));
+      end
+      while (!enable_done)
+        @(negedge core_clk);
+      check_settled_dtime("enable", 1'b0);
+      dtime_final = longint'(dtime_value);
+      if (dtime_final > dtime_hold + look || dtime_final < dtime_hold + look - 1)
+        fail($sformatf("enable: design time stopped at %0d, held at %0d with lookahead %0d", dtime_final, dtime_hold, look));
+      for (int k = 0; k < count; k++)
+        model.enable_channel(6 + 3 * k, dtime_final - look);
+      first_message = make_message(dtime_final + 1, late_channel, 0);
+      send(first_message);
+      if (model.last_outcome != OUTCOME_DATA)
+        fail($sformatf("enable: first message classed %s", model.last_outcome.name()));
+      for (int k = 1; k < count; k++)
+        advance(6 + 3 * k, dtime_final + 1);
+      wait_drained(200, "enable");
+      check_settled_dtime("enable", 1'b1);
+      $display("hold after enabling %0d channels %0d cycles", count, hold_length);
+    end
+    check_counters("latency");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset alone in mid-traffic
+  // --------------------------------------------------------------------------
+  task automatic test_core_reset();
+    int          phase;
+    int          hold;
+    logic [31:0] value;
+    bit          error;
+    bit          aborted;
+    bit          ahb_done;
+    longint      release_cycle;
+    logic [255:0] first_message;
+
+    for (int iteration = 0; iteration < 12; iteration++) begin
+      phase = iteration % 4;
+      configure(all_channels(), $urandom_range(1, 2));
+      ready_mode   = (iteration % 2 == 0) ? READY_ALWAYS : READY_MIXED;
+      traffic_stop = 1'b0;
+      fork
+        traffic(1000000, all_channels(), 85, 5);
+      join_none
+      wait_cycles($urandom_range(300, 900));
+      ahb_done = 1'b1;
+
+      // phase of the transfer when the pin falls
+      case (phase)
+        0: begin
+          while (!(msg_in_valid && msg_in_ready))
+            @(negedge core_clk);
+        end
+        1: begin
+          ready_mode = READY_LOW;
+          wait_cycles($urandom_range(10, 60));
+        end
+        2: begin
+          ahb_done = 1'b0;
+          fork
+            begin
+              logic [31:0] read_value;
+              bit          read_error;
+              bit          read_aborted;
+              ahb_access(1'b0, REG_OCCUPANCY, '0, 3'd2, read_value, read_error, read_aborted);
+              ahb_done = 1'b1;
+            end
+          join_none
+          wait_cycles($urandom_range(2, 12));
+        end
+        default: begin
+          while (!(msg_out_valid && msg_out_ready))
+            @(negedge core_clk);
+        end
+      endcase
+      traffic_stop = 1'b1;
+      @(posedge core_clk);
+      #(core_period * $urandom_range(5, 95) / 100.0);
+      core_rst_n = 1'b0;
+      hold = (iteration % 8 < 4) ? $urandom_range(4, 8) : $urandom_range(60, 120);
+      wait_cycles(hold);
+
+      // core registers answer ERROR during a long reset, ID answers
+      if (hold >= 60) begin
+        while (!ahb_done)
+          @(negedge core_clk);
+        repeat (6) @(negedge fabric_clk);
+        if (!core_rst_n) begin
+          reg_expect_error(1'b0, REG_ENABLE0, 3'd2, "core reset");
+          reg_expect_error(1'b1, REG_LOOKAHEAD, 3'd2, "core reset");
+          reg_expect(REG_ID, ID_VALUE, "ID during core reset");
+        end
+        wait_cycles(4);
+      end
+
+      // A message waits at the input through the reset release
+      if (traffic_busy == 0) begin
+        first_message = make_message(5, 0, 0);
+        fork
+          send(first_message);
+        join_none
+      end
+      wait_cycles(2);
+      @(posedge core_clk);
+      #(core_period * $urandom_range(5, 95) / 100.0);
+      core_rst_n = 1'b1;
+      release_cycle = cycle;
+
+      // AHB access in the first fabric cycle after the release: ERROR until ready
+      if (ahb_done) begin
+        ahb_access(1'b0, REG_ENABLE0, '0, 3'd2, value, error, aborted);
+        if (!error && value != 0)
+          fail($sformatf("ENABLE0 reads %h after core reset", value));
+      end
+      while (msg_in_valid) begin
+        @(negedge core_clk);
+        if (cycle - release_cycle > 40)
+          fail("message at the input not taken after core reset");
+      end
+      if (reset_ready_cycle - release_cycle > 24)
+        fail($sformatf("msg_in_ready rose %0d cycles after core reset", reset_ready_cycle - release_cycle));
+      if (reset_first_in_cycle != reset_ready_cycle)
+        fail("message offered through the reset not taken in the first ready cycle");
+      while (traffic_busy != 0 || !ahb_done)
+        @(negedge core_clk);
+      wait_core_ready();
+      if (model.errors[ERR_CHANNEL] != 1)
+        fail("bench set-up: first message after reset not on a disabled channel");
+      ready_mode = READY_ALWAYS;
+      wait_cycles(50);
+      if (model.pending_count() != 0)
+        fail("bench set-up: pending messages after reset");
+      check_counters("after core reset");
+      check_occupancy("after core reset");
+      reg_expect(REG_ENABLE0, '0, "ENABLE0 after core reset");
+      reg_expect(REG_LOOKAHEAD + 12'(4 * $urandom_range(0, channels - 1)), 32'd1, "lookahead after core reset");
+      clear_counters();
+    end
+
+    configure(all_channels(), 1);
+    traffic_stop = 1'b0;
+    traffic(400, all_channels(), 90, 5);
+    flush("after resets");
+    check_counters("core reset end");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Fabric reset alone in mid-traffic
+  // --------------------------------------------------------------------------
+  task automatic test_fabric_reset();
+    int          spare;
+    int          hold;
+    int          old_value;
+    int          new_value;
+    logic [31:0] value;
+    bit          ahb_done;
+    longint      in_before;
+    longint      dtime_before;
+    bit [63:0]   mask;
+
+    spare = channels - 1;
+    mask  = all_channels() & ~(64'd1 << spare);
+    configure(mask, 1);
+    ready_mode   = READY_MIXED;
+    traffic_stop = 1'b0;
+    fork
+      traffic(1000000, mask, 80, 5);
+    join_none
+    old_value = 1;
+
+    for (int iteration = 0; iteration < 12; iteration++) begin
+      wait_cycles($urandom_range(100, 400));
+
+      new_value = $urandom_range(2, 60000);
+
+      // access in flight when the pin falls
+      ahb_done = 1'b0;
+      fork
+        begin
+          logic [31:0] read_value;
+          bit          access_error;
+          bit          access_aborted;
+          if (iteration % 2 == 0)
+            ahb_access(1'b1, REG_LOOKAHEAD + 12'(4 * spare), 32'(new_value), 3'd2, read_value, access_error, access_aborted);
+          else
+            ahb_access(1'b0, REG_DTIME_LO, '0, 3'd2, read_value, access_error, access_aborted);
+          ahb_done = 1'b1;
+        end
+      join_none
+      repeat ($urandom_range(0, 6)) @(negedge fabric_clk);
+      #(FABRIC_PERIOD * $urandom_range(5, 95) / 100.0);
+      fabric_rst_n = 1'b0;
+      while (!ahb_done)
+        @(negedge core_clk);
+
+      // the core keeps running
+      in_before    = in_count;
+      dtime_before = longint'(dtime_value);
+      hold = $urandom_range(4, 20);
+      for (int k = 0; k < hold; k++) begin
+        @(negedge fabric_clk);
+        if (k >= 3 && (!ahb_hreadyout || ahb_hresp))
+          fail("AHB slave not idle-ready during fabric reset");
+      end
+
+      if (in_count == in_before && longint'(dtime_value) == dtime_before && traffic_busy != 0)
+        fail("fabric reset stopped the core");
+
+      // release, then an access in the first fabric cycle
+      #(FABRIC_PERIOD * $urandom_range(5, 95) / 100.0);
+      fabric_rst_n = 1'b1;
+      if (iteration % 3 == 2)
+        reg_read(REG_OCCUPANCY, value);
+      else
+        reg_expect(REG_ID, ID_VALUE, "ID after fabric reset");
+      reg_read(REG_LOOKAHEAD + 12'(4 * spare), value);
+      if (value != old_value && !(iteration % 2 == 0 && value == new_value))
+        fail($sformatf("lookahead %0d after a write cut by fabric reset, was %0d, written %0d", value, old_value, new_value));
+      old_value = int'(value);
+      model.set_lookahead(spare, old_value);
+      reg_expect(REG_ENABLE0, mask[31:0], "ENABLE0 after fabric reset");
+    end
+
+    traffic_stop = 1'b1;
+    while (traffic_busy != 0)
+      @(negedge core_clk);
+    ready_mode = READY_ALWAYS;
+    flush("fabric reset");
+    check_counters("fabric reset");
+    check_occupancy("fabric reset");
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+    model = new(DEFAULT_CHANNELS);
+    run_clocks();
+    start_up();
+
+    case (test_name)
+      "workload":     test_workload();
+      "rates":        test_rates();
+      "traffic":      test_traffic(all_channels(), 15000);
+      "single":       test_traffic(group_channels($urandom_range(0, 3)), 8000);
+      "full":         test_full();
+      "errors":       test_errors();
+      "latency":      test_latency();
+      "core_reset":   test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      default:        fail({"unknown test ", test_name});
+    endcase
+
+    wait_cycles(10);
+    if (!failed) begin
+      $display("bench %s: %0d cycles, %0d messages in, %0d delivered", test_name, cycle, in_count, out_count);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
