@@ -1,0 +1,120 @@
+# ============================================================================
+# Makefile : build, flow and check targets of the scheduler
+# ============================================================================
+
+VARIANT   ?= base
+BUILD     ?= build/$(VARIANT)
+CHANNELS  ?= 32
+THREADS   ?= 8
+RTL_FILES ?= rtl/tms_pkg.sv $(filter-out rtl/tms_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# Yosys's abc hangs under a long TMPDIR
+export TMPDIR := /tmp
+export BUILD CHANNELS THREADS RTL_FILES
+
+YOSYS    := yosys
+OPENROAD := openroad -threads $(THREADS) -no_init -exit
+KLAYOUT  := klayout -zz
+
+.DELETE_ON_ERROR:
+.PHONY: all synth scan floorplan pins grid place report ci-flow check-floorplan check-floorplan-case FORCE
+all: report
+
+-include model/model.mk
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage's stamp holds the sha1 sums of its inputs, of the sections of
+# flow/settings.tcl that it reads, and of the values that steer it. It is
+# rewritten only when that content changes, so a stage runs again when its
+# inputs change, whatever their dates.
+SECTIONS = awk -v names='$(1)' 'prev ~ /^\# -{10}/ && /^\# [A-Z]/ { seen = 1; keep = index("|" names "|", "|" substr($$0, 3) "|") > 0 } !seen || keep; { prev = $$0 }' flow/settings.tcl
+
+define stamp
+$(BUILD)/$(1)/inputs.sha1: $(2) flow/settings.tcl FORCE
+	@mkdir -p $$(@D)
+	@{ sha1sum $(2); $$(call SECTIONS,Kit views|$(3)) | sha1sum; echo "$(4)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# A stage's run, with its log and run time beside its checkpoint
+define run
+	@mkdir -p $(BUILD)/$(1)
+	@echo "flow: $(1)"
+	@start=$$(date +%s); \
+	$(2) > $(BUILD)/$(1)/$(1).log 2>&1; status=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" > $(BUILD)/$(1)/runtime.txt; \
+	if [ $$status -ne 0 ]; then tail -n 30 $(BUILD)/$(1)/$(1).log; echo "flow: $(1) failed, see $(BUILD)/$(1)/$(1).log"; exit $$status; fi
+endef
+
+COMMON    := flow/views.tcl
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+$(eval $(call stamp,synth,flow/synth.tcl $(RTL_FILES),Synthesis,CHANNELS=$(CHANNELS)))
+$(BUILD)/synth/tms.v: $(BUILD)/synth/inputs.sha1
+	$(call run,synth,$(YOSYS) -c flow/synth.tcl)
+
+$(eval $(call stamp,scan,flow/scan.tcl $(COMMON) $(BUILD)/synth/tms.v,Scan))
+$(BUILD)/scan/tms.odb: $(BUILD)/scan/inputs.sha1
+	$(call run,scan,$(OPENROAD) flow/scan.tcl)
+
+$(eval $(call stamp,floorplan,flow/floorplan.tcl $(COMMON) $(BUILD)/scan/tms.odb,Floorplan))
+$(BUILD)/floorplan/tms.odb: $(BUILD)/floorplan/inputs.sha1
+	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(eval $(call stamp,pins,flow/pins.tcl flow/pin_order.csv $(COMMON) $(BUILD)/floorplan/tms.odb,Pins))
+$(BUILD)/pins/tms.odb: $(BUILD)/pins/inputs.sha1
+	$(call run,pins,$(OPENROAD) flow/pins.tcl)
+
+$(eval $(call stamp,grid,flow/grid.tcl $(COMMON) $(BUILD)/pins/tms.odb,Power grid|Floorplan))
+$(BUILD)/grid/tms.odb: $(BUILD)/grid/inputs.sha1
+	$(call run,grid,$(OPENROAD) flow/grid.tcl)
+
+$(eval $(call stamp,place,flow/place.tcl $(COMMON) $(SDC_FILES) $(BUILD)/grid/tms.odb,Synthesis|Placement))
+$(BUILD)/place/tms.odb: $(BUILD)/place/inputs.sha1
+	$(call run,place,$(OPENROAD) flow/place.tcl)
+
+$(eval $(call stamp,report,flow/report.tcl flow/picture.py $(COMMON) $(SDC_FILES) $(BUILD)/place/tms.odb,Placement))
+$(BUILD)/report/summary.txt: $(BUILD)/report/inputs.sha1
+	$(call run,report,$(OPENROAD) flow/report.tcl)
+	$(KLAYOUT) -rd def_file=$(BUILD)/report/tms.def -rd image=$(BUILD)/report/tms.png -rd width=1600 \
+	    -rd lefs="$$(cat $(BUILD)/report/lefs.txt)" -r flow/picture.py
+
+synth:     $(BUILD)/synth/tms.v
+scan:      $(BUILD)/scan/tms.odb
+floorplan: $(BUILD)/floorplan/tms.odb
+pins:      $(BUILD)/pins/tms.odb
+grid:      $(BUILD)/grid/tms.odb
+place:     $(BUILD)/place/tms.odb
+report:    $(BUILD)/report/summary.txt
+	@cat $(BUILD)/report/summary.txt
+	@cat $(BUILD)/*/runtime.txt
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check-floorplan: $(BUILD)/place/tms.odb
+	CHECK_DB=$(BUILD)/place/tms.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must reject a placed design with a turned macro, a pin on the
+# south edge and a channel without its keep-out.
+check-floorplan-case: $(BUILD)/place/tms.odb
+	@mkdir -p $(BUILD)/cases
+	CASE_IN=$(BUILD)/place/tms.odb CASE_OUT=$(BUILD)/cases/bad_floorplan.odb \
+	    $(OPENROAD) tests/cases/bad_floorplan.tcl > $(BUILD)/cases/bad_floorplan.log 2>&1
+	@if CHECK_DB=$(BUILD)/cases/bad_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	        > $(BUILD)/cases/check.log 2>&1; then \
+	    echo "check-floorplan-case: the check passed a bad floorplan"; exit 1; fi
+	@grep "^FAIL" $(BUILD)/cases/check.log
+	@for item in orientation pin_side keep_out; do \
+	    grep -q "^FAIL $$item" $(BUILD)/cases/check.log || \
+	    { echo "check-floorplan-case: no $$item failure reported"; exit 1; }; done
+	@echo "check-floorplan-case: the bad floorplan was rejected"
+
+ci-flow: place check-floorplan check-floorplan-case
+
+FORCE:

@@ -1,0 +1,116 @@
+# ============================================================================
+# settings.tcl : flow settings by stage
+# ============================================================================
+
+set design      tms
+set platform    $::env(FLOW_HOME)/platforms/asap7
+set threads     [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set channels    [expr {[info exists ::env(CHANNELS)] ? $::env(CHANNELS) : 32}]
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+set tech_lef    $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs   [list \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_names {fakeram_256x128 fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64}
+set macro_lefs  [lmap name $macro_names {string cat $platform/lef/$name.lef}]
+set macro_libs  [lmap name $macro_names {string cat $platform/lib/NLDM/$name.lib}]
+
+# Liberty of one Vt flavour at one corner (SS or FF)
+proc cell_libs {vt corner} {
+    set dir $::platform/lib/NLDM
+    return [list \
+        $dir/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz \
+        $dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
+        $dir/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz \
+        $dir/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz \
+        $dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib]
+}
+
+# LVT first: the first library read sets the SDC units (ps, fF)
+set slow_libs   [concat [cell_libs L SS] [cell_libs SL SS] [cell_libs R SS]]
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# DFFHQx4 has no scan twin, and the x1p/xp cells are barred as in the platform.
+set dont_use            {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
+set synth_vt            L
+set synth_delay_ps      1000
+set abc_driver          BUFx2_ASAP7_75t_L
+set abc_load_ff         3.898
+set tie_high            {TIEHIx1_ASAP7_75t_L H}
+set tie_low             {TIELOx1_ASAP7_75t_L L}
+set port_buffer         {BUFx2_ASAP7_75t_L A Y}
+set adder_map           $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_swap           {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_chains         16
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set utilization         0.54
+set utilization_margin  3.0
+set aspect              2.0
+set core_margin         2.16
+set row_height          0.270
+set site_width          0.054
+set site                asap7sc7p5t
+
+set payload_channel     10.0
+set heap_channel        13.0
+set macro_halo          0.54
+
+# Instance names of the macros, matched in order; the captures give the bank or
+# heap index and the half or level.
+set payload_pattern     {^group\[(\d)\]\.bank\.(low|high)\.}
+set heap_pattern        {^group\[(\d)\]\.heap\.ram_level\[(\d)\]\.}
+
+set tap_cell            TAPCELL_ASAP7_75t_L
+set tap_distance        25
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set pin_table           flow/pin_order.csv
+set north_pin_layer     M5
+set west_pin_layer      M4
+set pin_width           {M4 0.024 M5 0.024}
+set pin_depth           0.240
+# West pins stay above the payload macros, which stand flush with the south edge
+set west_pin_floor      88.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width          0.018
+set m5_width            0.120
+set m5_pitch            5.400
+set m6_width            0.288
+set m6_pitch            5.400
+set m7_width            0.544
+set m7_spacing          0.256
+set mesh_width          1.600
+set mesh_spacing        0.800
+set mesh_pitch          10.80
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set sdc_file            constraints/tms_func.sdc
+set shift_sdc_file      constraints/tms_shift.sdc
+set signal_layers       M2-M7
+set clock_layers        M4-M7
+set route_adjustment    0.25
+# Clock and scan_en nets are rebuilt later and left out of the congestion estimate
+set route_fanout_limit  1000
+set density_margin      0.08
+set cell_padding        1
+set reweight_overflow   {64}
