@@ -4,7 +4,7 @@
 
 VARIANT   ?= base
 BUILD     ?= build/$(VARIANT)
-CHANNELS  ?= 32
+CHANNELS  ?= 24
 THREADS   ?= 8
 RTL_FILES ?= rtl/tms_pkg.sv $(filter-out rtl/tms_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
@@ -17,7 +17,8 @@ OPENROAD := openroad -threads $(THREADS) -no_init -exit
 KLAYOUT  := klayout -zz
 
 .DELETE_ON_ERROR:
-.PHONY: all synth scan floorplan pins grid place report ci-flow check-floorplan check-floorplan-case FORCE
+.PHONY: all synth scan floorplan pins grid place report repair repair-report runs-picture \
+        ci ci-flow check-floorplan check-floorplan-case FORCE
 all: report
 
 -include model/model.mk
@@ -84,6 +85,16 @@ $(BUILD)/report/summary.txt: $(BUILD)/report/inputs.sha1
 	$(KLAYOUT) -rd def_file=$(BUILD)/report/tms.def -rd image=$(BUILD)/report/tms.png -rd width=1600 \
 	    -rd lefs="$$(cat $(BUILD)/report/lefs.txt)" -r flow/picture.py
 
+$(eval $(call stamp,repair,flow/repair.tcl $(COMMON) $(SDC_FILES) $(BUILD)/place/tms.odb,Synthesis|Placement))
+$(BUILD)/repair/tms.odb: $(BUILD)/repair/inputs.sha1
+	$(call run,repair,$(OPENROAD) flow/repair.tcl)
+
+$(eval $(call stamp,repair-report,flow/report.tcl flow/picture.py $(COMMON) $(SDC_FILES) $(BUILD)/repair/tms.odb,Placement))
+$(BUILD)/repair-report/summary.txt: $(BUILD)/repair-report/inputs.sha1
+	$(call run,repair-report,REPORT_STAGE=repair $(OPENROAD) flow/report.tcl)
+	$(KLAYOUT) -rd def_file=$(BUILD)/repair-report/tms.def -rd image=$(BUILD)/repair-report/tms.png -rd width=1600 \
+	    -rd lefs="$$(cat $(BUILD)/repair-report/lefs.txt)" -r flow/picture.py
+
 synth:     $(BUILD)/synth/tms.v
 scan:      $(BUILD)/scan/tms.odb
 floorplan: $(BUILD)/floorplan/tms.odb
@@ -93,6 +104,16 @@ place:     $(BUILD)/place/tms.odb
 report:    $(BUILD)/report/summary.txt
 	@cat $(BUILD)/report/summary.txt
 	@cat $(BUILD)/*/runtime.txt
+
+repair:        $(BUILD)/repair/tms.odb
+repair-report: $(BUILD)/repair-report/summary.txt
+	@cat $(BUILD)/repair-report/summary.txt
+	@cat $(BUILD)/*/runtime.txt
+
+# The placed picture is kept in runs/ for the README
+runs-picture: $(BUILD)/report/summary.txt
+	@mkdir -p runs
+	cp $(BUILD)/report/tms.png runs/tms_place.png
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -116,5 +137,38 @@ check-floorplan-case: $(BUILD)/place/tms.odb
 	@echo "check-floorplan-case: the bad floorplan was rejected"
 
 ci-flow: place check-floorplan check-floorplan-case
+
+# ----------------------------------------------------------------------------
+# Landing checks
+# ----------------------------------------------------------------------------
+# The functional checks and the flow run side by side, each into its own log,
+# and both verdicts count. The early sign-off needs the placed database, so it
+# runs only once the flow has passed.
+CI_OUT := build/ci
+
+ci:
+	@mkdir -p $(CI_OUT)
+	@start=$$(date +%s); \
+	echo "ci: function and flow started, logs in $(CI_OUT)"; \
+	signoff run signoff/tms.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/function \
+	    > $(CI_OUT)/function.log 2>&1 & function_job=$$!; \
+	$(MAKE) --no-print-directory ci-flow > $(CI_OUT)/flow.log 2>&1 & flow_job=$$!; \
+	trap 'kill $$function_job $$flow_job 2>/dev/null; exit 1' INT TERM; \
+	wait $$function_job; function_status=$$?; \
+	wait $$flow_job; flow_status=$$?; \
+	echo "ci: function exit $$function_status"; tail -n 40 $(CI_OUT)/function.log; \
+	echo "ci: flow exit $$flow_status"; tail -n 40 $(CI_OUT)/flow.log; \
+	early_status=1; \
+	if [ $$flow_status -eq 0 ]; then \
+	    signoff run signoff/tms.toml --early $(BUILD)/place/tms.odb --out $(CI_OUT)/early \
+	        > $(CI_OUT)/early.log 2>&1; early_status=$$?; \
+	    echo "ci: early exit $$early_status"; tail -n 40 $(CI_OUT)/early.log; \
+	else \
+	    echo "ci: early not run, the flow failed"; \
+	fi; \
+	verdict=PASS; \
+	if [ $$function_status -ne 0 ] || [ $$flow_status -ne 0 ] || [ $$early_status -ne 0 ]; then verdict=FAIL; fi; \
+	echo "ci: $$verdict (function $$function_status, flow $$flow_status, early $$early_status) in $$(( $$(date +%s) - start )) s"; \
+	[ $$verdict = PASS ]
 
 FORCE:

@@ -1,12 +1,12 @@
 # ============================================================================
-# report.tcl : timing, size, Vt mix and congestion after placement
+# report.tcl : timing, size, Vt mix and congestion of a stage
 # ============================================================================
-set from_stage place
+set from_stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "place"}]
 source flow/views.tcl
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
-set out   $build/report
+set out   $build/[expr {$from_stage eq "place" ? "report" : "$from_stage-report"}]
 file mkdir $out
 
 read_sdc $sdc_file
