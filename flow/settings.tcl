@@ -5,7 +5,7 @@
 set design      tms
 set platform    $::env(FLOW_HOME)/platforms/asap7
 set threads     [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
-set channels    [expr {[info exists ::env(CHANNELS)] ? $::env(CHANNELS) : 32}]
+set channels    [expr {[info exists ::env(CHANNELS)] ? $::env(CHANNELS) : 24}]
 
 # ----------------------------------------------------------------------------
 # Kit views

@@ -2,7 +2,7 @@
 // tms.sv : time-ordered message scheduler, top level
 // ============================================================================
 module tms #(
-  parameter int CHANNELS = 32
+  parameter int CHANNELS = 24
 ) (
   // clocks and resets
   input  logic         core_clk,
@@ -157,7 +157,8 @@ module tms #(
   logic [GROUPS-1:0][1:0]             slot_count;
   logic [GROUPS-1:0]                  slot_take;
   logic [GROUPS-1:0]                  bank_read;
-  logic [SLOT_BITS-1:0]               read_slot;
+  logic [GROUPS-1:0]                  slot_release;
+  logic [GROUPS-1:0][SLOT_BITS-1:0]   read_slot;
   logic [GROUPS-1:0][MSG_BITS-1:0]    read_data;
   logic [GROUPS-1:0]                  bank_write;
   logic [GROUPS-1:0][SLOT_BITS-1:0]   write_slot;
@@ -196,11 +197,11 @@ module tms #(
     .slot              (slot),
     .slot_count        (slot_count),
     .slot_take         (slot_take),
-    .bank_read         (bank_read),
+    .bank_read         (slot_release),
     .bank_write        (bank_write),
     .write_slot        (write_slot),
     .write_data        (write_data),
-    .pop               (pop),
+    .pop               (slot_release),
     .ins_valid         (ins_valid),
     .ins_entry         (ins_entry),
     .ins_take          (ins_take),
@@ -216,11 +217,16 @@ module tms #(
   // =========================================================================
   // Groups: slot allocator, payload bank and heap
   // =========================================================================
-  logic [GROUPS-1:0]         head_valid;
-  heap_entry_t [GROUPS-1:0]  head;
-  logic [GROUPS-1:0]         pop_ready;
-  logic [GROUPS-1:0]         insert_hold;
-  pending_t [GROUPS-1:0]     head_pending;
+  logic [GROUPS-1:0]                 head_valid;
+  heap_entry_t [GROUPS-1:0]          head;
+  logic [GROUPS-1:0]                 root_valid;
+  heap_entry_t [GROUPS-1:0]          root_entry;
+  logic [GROUPS-1:0]                 after_valid;
+  heap_entry_t [GROUPS-1:0]          after_entry;
+  logic [GROUPS-1:0][SLOT_BITS-1:0]  head_slot;
+  logic [GROUPS-1:0]                 insert_due;
+  logic [GROUPS-1:0]                 insert_hold;
+  pending_t [GROUPS-1:0]             head_pending;
 
   for (genvar g = 0; g < GROUPS; g++) begin : group
 
@@ -231,15 +237,15 @@ module tms #(
       .slot_valid (slot_valid[g]),
       .slot       (slot[g]),
       .slot_count (slot_count[g]),
-      .free       (bank_read[g]),
-      .free_slot  (read_slot),
+      .free       (slot_release[g]),
+      .free_slot  (read_slot[g]),
       .occupancy  (occupancy[g])
     );
 
     tms_payload_bank bank (
       .clk        (core_clk),
       .read_en    (bank_read[g]),
-      .read_slot  (read_slot),
+      .read_slot  (read_slot[g]),
       .read_data  (read_data[g]),
       .write_en   (bank_write[g]),
       .write_slot (write_slot[g]),
@@ -255,14 +261,20 @@ module tms #(
       .ins_take    (ins_take[g]),
       .pop         (pop[g]),
       .insert_hold (insert_hold[g]),
-      .pop_ready   (pop_ready[g]),
+      .pop_ready   (),
+      .insert_due  (insert_due[g]),
       .head_valid  (head_valid[g]),
       .head        (head[g]),
+      .root_valid  (root_valid[g]),
+      .root_entry  (root_entry[g]),
+      .after_valid (after_valid[g]),
+      .after_entry (after_entry[g]),
       .busy        ()
     );
 
     assign head_pending[g].valid = head_valid[g];
     assign head_pending[g].key   = head[g].key;
+    assign head_slot[g]          = head[g].slot;
   end
 
   // =========================================================================
@@ -273,16 +285,18 @@ module tms #(
   logic                       credit_ok;
   logic                       issue;
   logic [GROUPS-1:0]          issue_select;
-  logic [SLOT_BITS-1:0]       issue_slot;
   logic [KEY_BITS-1:0]        issue_key;
   pending_t [5:0]             egress_pending;
 
   tms_merge merge (
     .clk          (core_clk),
     .rst          (core_rst),
-    .head_valid   (head_valid),
     .head         (head),
-    .pop_ready    (pop_ready),
+    .root_valid   (root_valid),
+    .root_entry   (root_entry),
+    .after_valid  (after_valid),
+    .after_entry  (after_entry),
+    .insert_due   (insert_due),
     .pop          (pop),
     .insert_hold  (insert_hold),
     .q            (q),
@@ -290,7 +304,6 @@ module tms #(
     .credit_ok    (credit_ok),
     .issue        (issue),
     .issue_select (issue_select),
-    .issue_slot   (issue_slot),
     .issue_key    (issue_key)
   );
 
@@ -301,10 +314,11 @@ module tms #(
     .test_enable    (scan_en),
     .issue          (issue),
     .issue_select   (issue_select),
-    .issue_slot     (issue_slot),
+    .head_slot      (head_slot),
     .issue_key      (issue_key),
     .credit_ok      (credit_ok),
     .bank_read      (bank_read),
+    .slot_release   (slot_release),
     .read_slot      (read_slot),
     .read_data      (read_data),
     .msg_out_valid  (msg_out_valid),
@@ -349,6 +363,7 @@ module tms #(
     .clk            (core_clk),
     .rst            (core_rst),
     .rst_early      (core_rst_early),
+    .test_enable    (scan_en),
     .core_ready     (core_ready),
     .hold           (hold),
     .hmin_valid     (hmin_valid),

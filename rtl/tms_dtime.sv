@@ -7,6 +7,7 @@ module tms_dtime
   input  logic                        clk,
   input  logic                        rst,
   input  logic                        rst_early,
+  input  logic                        test_enable,
   input  logic                        core_ready,
 
   // horizon
@@ -83,7 +84,8 @@ module tms_dtime
     );
   end
 
-  tms_min_stage #(.WIDTH(KEY_BITS), .INPUTS(4)) head_stage (
+  // The heads follow the late pop flags, so their minimum takes one compare level
+  tms_min_stage #(.WIDTH(KEY_BITS), .INPUTS(4), .PARALLEL(1'b1)) head_stage (
     .clk       (clk),
     .rst       (rst),
     .in_valid  ({head_pending[3].valid, head_pending[2].valid, head_pending[1].valid, head_pending[0].valid}),
@@ -163,18 +165,42 @@ module tms_dtime
   // P holds keys within 2^22 of D, so the pending compare is a 24-bit
   // serial compare against the low bits of D + 1.
   logic step;
+  logic step_clk;
 
   assign step = ~hold & (~hmin_valid | (dtime_next < hmin)) & (~p.valid | key_older(dtime_next[KEY_BITS-1:0], p.key));
 
-  always_ff @(posedge clk) begin
+  // The step gates the clock of the three counters instead of driving 144
+  // enables, because synthesis otherwise folds it into the increment as a
+  // carry input and the late step ripples through all 48 bits.
+  tms_clock_gate step_gate (
+    .clk         (clk),
+    .enable      (step | rst),
+    .test_enable (test_enable),
+    .gclk        (step_clk)
+  );
+
+  // Both counters carry into their upper half through a flag registered one
+  // step ahead (low half all ones), so each increment is 24 bits wide.
+  localparam int HALF = TIME_BITS / 2;
+
+  logic next_carry;
+  logic far_carry;
+
+  always_ff @(posedge step_clk) begin
     if (rst) begin
       dtime_value <= '0;
       dtime_next  <= TIME_BITS'(1);
       far_limit   <= FAR_DISTANCE;
-    end else if (step) begin
-      dtime_value <= dtime_next;
-      dtime_next  <= dtime_next + 1'b1;
-      far_limit   <= far_limit + 1'b1;
+      next_carry  <= 1'b0;
+      far_carry   <= 1'b0;
+    end else begin
+      dtime_value                    <= dtime_next;
+      dtime_next[HALF-1:0]           <= dtime_next[HALF-1:0] + 1'b1;
+      dtime_next[TIME_BITS-1:HALF]   <= dtime_next[TIME_BITS-1:HALF] + HALF'(next_carry);
+      next_carry                     <= (&dtime_next[HALF-1:1]) & ~dtime_next[0];
+      far_limit[HALF-1:0]            <= far_limit[HALF-1:0] + 1'b1;
+      far_limit[TIME_BITS-1:HALF]    <= far_limit[TIME_BITS-1:HALF] + HALF'(far_carry);
+      far_carry                      <= (&far_limit[HALF-1:1]) & ~far_limit[0];
     end
   end
 

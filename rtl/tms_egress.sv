@@ -12,13 +12,14 @@ module tms_egress
   // merge
   input  logic                               issue,
   input  logic [GROUPS-1:0]                  issue_select,
-  input  logic [SLOT_BITS-1:0]               issue_slot,
+  input  logic [GROUPS-1:0][SLOT_BITS-1:0]   head_slot,
   input  logic [KEY_BITS-1:0]                issue_key,
   output logic                               credit_ok,
 
   // payload banks, and slot release at the read
   output logic [GROUPS-1:0]                  bank_read,
-  output logic [SLOT_BITS-1:0]               read_slot,
+  output logic [GROUPS-1:0]                  slot_release,
+  output logic [GROUPS-1:0][SLOT_BITS-1:0]   read_slot,
   input  logic [GROUPS-1:0][MSG_BITS-1:0]    read_data,
 
   // message out
@@ -45,11 +46,19 @@ module tms_egress
       bank_read <= issue ? issue_select : '0;
   end
 
+  // Copy of the bank read for the free maps and admission, kept without a
+  // reset so that synthesis does not merge it into the heavily loaded pop
+  // flop. It is low from the second cycle of a reset, because nothing
+  // issues while the heaps are empty, and every flop it drives is reset.
   always_ff @(posedge clk) begin
-    if (issue) begin
-      read_slot <= issue_slot;
-      read_key  <= issue_key;
-    end
+    slot_release <= issue ? issue_select : '0;
+  end
+
+  // Every bank takes its own heap's head slot in every cycle, so the late
+  // issue decision reaches only the read enables.
+  always_ff @(posedge clk) begin
+    read_slot <= head_slot;
+    read_key  <= issue_key;
   end
 
   // =========================================================================
@@ -149,13 +158,21 @@ module tms_egress
       msg_out_valid <= skid_any | data_valid;
   end
 
-  // The register loads on every free cycle, so msg_out_ready is its only
-  // enable term and no bank select reaches the 256 enables.
-  always_ff @(posedge clk) begin
-    if (out_free) begin
-      msg_out_data <= skid_any ? skid_data[skid_read] : bank_data;
-      out_key      <= skid_any ? skid_key[skid_read] : data_key;
-    end
+  // The register loads on every free cycle through one clock gate, so
+  // msg_out_ready reaches a single enable pin instead of 280 flop enables
+  // spread along the north band.
+  logic out_clk;
+
+  tms_clock_gate out_gate (
+    .clk         (clk),
+    .enable      (out_free),
+    .test_enable (test_enable),
+    .gclk        (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    msg_out_data <= skid_any ? skid_data[skid_read] : bank_data;
+    out_key      <= skid_any ? skid_key[skid_read] : data_key;
   end
 
   // =========================================================================

@@ -17,10 +17,15 @@ module tms_heap
   input  logic        pop,
   input  logic        insert_hold,
   output logic        pop_ready,
+  output logic        insert_due,
 
-  // head
+  // head, and both values it can take
   output logic        head_valid,
   output heap_entry_t head,
+  output logic        root_valid,
+  output heap_entry_t root_entry,
+  output logic        after_valid,
+  output heap_entry_t after_entry,
   output logic        busy
 );
 
@@ -68,10 +73,15 @@ module tms_heap
   node_t       ram_hold       [4:7];
   logic [63:0] smaller_bits   [0:6];
 
+  // macro read keys before the write bypass
+  logic [KEY_BITS-1:0] raw_key    [4:7];
+  logic [KEY_BITS-1:0] last_key   [4:7];
+  logic [KEY_BITS-1:0] hold_key   [4:7];
+  logic                ram_bypass [4:7];
+
   // ==========================================================================
   // Root and issue
   // ==========================================================================
-  heap_entry_t root_entry;
   logic [6:0]  root_left;
   logic [6:0]  root_right;
   logic [7:0]  free_count;
@@ -79,13 +89,10 @@ module tms_heap
   logic        idle;
   logic        replace_pending;
   logic        after_select;
-  logic        after_valid;
-  heap_entry_t after_entry;
   logic        after_select_next;
   logic        after_valid_next;
   heap_entry_t after_entry_next;
 
-  logic        root_valid;
   logic        replace;
   logic        start_insert;
   logic        start;
@@ -95,7 +102,8 @@ module tms_heap
 
   assign root_valid   = (free_count != 8'd255);
   assign replace      = pop & replace_pending;
-  assign start_insert = idle & ins_valid & ~pop & ~insert_hold;
+  assign insert_due   = idle & ins_valid & ~insert_hold;
+  assign start_insert = insert_due & ~pop;
   assign start        = pop | start_insert;
 
   assign ins_take     = start_insert | replace;
@@ -377,6 +385,11 @@ module tms_heap
     end
 
     assign read_used = bypass ? last_write_used : read_data[USED_BITS-1:0];
+
+    assign raw_key[j]    = read_data[USED_BITS-1 -: KEY_BITS];
+    assign last_key[j]   = last_write_used[USED_BITS-1 -: KEY_BITS];
+    assign hold_key[j]   = hold_used[USED_BITS-1 -: KEY_BITS];
+    assign ram_bypass[j] = bypass;
   end
 
   // ==========================================================================
@@ -437,12 +450,46 @@ module tms_heap
     assign candidate_valid = (d < 7) & (stage_insert[d] ? self_valid : child_valid[stage_smaller[d]]);
 
     // compares
+    logic candidate_older;
+
     assign select = candidate_valid
-                  & (~carry_valid | key_older(candidate.key, carry.key));
+                  & (~carry_valid | candidate_older);
     assign sibling_first_carry = sibling_valid
                                & (~carry_valid | key_older(sibling_word.entry.key, carry.key));
     assign sibling_first_candidate = sibling_valid
                                    & (~candidate_valid | key_older(sibling_word.entry.key, candidate.key));
+
+    // The macro read data is compared with the carried entry straight from
+    // the macro pins, beside a compare of the flop sources, and the bypass
+    // and operand selects pick a result. This keeps the muxes in front of
+    // the candidate off the write-data loop.
+    if (d >= 3 && d <= 6) begin : split_compare
+      logic                self_raw;
+      logic                self_raw_older;
+      logic [KEY_BITS-1:0] self_early_key;
+      logic                child_raw;
+      logic                child_raw_older;
+      logic [KEY_BITS-1:0] early_key;
+      logic                early_older;
+
+      if (d >= 4) begin : ram_self
+        assign self_raw       = stage_insert[d] & stage_node[d][0] & ~ram_bypass[d];
+        assign self_raw_older = key_older(raw_key[d], carry.key);
+        assign self_early_key = stage_node[d][0] ? last_key[d] : hold_key[d];
+      end else begin : flop_self_key
+        assign self_raw       = 1'b0;
+        assign self_raw_older = 1'b0;
+        assign self_early_key = self_word.entry.key;
+      end
+
+      assign child_raw       = ~stage_insert[d] & ~ram_bypass[d + 1];
+      assign child_raw_older = key_older(raw_key[d + 1], carry.key);
+      assign early_key       = stage_insert[d] ? self_early_key : last_key[d + 1];
+      assign early_older     = key_older(early_key, carry.key);
+      assign candidate_older = self_raw ? self_raw_older : child_raw ? child_raw_older : early_older;
+    end else begin : joint_compare
+      assign candidate_older = key_older(candidate.key, carry.key);
+    end
 
     // node write
     assign new_word.entry = select ? candidate : carry;

@@ -37,7 +37,9 @@ module tms_horizon
   output logic                                    count_order
 );
 
-  localparam int STAGE1 = (CHANNELS + 3) / 4;
+  // The first stage takes pairs straight from the array, whose rows are
+  // spread wide, and the later stages take four registered values each.
+  localparam int STAGE1 = (CHANNELS + 1) / 2;
   localparam int STAGE2 = (STAGE1 + 3) / 4;
 
   // A new row reaches the registered minimum three cycles after its write
@@ -281,19 +283,22 @@ module tms_horizon
   // =========================================================================
   // Minimum in three stages
   // =========================================================================
+  // Every live horizon lies above D and below D + 2^22 + 2^16, so the
+  // stages order them by a serial compare of the low 24 bits and pass the
+  // whole 48-bit value on.
   logic [STAGE1-1:0]                stage1_valid;
   logic [STAGE1-1:0][TIME_BITS-1:0] stage1_value;
   logic [STAGE2-1:0]                stage2_valid;
   logic [STAGE2-1:0][TIME_BITS-1:0] stage2_value;
 
   for (genvar i = 0; i < STAGE1; i++) begin : stage1
-    localparam int COUNT = (CHANNELS - 4 * i < 4) ? CHANNELS - 4 * i : 4;
+    localparam int COUNT = (CHANNELS - 2 * i < 2) ? CHANNELS - 2 * i : 2;
 
-    tms_min_stage #(.WIDTH(TIME_BITS), .INPUTS(COUNT), .SERIAL(1'b0), .PARALLEL(1'b1)) minimum (
+    tms_min_stage #(.WIDTH(TIME_BITS), .INPUTS(COUNT), .ORDER(KEY_BITS), .PARALLEL(1'b1)) minimum (
       .clk       (clk),
       .rst       (rst),
-      .in_valid  (row_enabled[4*i +: COUNT]),
-      .in_value  (row[4*i +: COUNT]),
+      .in_valid  (row_enabled[2*i +: COUNT]),
+      .in_value  (row[2*i +: COUNT]),
       .min_valid (stage1_valid[i]),
       .min_value (stage1_value[i])
     );
@@ -302,7 +307,7 @@ module tms_horizon
   for (genvar i = 0; i < STAGE2; i++) begin : stage2
     localparam int COUNT = (STAGE1 - 4 * i < 4) ? STAGE1 - 4 * i : 4;
 
-    tms_min_stage #(.WIDTH(TIME_BITS), .INPUTS(COUNT), .SERIAL(1'b0), .PARALLEL(1'b1)) minimum (
+    tms_min_stage #(.WIDTH(TIME_BITS), .INPUTS(COUNT), .ORDER(KEY_BITS), .PARALLEL(1'b1)) minimum (
       .clk       (clk),
       .rst       (rst),
       .in_valid  (stage1_valid[4*i +: COUNT]),
@@ -312,7 +317,7 @@ module tms_horizon
     );
   end
 
-  tms_min_stage #(.WIDTH(TIME_BITS), .INPUTS(STAGE2), .SERIAL(1'b0), .PARALLEL(1'b1)) stage3 (
+  tms_min_stage #(.WIDTH(TIME_BITS), .INPUTS(STAGE2), .ORDER(KEY_BITS), .PARALLEL(1'b1)) stage3 (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (stage2_valid),

@@ -336,7 +336,8 @@ module tms_ingress
   assign header_channel = in_channel;
   assign header_advance = in_kind == KIND_ADVANCE;
   assign header_late    = late & (in_kind == KIND_DATA);
-  assign late_check     = in_valid & is_data & late;
+  // A late time is never far, so the far compare stays out of the hold
+  assign late_check     = in_valid & ~kind_error & ~channel_error & (in_kind == KIND_DATA) & late;
 
   assign in_pending.valid = in_valid & is_data;
   assign in_pending.key   = in_key;

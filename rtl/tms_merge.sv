@@ -7,10 +7,13 @@ module tms_merge
   input  logic                       clk,
   input  logic                       rst,
 
-  // heaps
-  input  logic [GROUPS-1:0]          head_valid,
+  // heaps: head offered now, and the two values it is chosen from
   input  heap_entry_t [GROUPS-1:0]   head,
-  input  logic [GROUPS-1:0]          pop_ready,
+  input  logic [GROUPS-1:0]          root_valid,
+  input  heap_entry_t [GROUPS-1:0]   root_entry,
+  input  logic [GROUPS-1:0]          after_valid,
+  input  heap_entry_t [GROUPS-1:0]   after_entry,
+  input  logic [GROUPS-1:0]          insert_due,
   output logic [GROUPS-1:0]          pop,
   output logic [GROUPS-1:0]          insert_hold,
 
@@ -22,17 +25,42 @@ module tms_merge
   input  logic                       credit_ok,
   output logic                       issue,
   output logic [GROUPS-1:0]          issue_select,
-  output logic [SLOT_BITS-1:0]       issue_slot,
   output logic [KEY_BITS-1:0]        issue_key
 );
 
   // =========================================================================
-  // Eligibility of every head
+  // Local pop flags
   // =========================================================================
+  // A heap offers its registered after-operation head in the cycle its pop
+  // starts. The decision keeps its own copy of the pop flops, stored
+  // inverted so that synthesis does not merge it into the pop and bank read
+  // flops, whose fanout would otherwise sit in front of every compare.
+  logic [GROUPS-1:0] stay;
+  logic [GROUPS-1:0] winner;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      stay <= '1;
+    else
+      stay <= ~(issue ? winner : '0);
+  end
+
+  // =========================================================================
+  // Eligibility of both values of every head
+  // =========================================================================
+  function automatic logic release_ok(input logic valid, input logic [KEY_BITS-1:0] key);
+    return valid & key_older(key, hmin_key) & (~q.valid | ~key_older(q.key, key));
+  endfunction
+
   logic [GROUPS-1:0] eligible;
 
   for (genvar i = 0; i < GROUPS; i++) begin : bound
-    assign eligible[i] = head_valid[i] & key_older(head[i].key, hmin_key) & (~q.valid | ~key_older(q.key, head[i].key));
+    logic root_ok;
+    logic after_ok;
+
+    assign root_ok     = release_ok(root_valid[i], root_entry[i].key);
+    assign after_ok    = release_ok(after_valid[i], after_entry[i].key);
+    assign eligible[i] = stay[i] ? root_ok : after_ok;
   end
 
   // =========================================================================
@@ -42,19 +70,31 @@ module tms_merge
   logic take_3;
 
   tms_merge_node node_low (
-    .left_valid  (head_valid[0]),
-    .left_key    (head[0].key),
-    .right_valid (head_valid[1]),
-    .right_key   (head[1].key),
-    .take_right  (take_1)
+    .left_stay         (stay[0]),
+    .left_root_valid   (root_valid[0]),
+    .left_root_key     (root_entry[0].key),
+    .left_after_valid  (after_valid[0]),
+    .left_after_key    (after_entry[0].key),
+    .right_stay        (stay[1]),
+    .right_root_valid  (root_valid[1]),
+    .right_root_key    (root_entry[1].key),
+    .right_after_valid (after_valid[1]),
+    .right_after_key   (after_entry[1].key),
+    .take_right        (take_1)
   );
 
   tms_merge_node node_high (
-    .left_valid  (head_valid[2]),
-    .left_key    (head[2].key),
-    .right_valid (head_valid[3]),
-    .right_key   (head[3].key),
-    .take_right  (take_3)
+    .left_stay         (stay[2]),
+    .left_root_valid   (root_valid[2]),
+    .left_root_key     (root_entry[2].key),
+    .left_after_valid  (after_valid[2]),
+    .left_after_key    (after_entry[2].key),
+    .right_stay        (stay[3]),
+    .right_root_valid  (root_valid[3]),
+    .right_root_key    (root_entry[3].key),
+    .right_after_valid (after_valid[3]),
+    .right_after_key   (after_entry[3].key),
+    .take_right        (take_3)
   );
 
   // The root compares all four pairings alongside the leaves and picks one
@@ -64,17 +104,22 @@ module tms_merge
   for (genvar l = 0; l < 2; l++) begin : root_left
     for (genvar r = 0; r < 2; r++) begin : root_right
       tms_merge_node node_root (
-        .left_valid  (head_valid[l]),
-        .left_key    (head[l].key),
-        .right_valid (head_valid[2+r]),
-        .right_key   (head[2+r].key),
-        .take_right  (root_take[l][r])
+        .left_stay         (stay[l]),
+        .left_root_valid   (root_valid[l]),
+        .left_root_key     (root_entry[l].key),
+        .left_after_valid  (after_valid[l]),
+        .left_after_key    (after_entry[l].key),
+        .right_stay        (stay[2+r]),
+        .right_root_valid  (root_valid[2+r]),
+        .right_root_key    (root_entry[2+r].key),
+        .right_after_valid (after_valid[2+r]),
+        .right_after_key   (after_entry[2+r].key),
+        .take_right        (root_take[l][r])
       );
     end
   end
 
-  logic              take_high;
-  logic [GROUPS-1:0] winner;
+  logic take_high;
 
   always_comb begin
     case ({take_1, take_3})
@@ -94,19 +139,19 @@ module tms_merge
   // Issue
   // =========================================================================
   // Nothing is sent while the oldest head is not eligible or its heap is
-  // still busy, even when a younger head could go.
+  // still busy, even when a younger head could go. A heap can take the pop
+  // unless it starts one now or an insert would start instead.
+  logic [GROUPS-1:0] pop_ready;
+
+  assign pop_ready    = stay & ~insert_due;
   assign issue        = credit_ok & (|(winner & eligible & pop_ready));
   assign issue_select = winner;
 
   always_comb begin
-    issue_slot = '0;
-    issue_key  = '0;
-    for (int i = 0; i < GROUPS; i++) begin
-      if (winner[i]) begin
-        issue_slot = issue_slot | head[i].slot;
-        issue_key  = issue_key | head[i].key;
-      end
-    end
+    issue_key = '0;
+    for (int i = 0; i < GROUPS; i++)
+      if (winner[i])
+        issue_key = issue_key | head[i].key;
   end
 
   // =========================================================================

@@ -5,7 +5,8 @@ module tms_min_stage #(
   parameter int WIDTH    = 24,
   parameter int INPUTS   = 4,
   parameter bit SERIAL   = 1'b1,
-  parameter bit PARALLEL = 1'b0
+  parameter bit PARALLEL = 1'b0,
+  parameter int ORDER    = WIDTH
 ) (
   input  logic                          clk,
   input  logic                          rst,
@@ -18,12 +19,13 @@ module tms_min_stage #(
   localparam int LEVELS = (INPUTS > 1) ? $clog2(INPUTS) : 0;
   localparam int LEAVES = 1 << LEVELS;
 
-  // Serial-number order when SERIAL is set, unsigned order otherwise
+  // Serial-number order over the low ORDER bits when SERIAL is set,
+  // unsigned order otherwise
   function automatic logic older(input logic [WIDTH-1:0] a, input logic [WIDTH-1:0] b);
-    logic [WIDTH-1:0] difference;
-    difference = a - b;
+    logic [ORDER-1:0] difference;
+    difference = a[ORDER-1:0] - b[ORDER-1:0];
     if (SERIAL)
-      return difference[WIDTH-1];
+      return difference[ORDER-1];
     else
       return a < b;
   endfunction

@@ -126,11 +126,26 @@ module tms_slot_alloc
   // -------------------------------------------------------------------------
   // Occupancy
   // -------------------------------------------------------------------------
+  // The count follows the take and free of the previous cycle, because the
+  // admission decision behind the take arrives late in the cycle.
+  logic taken;
+  logic freed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken <= 1'b0;
+      freed <= 1'b0;
+    end else begin
+      taken <= take;
+      freed <= free;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst)
       occupancy <= '0;
-    else if (take != free)
-      occupancy <= take ? occupancy + 1'b1 : occupancy - 1'b1;
+    else if (taken != freed)
+      occupancy <= taken ? occupancy + 1'b1 : occupancy - 1'b1;
   end
 
 endmodule
