@@ -34,6 +34,7 @@ module tms_tb;
   localparam int          RESET_PORT_EDGES = 4;
   localparam int          LATE_OVERTAKES   = 7;
   localparam int          INPUT_STALL      = 16;
+  localparam int          ADVANCE_BURST    = 40;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_LOW    = 1;
@@ -981,6 +982,7 @@ module tms_tb;
     bit     advance_taken;
     longint release_cycle;
     longint out_before;
+    longint first_cycle;
     logic [255:0] older_message;
     logic [255:0] advance_message;
 
@@ -1005,6 +1007,24 @@ module tms_tb;
       if (delivered_keys[k] < delivered_keys[k - 1])
         fail($sformatf("full banks: time %0d delivered after %0d", delivered_keys[k], delivered_keys[k - 1]));
     check_occupancy("full banks drained");
+
+    // One below full: group 1 at 254 still takes time advances back to back
+    base = horizon_top() + 10;
+    for (int c = 1; c < channels; c++)
+      advance(c, base + 999);
+    advance(0, base + 599);
+    fill_group(1, 0, base + 1000, GROUP_LIMIT - 1);
+    wait_cycles(60);
+    check_occupancy("one below full");
+    first_cycle = 0;
+    for (int n = 0; n < ADVANCE_BURST; n++) begin
+      send_expect(base + 1300 + n, 1 + 4 * (n % group_size(1)), 1, OUTCOME_ADVANCE);
+      if (n == 0)
+        first_cycle = last_in_cycle;
+    end
+    if (last_in_cycle - first_cycle > ADVANCE_BURST + 3)
+      fail($sformatf("one below full: %0d time advances took %0d cycles", ADVANCE_BURST, last_in_cycle - first_cycle + 1));
+    flush("one below full");
 
     // Full heap: group 0 at 255, eight entries older than the rest, then one
     // more message, older than most, for the group and a time advance behind
@@ -1065,6 +1085,39 @@ module tms_tb;
         position = k;
     if (position != 8)
       fail($sformatf("full heap: held message delivered at position %0d, expected 8", position));
+
+    // Bursts into one group at the offered rate, output stalled, pulsed or
+    // ready, with times out of order between the channels of the group and
+    // key bit 15 set. The last rounds lie below every horizon, so each entry
+    // is eligible as soon as it reaches its heap.
+    set_enables(all_channels());
+    for (int round = 0; round < 16; round++) begin
+      int group;
+      int jitter;
+      bit eligible;
+      group    = round % 4;
+      jitter   = 4 * group_size(group) - 4;
+      eligible = round >= 12;
+      base     = horizon_top() + 10;
+      if (base[15:0] < 16'h8000)
+        base[15:0] = 16'h8000;
+      else if (base[15:0] > 16'hE000)
+        base = base + 64'h1_0000 - longint'(base[15:0]) + 64'h8000;
+      for (int c = 0; c < channels; c++)
+        if (eligible || c % 4 != group)
+          advance(c, base + 2000);
+      case (round / 4)
+        0:       ready_mode = READY_LOW;
+        1:       ready_mode = READY_MIXED;
+        default: ready_mode = (round % 2 == 0) ? READY_ALWAYS : READY_MIXED;
+      endcase
+      for (int n = 0; n < 96; n++)
+        send_expect(base + 4 * n + $urandom_range(0, jitter), group + 4 * (n % group_size(group)), 0,
+                    eligible ? OUTCOME_ORDER_DATA : OUTCOME_DATA);
+      ready_mode = READY_ALWAYS;
+      flush("burst");
+    end
+
     check_counters("full");
     check_occupancy("full");
   endtask
@@ -1077,6 +1130,7 @@ module tms_tb;
     longint out_before;
     logic [31:0] value;
     int     disabled_channel;
+    int     order_channel;
     bit [63:0] mask;
 
     disabled_channel = 5;
@@ -1270,6 +1324,36 @@ module tms_tb;
     check_occupancy("after reset");
     reg_expect(REG_ENABLE0, '0, "ENABLE0 after reset");
     reg_expect(REG_LOOKAHEAD + 12'(4 * disabled_channel), 32'd1, "lookahead after reset");
+
+    // Lookahead of every channel, distinct values read back
+    for (int c = 0; c < channels; c++)
+      set_lookahead(c, 2 + 3 * c);
+    for (int c = 0; c < channels; c++)
+      reg_expect(REG_LOOKAHEAD + 12'(4 * c), 32'(2 + 3 * c), $sformatf("lookahead of channel %0d", c));
+
+    // Each lookahead sets its horizon: one below is an order error, at it is legal
+    set_enables(all_channels());
+    base = horizon_top() + 10;
+    for (int c = 0; c < channels; c++) begin
+      advance(c, base);
+      send_expect(base + model.lookahead[c] - 1, c, 1, OUTCOME_ORDER_ADVANCE);
+      send_expect(base + model.lookahead[c], c, 1, OUTCOME_ADVANCE);
+    end
+    check_counters("lookahead of each channel");
+
+    // Data below the horizon still raises it by its time plus lookahead
+    order_channel = channels - 1;
+    base = model.horizon[order_channel];
+    send_expect(base - 1, order_channel, 0, OUTCOME_ORDER_DATA);
+    for (int c = 0; c < channels; c++)
+      if (c != order_channel)
+        advance(c, base + 1000);
+    wait_drained(400, "order data");
+    check_settled_dtime("horizon raised by order data", 1'b1);
+    if (longint'(dtime_value) != base + model.lookahead[order_channel] - 2)
+      fail($sformatf("order data: design time %0d, expected %0d", dtime_value, base + model.lookahead[order_channel] - 2));
+    flush("order data");
+    check_counters("errors final");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1572,6 +1656,51 @@ module tms_tb;
     traffic(400, all_channels(), 90, 5);
     flush("after resets");
     check_counters("core reset end");
+
+    // Reset in scan mode: the domain follows the raw pin, so the ports and
+    // the design time clear at the first edge after the pin falls
+    ready_mode   = READY_MIXED;
+    traffic_stop = 1'b0;
+    fork
+      traffic(1000000, all_channels(), 85, 5);
+    join_none
+    wait_cycles($urandom_range(300, 600));
+    traffic_stop = 1'b1;
+    while (traffic_busy != 0)
+      @(negedge core_clk);
+    scan_mode = 1'b1;
+    wait_cycles(2);
+    if (dtime_value == 0 || model.pending_count() == 0)
+      fail("bench set-up: nothing to clear before the scan-mode reset");
+    @(posedge core_clk);
+    #(core_period * $urandom_range(5, 95) / 100.0);
+    core_rst_n = 1'b0;
+    @(posedge core_clk);
+    @(negedge core_clk);
+    if (msg_in_ready || msg_out_valid || dtime_valid)
+      fail("scan-mode reset: handshake port high at the first edge");
+    if (dtime_value != 0)
+      fail($sformatf("scan-mode reset: dtime_value %0d at the first edge", dtime_value));
+
+    // back to the synchronized reset while the pin is still low
+    wait_cycles(6);
+    scan_mode = 1'b0;
+    wait_cycles(4);
+    #(core_period * $urandom_range(5, 95) / 100.0);
+    core_rst_n = 1'b1;
+    wait_core_ready();
+    ready_mode = READY_ALWAYS;
+    wait_cycles(50);
+    if (model.pending_count() != 0)
+      fail("bench set-up: pending messages after the scan-mode reset");
+    check_counters("after scan-mode reset");
+    check_occupancy("after scan-mode reset");
+    reg_expect(REG_ENABLE0, '0, "ENABLE0 after scan-mode reset");
+    configure(all_channels(), 1);
+    traffic_stop = 1'b0;
+    traffic(400, all_channels(), 90, 5);
+    flush("after scan-mode reset");
+    check_counters("scan-mode reset end");
   endtask
 
   // --------------------------------------------------------------------------
