@@ -182,3 +182,92 @@ plusargs, and a layout run by its record under ``runs/``.
      - ``+test=latency``, which holds ``msg_out_ready`` low with one message
        in flight and checks that ``dtime_value`` stays below its time until
        the handshake. ``tms_order`` model.
+
+3. Review of the changes after the first review
+===============================================
+
+The architecture changed after the first review in five points: the late-data
+key and its hold, the insert hold, the enable hold, the counting of data only
+in ``P`` and ``Q``, and the merge rule without a fallback to a younger head.
+The changes were reviewed in the same way as the plan, by a reviewer with no
+part in the design who read only the requirements and the plan. Row 15 is the
+fault that the ordering model found before the RTL was written, which led to
+the late-data hold. Rows 16 to 19 are the faults of the second review, which
+found none in the merge rule or in the depths of the holds. Its note on the
+credit timing, which is not a fault, is written into the specification,
+section 9. Rows 16 and 17 are open in this revision, and the specification,
+section 17, states them as known limits. The rows follow in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 15
+     - Late data is keyed ``D + 1`` in its check cycle, but ``P`` shows the
+       key only after its register stages. With ``Hmin`` far ahead and
+       nothing older held, ``D`` steps in each cycle and passes ``D + 1``
+       while the message is still in the block.
+     - serious
+     - ``D`` holds in the check cycle of late data and in the two cycles
+       after it, until ``P`` (three register stages) shows the key. The
+       counter of the enable hold serves both holds.
+     - The late-data cases of ``+test=errors``. ``tms_order`` model with
+       late data, which fails with the hold removed.
+   * - 16
+     - Channels 0 to 2 have lookahead 1, channel 1 is disabled, ``D`` is held
+       at 49 by channel 2 (horizon 50), and heap 0 holds a head at 60. A time
+       advance of channel 2 to 999 races an enable of channel 1, whose
+       horizon of 51 reaches the registered ``Hmin`` a few cycles after the
+       advance. In that window the head at 60 is eligible and sent, and the
+       first legal message of channel 1, at 51, leaves after it. Without a
+       race the same happens when a head above the new horizon left while
+       ``D`` was still climbing towards it.
+     - serious
+     - Open. No fix is in the RTL yet. The planned fix keeps the largest time
+       sent in a 48-bit register ``R`` (reset 0), sets the new horizon to
+       ``max(D, R) + 1 + LOOKAHEADc``, and freezes the merge tree from the
+       enable write until the enable hold ends.
+     - None yet.
+   * - 17
+     - Data below its channel's horizon, and so counted in ``ERR_ORDER``, is
+       checked at a time three above ``D`` while ``D`` steps in each cycle
+       (95 at ``D`` = 92). Nothing holds ``D`` for it, so ``D`` reaches 95
+       before ``P`` shows the message, against the rule for ``D`` in the
+       interface, sections 4 and 10.
+     - minor
+     - Open. The planned fix applies the check-cycle hold to every data
+       message with a time of at most ``D + 3``, whatever its class, and
+       loads the hold counter with the larger of its remaining and new
+       counts.
+     - None yet.
+   * - 18
+     - A head at 20 is sent at ``D`` = 9, and late data at 5 is then checked
+       at ``D`` = 11, keyed 12 and sent after it. The specification stated
+       that released keys never decrease, and the interface gave late data
+       no caveat on its place in the output order.
+     - minor
+     - Fixed in the documents. No key can avoid it, because the later message
+       left before the late one arrived. The interface, section 7, states
+       that late data may leave after messages with later times released
+       before it arrived, and the model property reads that the keys of
+       legal data never decrease and every released key is above ``D``.
+     - The late-data order check of the testbench in ``+test=traffic`` and
+       ``+test=errors``. ``tms_order`` model with the restated property.
+   * - 19
+     - The plan did not describe the insert hold, and the specification,
+       section 16, gave a start rule without it. A heap that was idle in the
+       previous cycle then starts a queued insert in the cycle in which its
+       head is the oldest eligible one and a credit is free. The heap cannot
+       take the pop, and the merge tree sends nothing in that cycle.
+     - minor
+     - Fixed in the documents. The rule is written in the specification,
+       section 7. The hold follows the merge tree's own choice, because a
+       hold for any eligible head would stop inserts into a heap with a
+       younger head until its queue fills and the input stops.
+     - ``+test=workload`` and ``+test=rates``, whose rates need the pop of a
+       heap with a queued entry to start as a replace.

@@ -64,9 +64,10 @@ arrived, late data included. A time-advance message is never delivered. It
 raises its channel's horizon, which is the largest ``time + LOOKAHEADc`` of
 the channel's accepted messages. Times are compared as 48-bit unsigned numbers.
 
-A legal message names an enabled channel below ``CHANNELS``, has kind 0 or 1,
-and has a time of at least its channel's horizon and below ``D + 2^22``.
-Section 7 gives the handling of all other messages.
+The block is built with ``CHANNELS`` set to 24, so channels 0 to 23 exist and
+``CONFIG`` reads 24. A legal message names an enabled channel below
+``CHANNELS``, has kind 0 or 1, and has a time of at least its channel's horizon
+and below ``D + 2^22``. Section 7 gives the handling of all other messages.
 
 3. Message handshakes
 =====================
@@ -157,7 +158,7 @@ Offset       Name             Access  Reset         Content
 ===========  ===============  ======  ============  =========================================
 0x000        ``ID``           RO      0x544D5301    block identifier, answered in the fabric
                                                     domain
-0x004        ``CONFIG``       RO      CHANNELS      [5:0] ``CHANNELS``
+0x004        ``CONFIG``       RO      24            [5:0] ``CHANNELS``
 0x010        ``DTIME_LO``     RO      0             [31:0] ``D[31:0]``
 0x014        ``DTIME_HI``     RO      0             [15:0] ``D[47:32]``
 0x020 + 4g   ``OCCUPANCYg``   RO      0             [8:0] undelivered data messages of group
@@ -228,9 +229,11 @@ and counts in ``ERR_ORDER``.
 
 Late data is released as a message with time ``D + 1`` would be, once the
 horizon of each enabled channel is above ``D + 1``, and its header is delivered
-unchanged. Data counted in ``ERR_ORDER`` is delivered as soon as the release
-rules allow for its own time. Messages with later times may have left before
-it, so its place in the output order is not checked.
+unchanged. Messages with later times may leave before it when they were
+released before it arrived, or before its key reached ``Q`` at most three
+cycles after its check. Data counted in ``ERR_ORDER`` is delivered as soon as
+the release rules allow for its own time. Messages with later times may have
+left before it, so its place in the output order is not checked.
 
 8. Resets
 =========
@@ -288,6 +291,8 @@ message counts from its input handshake until its output handshake, and its
 group is its channel modulo 4. Messages that the block drops (section 7) never
 leave, so a host that counts them as undelivered stays on the safe side.
 ``OCCUPANCYg`` shows the count inside the block, which never exceeds the host's.
+It follows the slot takes and frees of the group one cycle late. It is status
+only, and admission does not depend on it.
 
 A data message for a group that already holds 255 is held at the input, and
 ``msg_in_ready`` stays low until that group delivers. A host that breaks the

@@ -13,8 +13,10 @@ still arrive, and publishes the design time up to which the emulator may run.
 It is one flat level, ``tms``, built in ASAP7 for 800 MHz at SS, 0.63 V and
 100 C.
 
-The parameter ``CHANNELS`` sets the number of channels. It is planned at 32,
-and any value from 24 to 40 is accepted without a change in throughput. Channel
+The parameter ``CHANNELS`` sets the number of channels. It was planned at 32,
+and any value from 24 to 40 is accepted without a change in throughput. The
+block is built with 24 channels, the value nearest the size estimate
+(section 15). Channel
 ``c`` belongs to group ``c % 4``, and group ``g`` owns payload bank ``g`` and
 heap ``g``.
 
@@ -273,6 +275,19 @@ have after a pop or replace. A replace takes the insert-queue head as it stood
 in the decision cycle, and an entry that reaches the queue in the pop's start
 cycle waits for the next free start. A heap is full at 255 entries.
 
+A pop starts in the cycle in which it arrives from the merge tree. An insert
+starts whenever the heap is free and no pop arrives, except in a cycle in
+which the heap holds the head that the merge tree selects, that head is
+eligible and the registered credit count is not zero. The queued entry then
+waits for the pop and goes in as a replace, because an insert would leave the
+heap busy for the pop and the merge tree does not fall back to a younger head.
+The selected head is found as in the merge decision (section 8), with the same
+tie rule and rotation and with a busy heap's after-operation head. A hold for
+any eligible head would keep a heap with a younger head from taking inserts
+while other groups supply older messages, until its queue fills and
+``msg_in_ready`` falls. With the output stalled no credit is free, so inserts
+go on every second cycle.
+
 Only a few heap flops need a reset: the whole-heap free count (all free), the
 valid bits of the operations in flight, the read and bypass valid bits of each
 SRAM port, and the flag of an operation starting. Node words in flops and the
@@ -324,12 +339,13 @@ horizons of channels enabled by one write are filled one per cycle, and the
 hold lasts until the last of them has reached the registered ``Hmin``.
 
 Late data needs one more rule. It is keyed ``D + 1`` with ``D`` of the cycle in
-which its header is checked, and ``P`` shows it only after its register stages.
-Its horizon does not stop ``D`` in that window as a legal message's does, so
-``D`` must not step in the check cycle nor in the following cycles until ``P``
-includes the message. The counter of the enable hold serves for this too. Late
-data then leaves as a message at ``D + 1`` would, once ``Hmin`` is above ``D +
-1``.
+which its header is checked, and ``P``, which has three register stages, shows
+the key from the third cycle after the check. Its horizon does not stop ``D``
+in that window as a legal message's does, so ``D`` holds in the check cycle and
+in the two cycles after it. The counter of the enable hold serves for this too.
+Late data then leaves as a message at ``D + 1`` would, once ``Hmin`` is above
+``D + 1``. Messages with later times that were released before it arrived, or
+before ``Q`` shows its key, may leave ahead of it.
 
 9. Egress timing
 ================
@@ -350,8 +366,12 @@ Cycle      Action
 ``msg_out_ready`` reaches the merge tree only through a flop, so up to three
 decisions are in flight when it falls. The merge tree issues against a
 registered credit count for a skid of three messages behind the output
-register. The credits return quickly enough for full rate while the output
-stays ready.
+register. A credit returns in the cycle after its output transfer. For a
+decision in cycle ``t`` the output transfer takes place at the end of cycle
+``t + 3``, and the credit it returns is usable by the decision in ``t + 4``.
+This timing lets the four places (output register and skid) carry one message
+per cycle while the output stays ready. A credit usable one cycle later would
+limit the rate to four messages in five cycles.
 
 10. Throughput
 ==============
@@ -397,8 +417,11 @@ Total                                       about 21,600
 ==========================================  ===========
 
 At 54% utilization this needs about 40,000 µm². A 2:1 outline with the long
-edge north gives a core of about 285 x 142 µm. The outline is set again from
-the measured cell area at RTL freeze.
+edge north gives a core of about 285 x 142 µm. The flow sizes the core in the
+same way from the measured cell area after the scan swap, so the outline at
+RTL freeze is set by the flow from the area measured then. The last placed
+run, p3 with ``CHANNELS`` at 32, measured 11,645 µm² of cells, which with the
+macros gives a core of 308.9 x 154.4 µm.
 
 The macros stand in one row along the south edge. The low halves (bits 127:0)
 of the four payload banks stand at the west edge under message bytes 0 to 15,
@@ -421,15 +444,15 @@ Item                                     Width (µm)
 Total                                    about 284
 =======================================  ==========
 
-A core of 285 µm leaves about 1.5 µm, which is split on both sides of the heap
-strip.
+The flow never makes the core narrower than this row, and the width left over
+is split on both sides of the heap strip (about 12.7 µm each in run p3).
 
 A band about 50 µm deep under the north edge holds the input and output
 registers, each bit near its pin, and the ingress write buffer. The payload
-macros rise 84 µm from the south edge, which leaves about 8 µm below the band,
-and the heap columns rise 62 µm. The
-heap logic (about 4,000 µm² of cells) and the merge tree fill the strip above
-the heap macros, about 110 x 30 µm, and the centre of the north band, so that
+macros rise 84 µm from the south edge, which leaves about 20 µm below the band
+in the core of run p3, and the heap columns rise 62 µm. The heap logic (about
+4,000 µm² of cells) and the merge tree fill the strip above the heap macros,
+about 110 x 43 µm there, and the centre of the north band, so that
 a bank's read address reaches both halves of the bank from the middle. The
 input and output registers of the central bytes take the top rows of the band
 there. The horizon and design-time logic sit in the north-west corner beside
@@ -543,15 +566,30 @@ First-read registers, 4 x 4 x 64         about 1,000
 
 The first-read registers of the SRAM levels (section 7) come on top of the
 architecture's heap estimate. The rest are heads, queues, pipeline registers
-and the register block. The
-channel count moves the size most. Each channel adds 64 flops of horizon and
-lookahead and one leaf of the 48-bit minimum tree, while the throughput does
-not depend on it. The locked limits allow up to 94,000 cells, a ceiling set at
-twice the estimate because synthesis settings alone move the count by about
-half. ``CHANNELS`` stays at 32 unless the first synthesis shows that another
-value in the range of 24 to 40 is needed to meet about 47,000 cells. The
-measured cell count, flop count and cell area are recorded in this section at
-first synthesis and again at RTL freeze.
+and the register block. The channel count moves the size most. Each channel
+adds 64 flops of horizon and lookahead and one leaf of the 48-bit minimum tree,
+while the throughput does not depend on it. The locked limits allow up to
+94,000 cells, a ceiling set at twice the estimate because synthesis settings
+alone move the count by about half.
+
+The trial synthesis of the RTL at commit ``88a9674``, run through the synthesis
+stage of the flow (Yosys), gave the figures in the following table. The cell
+counts include the 24 macros, and the buffers are the ``BUFx`` cells. The cell
+area leaves out the macros, which the Liberty models count as 13,685 µm².
+
+==========  =========  ===============  ======  ===========  ==========
+CHANNELS    All cells  Without buffers  Flops   Clock gates  Cell area
+                       and macros                            (µm²)
+==========  =========  ===============  ======  ===========  ==========
+24          77,252     70,834           13,226  89           10,041
+32          81,549     74,802           13,892  97           10,632
+40          86,000     78,904           14,599  105          11,216
+==========  =========  ===============  ======  ===========  ==========
+
+The count moves by about 550 cells per channel, while each of the four heaps
+takes about 9,500 cells, so no channel count in the accepted range comes near
+47,000. ``CHANNELS`` is set to 24, the value nearest 47,000, which leaves the
+throughput unchanged. The figures are recorded again at RTL freeze.
 
 16. Model checking
 ==================
@@ -581,8 +619,9 @@ handshake, with ``msg_out_ready`` free in each cycle. It holds the horizons,
 the registered ``Hmin``, ``P`` and ``Q``, the design-time step, channel enables,
 late data and the merge rule of section 8. The host may send any legal stamp,
 late data and time advances, and may enable a channel in any cycle, within the
-flow-control rule. The model checks that released keys are above ``D`` and
-never decrease, that the times of one channel strictly increase, that ``D``
+flow-control rule. The model checks that keys of legal data never decrease
+and every released key is above ``D``, that the times of one channel strictly
+increase, that ``D``
 stays below the key of each held data message, that no message is lost or sent
 twice, that no queue or buffer overflows, and that the block cannot stop. A
 pop that arrives one cycle after a heap start, a replace with an empty queue
@@ -612,16 +651,20 @@ The others are listed below.
 * The write buffer is first in, first out. Its head waits while its bank is
   read, and the second entry does not pass it.
 * ``pop_ready`` is high when no heap operation starts in the cycle. An insert
-  starts when no operation started in the previous cycle and no pop arrives.
+  starts when no operation started in the previous cycle, no pop arrives and
+  the insert hold of section 7 does not apply. The ordering model starts
+  inserts without the hold, which can only delay a pop.
 * The second read of a level is issued even when the operation stops at the
   level above, and its data is then not used.
 
 Four results changed or confirmed the plan, and each is a testbench case.
 
 * Late data could let ``D`` pass its key ``D + 1`` before ``P`` showed it.
-  ``D`` now holds after the check of late data (section 8). Its testbench case
-  raises ``Hmin`` far ahead so that ``D`` steps in each cycle, then sends late
-  data in each of the four cycles after a time-advance handshake.
+  ``D`` now holds after the check of late data (section 8). The testbench
+  sends late data at ``D``, ``D - 1`` and time 0 (``+test=errors``) and mixes
+  late data into random traffic (``+test=traffic``). The sharpest case, late
+  data in each of the four cycles after a time-advance handshake while ``D``
+  steps in each cycle, is not yet a testbench case.
 * An enable hold one cycle short lets ``D`` pass the first legal message of the
   channel. Its testbench case enables a channel while ``D`` steps and sends at
   the earliest legal time, also with two channels enabled in consecutive
@@ -645,10 +688,33 @@ The models leave out the following, which the testbench covers instead.
 * Ordering model: 32 channels and 255-entry heaps, the output register with
   its skid of three and credit count, three stages of ``P`` and ``Q``, the
   24-bit serial compare and its window, dropped messages and data counted in
-  ``ERR_ORDER``, disabling a channel, lookahead writes, both resets, AHB timing
-  and the ECO rotation. The heap is a sorted list there.
+  ``ERR_ORDER``, disabling a channel, lookahead writes, both resets, AHB timing,
+  the insert hold and the ECO rotation. The heap is a sorted list there.
 * Heap model: more than 9 entries on four levels, more than two operations in
   flight (the RTL has up to four, but only consecutive operations interact),
   serial wrap of keys, the channel and slot fields, and the reset
   synchronizer. The merge and the insert queue are free choices of the
   environment there.
+
+17. Known limits of this revision
+=================================
+
+Two faults found in the review of the architecture changes are open in this
+revision, and no fix for them is in the RTL.
+
+The first breaks the time order of legal data. When a channel is enabled, the
+merge tree may already have sent heads above its new horizon
+``D + 1 + LOOKAHEADc``, because heads leave once they are below ``Hmin`` while
+``D`` still climbs. It can also send such heads against the registered ``Hmin``
+before that includes the new horizon, when a time advance races the enable.
+The first legal message of the channel then leaves after them. The planned fix
+keeps the largest time sent in a 48-bit register ``R``, sets the new horizon to
+``max(D, R) + 1 + LOOKAHEADc``, and freezes the merge tree from the enable
+write until the enable hold ends.
+
+The second lets ``D`` reach the time of undelivered data. Data counted in
+``ERR_ORDER`` with a time at most three above ``D``, checked while ``D`` steps
+in each cycle, gets no hold, so ``D`` can reach its time before ``P`` shows it.
+The planned fix applies the late-data hold of section 8 to every data message
+with a time of at most ``D + 3``, whatever its class, and loads the hold
+counter with the larger of its remaining and new counts.
