@@ -283,6 +283,11 @@ fabric reset leaves the register either unchanged or fully written. The first
 access after the reset completes normally, with a few more wait states if the
 core side is still finishing the cut handshake.
 
+With ``scan_mode`` at 1, both domain resets follow their pins directly, so
+the reset takes effect at the first rising edge after the pin falls and ends
+at the first edge after it rises. This makes the reset controllable in test.
+``scan_mode`` is 0 in functional operation.
+
 9. Host flow control
 ====================
 
