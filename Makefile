@@ -17,7 +17,7 @@ OPENROAD := openroad -threads $(THREADS) -no_init -exit
 KLAYOUT  := klayout -zz
 
 .DELETE_ON_ERROR:
-.PHONY: all synth scan floorplan pins grid place report repair repair-report runs-picture \
+.PHONY: all synth scan floorplan pins grid ir-grid place report repair repair-report runs-picture \
         ci ci-flow check-floorplan check-floorplan-case FORCE
 all: report
 
@@ -75,6 +75,12 @@ $(eval $(call stamp,grid,flow/grid.tcl $(COMMON) $(BUILD)/pins/tms.odb,Power gri
 $(BUILD)/grid/tms.odb: $(BUILD)/grid/inputs.sha1
 	$(call run,grid,$(OPENROAD) flow/grid.tcl)
 
+# IR_LOAD=bound loads every cell at the block density, on top of the macros
+IR_LOAD ?= plan
+$(eval $(call stamp,ir-grid,flow/ir_grid.tcl $(BUILD)/grid/tms.odb,Floorplan,IR_LOAD=$(IR_LOAD)))
+$(BUILD)/ir-grid/drop.txt: $(BUILD)/ir-grid/inputs.sha1
+	$(call run,ir-grid,IR_LOAD=$(IR_LOAD) $(OPENROAD) flow/ir_grid.tcl)
+
 $(eval $(call stamp,place,flow/place.tcl $(COMMON) $(SDC_FILES) $(BUILD)/grid/tms.odb,Synthesis|Placement))
 $(BUILD)/place/tms.odb: $(BUILD)/place/inputs.sha1
 	$(call run,place,$(OPENROAD) flow/place.tcl)
@@ -100,6 +106,8 @@ scan:      $(BUILD)/scan/tms.odb
 floorplan: $(BUILD)/floorplan/tms.odb
 pins:      $(BUILD)/pins/tms.odb
 grid:      $(BUILD)/grid/tms.odb
+ir-grid:   $(BUILD)/ir-grid/drop.txt
+	@cat $(BUILD)/ir-grid/drop.txt
 place:     $(BUILD)/place/tms.odb
 report:    $(BUILD)/report/summary.txt
 	@cat $(BUILD)/report/summary.txt

@@ -136,8 +136,8 @@ plusargs, and a layout run by its record under ``runs/``.
        pad-sized patch, bumps of both rails lie over the heap strip and the
        payload macros, and the drop is checked on the floorplan grid before
        placement.
-     - IR-drop run on the floorplan grid recorded under ``runs/``, and the
-       sign-off IR check. The feed points are stated in the integration
+     - IR-drop run ir1 on the floorplan grid (``make ir-grid``), and the
+       sign-off IR check, which is not yet run. The feed points are stated in the integration
        notes.
    * - 11
      - Heap 1 holds 3 and 5, heap 0 holds 10. The merge tree sends 3 and marks

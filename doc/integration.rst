@@ -101,7 +101,9 @@ core at a planned pitch of 10.8 µm. The chip's bumps connect to these straps.
 The plan places bumps of both rails over the heap strip, which is the densest
 region at about 4 W/mm², and over the payload macros, at a pitch of 50 µm.
 Sign-off models each bump as a pad-sized patch on the M9 straps and feeds the
-rail there. The static drop inside the block is limited to 2% on VDD and on
+rail there. The floorplan check of the drop uses a 50 µm array of 6 x 3 sites
+centred on the core, with the two rails alternating as on a checkerboard, so
+each rail has 9 bumps, and each bump is a 16 µm square patch on the M9 straps. The static drop inside the block is limited to 2% on VDD and on
 VSS, with 3.5 mW per payload macro and 1.0 mW per heap macro. This 2% is the
 block's share only. The drop in the chip's bumps, package and upper grid adds
 to it and must be budgeted at chip level.

@@ -490,8 +490,10 @@ the densest region, so the M8 and M9 straps are sized for it. Sign-off feeds
 each rail at the chip's bumps. Each bump is modelled as a pad-sized patch on
 the M9 straps, and bumps of both rails lie over the heap strip and over the
 payload macros. At the bump pitch that the integration notes state (section 4),
-about 16 bump sites lie over the core, shared between the two rails. The drop
-is checked on the floorplan grid before placement, and again at sign-off. The
+18 bump sites lie over the 305.0 x 152.8 µm core, 9 for each rail. The drop
+is checked on the floorplan grid before placement (``make ir-grid``), and again
+at sign-off. On the grid with the planned load of 83.9 mW it is 1.87% on VDD
+and 1.99% on VSS (run ir1, an estimate), so VSS has almost no margin. The
 2% is the block's share. The drop in the chip's bump and package network comes
 on top of it and belongs to the chip's budget.
 

@@ -31,3 +31,4 @@ below give the cause and fix of each run.
 - ``p2_heap_loop.rst``: placement after the merge and reset fixes.
 - ``p3_repair.rst``: the repair stage after global placement.
 - ``p4_channels24.rst``: the shortened loops and 24 channels, with repair.
+- ``ir_grid.rst``: run ir1, static IR drop on the floorplan grid.

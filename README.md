@@ -31,7 +31,7 @@ been made.
 | Utilization | 54% at RTL freeze | 55.1% after repair (core 305.0 x 152.8 µm, set by the flow at 54% from the synthesized area) | p4 |
 | Signal layers / supply layers | M1-M7 / up to M9 | set in the flow; not yet routed | - |
 | SLVT share of cells | <= 35% | 0.6% | p4 |
-| Static IR drop, VDD and VSS | <= 2% | not yet analysed | - |
+| Static IR drop, VDD and VSS | <= 2% | 1.87% / 1.99% on the floorplan grid with the planned load (estimate) | ir1, commit `48b61fa` grid |
 | Spread rate in / out (msg per 1,000 cycles) | 1,000 / 1,000 | 1,000 / 1,000 | bench `+test=workload`, commit `4ca2dd0` |
 | Single-group rate in / out | 500 / 500 | 500 / 500 | bench `+test=rates`, commit `4ca2dd0` |
 | Paired and random group order (reported, no goal) | - | 666 / 809 | bench `+test=rates`, commit `4ca2dd0` |
@@ -54,8 +54,9 @@ Closed so far:
   placed database runs in CI.
 
 Open:
-- The clock tree, routing, GDS, hand-off views, IR drop and a whole sign-off
-  run, so nothing is signed off.
+- The clock tree, routing, GDS, hand-off views, the sign-off IR check and a
+  whole sign-off run, so nothing is signed off. VSS has almost no IR-drop
+  margin on the floorplan grid (run ir1).
 - Scan chains are not stitched yet (every flop is swapped to a scan flop and
   the 16 chain ports exist).
 - Two faults from the review of the changes made after the first design
@@ -80,7 +81,9 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. `make model` also needs
 |---|---|
 | `make ci` | the landing checks (the test command of CI): lock, design, bench and mutants, the flow through global placement, the floorplan check and its bad case, and `signoff run --early` on the placed design |
 | `make place` / `make repair` / `make report` | the flow stages into `build/base/`, each restarting only when the content of its inputs changes |
+| `make ir-grid` | static IR drop on the floorplan grid with the planned load |
 | `make model` | the Murphi models, outside CI |
+| `tb/heap/run.sh`, `tb/ahb/run.sh` | unit benches of the heap and the AHB slave |
 | `signoff run signoff/tms.toml --only bench` | the testbench alone |
 
 `build/` is where every stage writes; it may be a link to a cache folder.
