@@ -64,6 +64,12 @@ module tms_ahb_slave #(
   logic        cross_idle;
   logic        request_start;
   logic        answer;
+  logic        in_reset;
+  logic        reset_seen;
+  logic        reset_seen_next;
+  logic        reset_pending;
+  logic        reset_pending_next;
+  logic        reset_access;
 
   // -------------------------------------------------------------------------
   // Synchronizers
@@ -83,7 +89,7 @@ module tms_ahb_slave #(
   // -------------------------------------------------------------------------
   // Address phase
   // -------------------------------------------------------------------------
-  assign address_taken = ahb_hsel & ((ahb_htrans == TRANS_NONSEQ) | (ahb_htrans == TRANS_SEQ)) & ahb_hready & ahb_hreadyout;
+  assign address_taken = ahb_hsel & ((ahb_htrans == TRANS_NONSEQ) | (ahb_htrans == TRANS_SEQ)) & ahb_hready;
   assign address_word  = ahb_haddr[11:2];
   assign address_legal = (ahb_hsize == SIZE_WORD) & (ahb_haddr[1:0] == 2'b00);
   assign address_id    = (address_word == 10'd0);
@@ -154,22 +160,42 @@ module tms_ahb_slave #(
   end
 
   // -------------------------------------------------------------------------
+  // Access met in reset
+  // -------------------------------------------------------------------------
+  // The master may start a transfer as soon as the pin rises, while the
+  // synchronizer still holds the domain in reset for three cycles. Such an
+  // address phase is kept through the reset and answered with ERROR after it.
+  // These two flops have no reset, because they must record while the domain
+  // is in reset. They clear themselves from the idle bus while the pin is low.
+  assign in_reset           = rst_early | rst;
+  assign reset_seen_next    = in_reset & address_taken;
+  assign reset_pending_next = rst & (reset_seen | (reset_pending & ~rst_early));
+  assign reset_access       = reset_seen | reset_pending;
+
+  always_ff @(posedge clk) begin
+    reset_seen    <= reset_seen_next;
+    reset_pending <= reset_pending_next;
+  end
+
+  // -------------------------------------------------------------------------
   // Response
   // -------------------------------------------------------------------------
   // A transfer that gives up on a core in reset ends here, while its request
   // stays up until the core answers it after the reset.
   //
   // The early reset ends an open data phase one cycle before the slave state
-  // clears. It clears only the current phase and never the address phase,
-  // because the master may start a transfer as soon as the pin rises, while
-  // the synchronizer still holds the reset for two or three cycles.
-  assign phase_current = phase_t'(rst_early ? PHASE_IDLE : phase);
+  // clears.
+  assign phase_current = phase_t'(in_reset ? PHASE_IDLE : phase);
 
   always_comb begin
     phase_next = phase_current;
     case (phase_current)
       PHASE_IDLE, PHASE_ERROR_END: begin
-        if (!address_taken) begin
+        if (in_reset) begin
+          phase_next = PHASE_IDLE;
+        end else if (reset_access) begin
+          phase_next = PHASE_ERROR;
+        end else if (!address_taken) begin
           phase_next = PHASE_IDLE;
         end else if (!address_legal || !address_mapped) begin
           phase_next = PHASE_ERROR;
@@ -199,17 +225,17 @@ module tms_ahb_slave #(
   end
 
   // HREADYOUT is high and HRESP is OKAY in reset, as AHB-Lite requires,
-  // because the master issues only IDLE transfers then.
+  // unless an access met in reset is waiting for its ERROR.
   always_ff @(posedge clk) begin
-    ahb_hreadyout <= (phase_next == PHASE_IDLE) | (phase_next == PHASE_ERROR_END);
+    ahb_hreadyout <= ~reset_seen_next & ~reset_pending_next & ((phase_next == PHASE_IDLE) | (phase_next == PHASE_ERROR_END));
     ahb_hresp     <= (phase_next == PHASE_ERROR) | (phase_next == PHASE_ERROR_END);
   end
 
   always_ff @(posedge clk) begin
-    if (address_taken & address_id) begin
-      ahb_hrdata <= ID_VALUE;
-    end else if (rst) begin
+    if (rst) begin
       ahb_hrdata <= 32'd0;
+    end else if (address_taken & address_id) begin
+      ahb_hrdata <= ID_VALUE;
     end else if (answer) begin
       ahb_hrdata <= cross_rdata;
     end

@@ -15,7 +15,7 @@ module tms_reset_sync (
 
   assign pin_reset = ~rst_n_pin;
 
-  // first stage
+  // first and second flops
   tms_sync #(
     .WIDTH (1)
   ) pin_sync (
@@ -24,13 +24,16 @@ module tms_reset_sync (
     .q   (synced_reset)
   );
 
-  // second stage
+  // third flop
   always_ff @(posedge clk) begin
     domain_reset <= synced_reset;
   end
 
-  // In scan mode both outputs follow the raw pin, so the tester controls reset
-  // directly while the synchronizer flops sit on a scan chain.
+  // The port handshake flops take rst_early from the second flop, a cycle
+  // ahead of the domain. Nothing but the second flop reads the first, which
+  // may be metastable. In scan mode both outputs follow the raw pin, so the
+  // tester controls reset directly while the synchronizer flops sit on a scan
+  // chain.
   assign rst_early = scan_mode ? pin_reset : synced_reset;
   assign rst       = scan_mode ? pin_reset : domain_reset;
 

@@ -6,6 +6,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${1:-$root/build/tb_ahb}
+shift || true
 seeds=${SEEDS:-"1 2"}
 channels=${CHANNELS:-32}
 mkdir -p "$out"
@@ -22,7 +23,7 @@ timeout 300 verilator --binary --timing -j 2 -Wno-fatal -Wno-TIMESCALEMOD \
 status=0
 for seed in $seeds; do
   log="$out/run_$seed.log"
-  if ! timeout 60 "$out/obj/Vtms_ahb_tb" +verilator+seed+"$seed" +verilator+rand+reset+2 > "$log" 2>&1; then
+  if ! timeout 60 "$out/obj/Vtms_ahb_tb" +verilator+seed+"$seed" +verilator+rand+reset+2 "$@" > "$log" 2>&1; then
     status=1
   fi
   grep -q '^PASS tms_ahb_tb' "$log" || status=1

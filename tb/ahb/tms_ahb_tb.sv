@@ -10,6 +10,8 @@ module tms_ahb_tb #(
   localparam logic [31:0] ID_VALUE    = 32'h544D_5301;
   localparam int          CORE_HALF   = 625;
   localparam int          MAX_WAITS   = 16;
+  localparam int          RESET_WAITS = 4;
+  localparam int          RESET_EDGES = 3;
 
   localparam bit [11:0] UNMAPPED [12] = '{12'h008, 12'h00C, 12'h018, 12'h030, 12'h054, 12'h07C, 12'h088,
                                           12'h0FC, 12'(12'h100 + 4 * CHANNELS), 12'h1FC, 12'h200, 12'hFFC};
@@ -42,6 +44,7 @@ module tms_ahb_tb #(
     int          slave_epoch;
     longint      dtime_start;
     bit          ready_at_address;
+    bit          in_reset;
     int          waits;
   } transfer_t;
 
@@ -58,6 +61,7 @@ module tms_ahb_tb #(
   int   error_count = 0;
   int   most_waits = 0;
   int   stale_count = 0;
+  int   reset_count = 0;
 
   initial begin
     int core_offset;
@@ -321,6 +325,7 @@ module tms_ahb_tb #(
   int          completed     = 0;
   int          issued        = 0;
   bit          master_hold   = 1'b0;
+  bit          early_start   = 1'b0;
   logic        last_hresp;
   logic        last_hreadyout;
   int          other_stall_percent = 40;
@@ -443,9 +448,16 @@ module tms_ahb_tb #(
       $display("ERROR %0t: transfer %0d to ID took %0d wait states", $time, t.id, t.waits);
       bad = 1'b1;
     end
+    if (t.in_reset && t.waits > RESET_WAITS) begin
+      $display("ERROR %0t: transfer %0d met in reset took %0d wait states", $time, t.id, t.waits);
+      bad = 1'b1;
+    end
     if (t.ready_at_address && !resp && t.waits > MAX_WAITS) begin
       $display("ERROR %0t: transfer %0d took %0d wait states", $time, t.id, t.waits);
       bad = 1'b1;
+    end
+    if (t.in_reset) begin
+      reset_count++;
     end
     if (resp) begin
       error_count++;
@@ -466,7 +478,7 @@ module tms_ahb_tb #(
   // phase is taken, when the slave enters reset during its data phase, or
   // when the pin is low as it ends. The master starts again in the first
   // cycle after the pin rises, while the slave may still be in reset behind
-  // its synchronizer, and such a transfer is checked.
+  // its synchronizer. Such a transfer must end with ERROR and change nothing.
   int   slave_epoch = 0;
   logic slave_early_last;
 
@@ -494,9 +506,15 @@ module tms_ahb_tb #(
       next_data.ready_at_address = slave.ready;
       next_data.cut              = next_data.cut | !fabric_rst_n | (address_item.pin_epoch != pin_epoch);
       next_data.slave_epoch      = slave_epoch;
+      if (address_live && address_item.ours && (fabric_rst || fabric_rst_early)) begin
+        next_data.in_reset     = 1'b1;
+        next_data.expect_error = 1'b1;
+        next_data.zero_wait    = 1'b0;
+        next_data.check        = CHECK_RESPONSE;
+      end
       data_valid <= address_valid;
       data_item  <= next_data;
-      if (issue_queue.size() != 0 && !master_hold && fabric_rst_n) begin
+      if (issue_queue.size() != 0 && !master_hold && (fabric_rst_n || early_start)) begin
         next_address             = issue_queue.pop_front();
         next_address.dtime_start = longint'(dtime);
         next_address.pin_epoch   = pin_epoch;
@@ -805,7 +823,9 @@ module tms_ahb_tb #(
     wait_fabric($urandom_range(4, 10));
     #($urandom_range(0, 2 * fabric_half - 1));
 
-    // cut write done fully or not at all, then an access in the first cycle after the reset
+    // An access in the first cycle after the pin rises meets the reset, then
+    // the cut write done fully or not at all
+    push(make(12'h004, 1'b0, 0));
     t = make(12'(12'h100 + 4 * c), 1'b0, 0);
     t.check        = CHECK_EITHER;
     t.expect_data  = {16'd0, old_value};
@@ -817,6 +837,117 @@ module tms_ahb_tb #(
     master_hold  = 1'b0;
     drain();
     check_outputs("after fabric reset");
+  endtask
+
+  // An access whose address phase is taken at edge k after the pin rises,
+  // behind another slave's transfer when behind is set. The slave is still
+  // in reset at the first RESET_EDGES edges, so an access taken there ends
+  // with ERROR.
+  task automatic reset_end_test(int k, bit behind);
+    transfer_t t;
+    transfer_t other;
+    int        c;
+    bit [15:0] value;
+    bit        met;
+    c = $urandom_range(0, CHANNELS - 1);
+    if (model.enable[c]) begin
+      model.enable[c] = 1'b0;
+      access(12'(12'h080 + 4 * (c / 32)), 1'b1, model.enable[32 * (c / 32) +: 32]);
+    end
+    value = 16'($urandom_range(1, 65535));
+    if (value == model.lookahead[c]) begin
+      value = value + 16'd1;
+    end
+    drain();
+
+    wait_fabric($urandom_range(1, 4));
+    #($urandom_range(0, 2 * fabric_half - 1));
+    fabric_rst_n = 1'b0;
+    master_hold  = 1'b1;
+    wait_fabric($urandom_range(4, 10));
+
+    // A write whose edge is known is checked exactly, and a read behind the
+    // other slave is checked against the reset state that the slave sampled.
+    met = k <= RESET_EDGES;
+    if (behind) begin
+      other = make(12'($urandom()), 1'b1, $urandom(), 3'd2, 1'b0);
+      push(other);
+      t = make(12'(12'h100 + 4 * c), 1'b0, 0);
+    end else if (met) begin
+      t = make(12'(12'h100 + 4 * c), 1'b1, {16'd0, value}, 3'd2, 1'b0);
+      t.ours         = 1'b1;
+      t.expect_error = 1'b1;
+      t.check        = CHECK_RESPONSE;
+    end else begin
+      t = make(12'(12'h100 + 4 * c), 1'b1, {16'd0, value});
+    end
+    push(t);
+
+    // The master puts its address phase on the bus at edge k - 1, which for
+    // k = 1 is the last edge with the pin low.
+    if (k == 1) begin
+      @(negedge fabric_clk);
+      early_start = 1'b1;
+      master_hold = 1'b0;
+      @(posedge fabric_clk);
+      #1;
+      early_start = 1'b0;
+      #($urandom_range(1, 2 * fabric_half - 2));
+      fabric_rst_n = 1'b1;
+    end else begin
+      #($urandom_range(0, 2 * fabric_half - 1));
+      fabric_rst_n = 1'b1;
+    end
+
+    // the reset state at edge k
+    fork
+      begin
+        repeat (k) @(posedge fabric_clk);
+        if (fabric_rst !== met) begin
+          errors++;
+          $display("ERROR %0t: slave reset %b at edge %0d after the pin rose", $time, fabric_rst, k);
+        end
+      end
+    join_none
+
+    if (k > 1) begin
+      repeat (k - 2) @(posedge fabric_clk);
+      if (k > 2) begin
+        @(negedge fabric_clk);
+      end
+      master_hold = 1'b0;
+    end
+    drain();
+    push(make(12'(12'h100 + 4 * c), 1'b0, 0));
+    drain();
+    check_outputs($sformatf("access at edge %0d after a fabric reset", k));
+  endtask
+
+  task automatic reset_end_rounds();
+    other_stall_percent = 50;
+    for (int round = 0; round < 8; round++) begin
+      for (int k = 1; k <= RESET_EDGES + 1; k++) begin
+        reset_end_test(k, 1'b0);
+      end
+      reset_end_test($urandom_range(2, RESET_EDGES + 1), 1'b1);
+    end
+  endtask
+
+  task automatic finish_run();
+    read_all();
+    check_outputs("end");
+    if (served.size() != 0 && served[$].fabric_epoch == fabric_epoch) begin
+      errors++;
+      $display("ERROR: %0d core services left without an answer", served.size());
+    end
+    $display("transfers %0d, checked OKAY %0d, checked ERROR %0d, met in reset %0d, most wait states %0d, stale requests %0d, errors %0d",
+             issued, okay_count, error_count, reset_count, most_waits, stale_count, errors);
+    if (errors == 0) begin
+      $display("PASS tms_ahb_tb");
+    end else begin
+      $display("FAIL tms_ahb_tb");
+    end
+    $finish;
   endtask
 
   initial begin
@@ -832,6 +963,12 @@ module tms_ahb_tb #(
     fabric_rst_n <= 1'b1;
     monitor_on = 1'b1;
     wait_fabric(12);
+
+    // +reset_end runs only the accesses at the end of a fabric reset
+    if ($test$plusargs("reset_end")) begin
+      reset_end_rounds();
+      finish_run();
+    end
 
     // every register
     read_all();
@@ -926,20 +1063,8 @@ module tms_ahb_tb #(
       fabric_short_reset_test();
     end
 
-    read_all();
-    check_outputs("end");
-    if (served.size() != 0 && served[$].fabric_epoch == fabric_epoch) begin
-      errors++;
-      $display("ERROR: %0d core services left without an answer", served.size());
-    end
-    $display("transfers %0d, checked OKAY %0d, checked ERROR %0d, most wait states %0d, stale requests %0d, errors %0d",
-             issued, okay_count, error_count, most_waits, stale_count, errors);
-    if (errors == 0) begin
-      $display("PASS tms_ahb_tb");
-    end else begin
-      $display("FAIL tms_ahb_tb");
-    end
-    $finish;
+    reset_end_rounds();
+    finish_run();
   end
 
   initial begin
