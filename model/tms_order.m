@@ -28,9 +28,11 @@ const
   HOLD       : 2;
 
   -- switches
-  LATE_HOLD  : true;
-  FLOW_RULE  : true;
-  LATE_DATA  : true;
+  LATE_HOLD    : true;
+  FLOW_RULE    : true;
+  LATE_DATA    : true;
+  SENT_BOUND   : true;
+  MERGE_FREEZE : true;
 
 type
   channel_t : 0..CHANNELS-1;
@@ -76,6 +78,8 @@ type
 var
   dtime     : time_t;
   hold      : 0..HOLD;
+  freeze    : 0..HOLD;
+  sent_max  : time_t;
   enabled   : array[channel_t] of boolean;
   horizon   : array[channel_t] of time_t;
   hmin_pipe : array[1..H_STAGES] of time_t;
@@ -132,6 +136,24 @@ function max_hold(a: 0..HOLD; b: 0..HOLD): 0..HOLD;
 begin
   if a > b then return a; endif;
   return b;
+end;
+
+-- Merge order of two registered heads: the older key, then a heap that can
+-- take a pop, then the lower heap index
+function merge_ahead(h: group_t; w: group_t): boolean;
+begin
+  if heap[h].head.key != heap[w].head.key then
+    return heap[h].head.key < heap[w].head.key;
+  endif;
+  if heap[h].started != heap[w].started then
+    return !heap[h].started;
+  endif;
+  return h < w;
+end;
+
+function any_enabled(): boolean;
+begin
+  return exists c: channel_t do enabled[c] endexists;
 end;
 
 -- Key of the data message in the input register, as the header check forms it
@@ -244,6 +266,8 @@ procedure clear_all();
 begin
   dtime := 0;
   hold := 0;
+  freeze := 0;
+  sent_max := 0;
   for c: channel_t do
     enabled[c] := false;
     horizon[c] := NEVER;
@@ -414,33 +438,36 @@ begin
   winner := 0;
   for h: group_t do
     if heap[h].head_ok then
-      if !best_ok | older(heap[h].head, best) then
+      if !best_ok | merge_ahead(h, winner) then
         best_ok := true;
-        best := heap[h].head;
         winner := h;
       endif;
     endif;
   endfor;
+  if best_ok then best := heap[winner].head; endif;
   credit := outputs + (egress[2].valid ? 1 : 0) < OUT_CAP;
   for h: group_t do
     pop_next[h] := false;
     replace_next[h] := false;
   endfor;
-  if best_ok then
+  if best_ok & (freeze = 0 | !MERGE_FREEZE) then
     if best.key < hmin & best.key <= q_now & !heap[winner].started & credit then
       pop_next[winner] := true;
       replace_next[winner] := heap[winner].queued > 0;
       egress[1].valid := true;
       egress[1].group := winner;
       egress[1].message := best;
+      sent_max := max_time(sent_max, best.key);
     endif;
   endif;
 
   -- design time step
-  -- Late data takes key D+1 before P can show it, so D holds until it does.
-  step := hold = 0 & dtime + 1 < hmin & dtime + 1 < p_now;
+  -- Data within P_STAGES of D could be passed before P shows it, so D holds
+  -- until it does. Only late data comes that close in this model.
+  step := hold = 0 & freeze = 0 & any_enabled() & dtime + 1 < hmin & dtime + 1 < p_now;
   if hold > 0 then hold := hold - 1; endif;
-  if LATE_HOLD & input.valid & input.data & input.time <= dtime then
+  if freeze > 0 then freeze := freeze - 1; endif;
+  if LATE_HOLD & input.valid & input.data & input.time <= dtime + P_STAGES then
     step := false;
     hold := max_hold(hold, P_STAGES - 1);
   endif;
@@ -532,14 +559,30 @@ begin
     endif;
   endif;
 
-  -- channel enable from the register block
+  if step then dtime := dtime + 1; endif;
+
+  -- R and the order records count only above D, because every later
+  -- release is above D. They are cleared otherwise to merge states.
+  if sent_max <= dtime then sent_max := 0; endif;
+  if last_key <= dtime then last_key := 0; endif;
+  for c: channel_t do
+    if sent_any[c] & last_time[c] <= dtime then
+      sent_any[c] := false;
+      last_time[c] := 0;
+    endif;
+  endfor;
+
+  -- channel enable from the register block, seen by the core from the next
+  -- cycle, after this cycle's step and decision
   if enable < CHANNELS then
     enabled[enable] := true;
-    horizon[enable] := add_time(dtime + 1, LOOKAHEAD);
-    hold := HOLD;
+    if SENT_BOUND then
+      horizon[enable] := add_time(max_time(dtime, sent_max) + 1, LOOKAHEAD);
+    else
+      horizon[enable] := add_time(dtime + 1, LOOKAHEAD);
+    endif;
+    freeze := HOLD;
   endif;
-
-  if step then dtime := dtime + 1; endif;
 
   hmin_pipe[1] := hmin_source;
   p_pipe[1] := p_source;

@@ -143,6 +143,7 @@ module tms #(
   // Ingress
   // =========================================================================
   logic [TIME_BITS-1:0]               dtime_next;
+  logic [TIME_BITS-1:0]               near_limit;
   logic [TIME_BITS-1:0]               far_limit;
   logic                               enable_block;
   logic                               enable_block_next;
@@ -151,7 +152,7 @@ module tms #(
   logic [CHANNEL_BITS-1:0]            header_channel;
   logic                               header_advance;
   logic                               header_late;
-  logic                               late_check;
+  logic                               near_check;
   logic [GROUPS-1:0]                  slot_valid;
   logic [GROUPS-1:0][SLOT_BITS-1:0]   slot;
   logic [GROUPS-1:0][1:0]             slot_count;
@@ -184,6 +185,7 @@ module tms #(
     .msg_in_data       (msg_in_data),
     .chan_enable       (chan_enable),
     .dtime_next        (dtime_next),
+    .near_limit        (near_limit),
     .far_limit         (far_limit),
     .enable_block      (enable_block),
     .enable_block_next (enable_block_next),
@@ -192,7 +194,7 @@ module tms #(
     .header_channel    (header_channel),
     .header_advance    (header_advance),
     .header_late       (header_late),
-    .late_check        (late_check),
+    .near_check        (near_check),
     .slot_valid        (slot_valid),
     .slot              (slot),
     .slot_count        (slot_count),
@@ -282,6 +284,8 @@ module tms #(
   // =========================================================================
   pending_t                   q;
   logic [KEY_BITS-1:0]        hmin_key;
+  logic                       freeze;
+  logic [TIME_BITS-1:0]       latest_sent;
   logic                       credit_ok;
   logic                       issue;
   logic [GROUPS-1:0]          issue_select;
@@ -291,6 +295,7 @@ module tms #(
   tms_merge merge (
     .clk          (core_clk),
     .rst          (core_rst),
+    .head_valid   (head_valid),
     .head         (head),
     .root_valid   (root_valid),
     .root_entry   (root_entry),
@@ -301,6 +306,7 @@ module tms #(
     .insert_hold  (insert_hold),
     .q            (q),
     .hmin_key     (hmin_key),
+    .freeze       (freeze),
     .credit_ok    (credit_ok),
     .issue        (issue),
     .issue_select (issue_select),
@@ -317,6 +323,9 @@ module tms #(
     .head_slot      (head_slot),
     .issue_key      (issue_key),
     .credit_ok      (credit_ok),
+    .dtime          (dtime_value),
+    .far_limit      (far_limit),
+    .latest_sent    (latest_sent),
     .bank_read      (bank_read),
     .slot_release   (slot_release),
     .read_slot      (read_slot),
@@ -344,14 +353,16 @@ module tms #(
     .lookahead         (lookahead),
     .dtime_next        (dtime_next),
     .far_limit         (far_limit),
+    .latest_sent       (latest_sent),
     .update_valid      (update_valid),
     .header_time       (header_time),
     .header_channel    (header_channel),
     .header_advance    (header_advance),
     .header_late       (header_late),
-    .late_check        (late_check),
+    .near_check        (near_check),
     .enable_block      (enable_block),
     .enable_block_next (enable_block_next),
+    .freeze            (freeze),
     .hold              (hold),
     .hmin_valid        (hmin_valid),
     .hmin              (hmin),
@@ -377,6 +388,7 @@ module tms #(
     .dtime_valid    (dtime_valid),
     .dtime_value    (dtime_value),
     .dtime_next     (dtime_next),
+    .near_limit     (near_limit),
     .far_limit      (far_limit)
   );
 

@@ -29,10 +29,12 @@ module tms_dtime
   output logic                        dtime_valid,
   output logic [TIME_BITS-1:0]        dtime_value,
   output logic [TIME_BITS-1:0]        dtime_next,
+  output logic [TIME_BITS-1:0]        near_limit,
   output logic [TIME_BITS-1:0]        far_limit
 );
 
-  localparam logic [TIME_BITS-1:0] FAR_DISTANCE = TIME_BITS'(1) << 22;
+  localparam logic [TIME_BITS-1:0] NEAR_DISTANCE = TIME_BITS'(4);
+  localparam logic [TIME_BITS-1:0] FAR_DISTANCE  = TIME_BITS'(1) << 22;
 
   // =========================================================================
   // Q and P, three register stages from every source
@@ -169,7 +171,7 @@ module tms_dtime
 
   assign step = ~hold & (~hmin_valid | (dtime_next < hmin)) & (~p.valid | key_older(dtime_next[KEY_BITS-1:0], p.key));
 
-  // The step gates the clock of the three counters instead of driving 144
+  // The step gates the clock of the four counters instead of driving 192
   // enables, because synthesis otherwise folds it into the increment as a
   // carry input and the late step ripples through all 48 bits.
   tms_clock_gate step_gate (
@@ -179,25 +181,31 @@ module tms_dtime
     .gclk        (step_clk)
   );
 
-  // Both counters carry into their upper half through a flag registered one
+  // The counters carry into their upper half through a flag registered one
   // step ahead (low half all ones), so each increment is 24 bits wide.
   localparam int HALF = TIME_BITS / 2;
 
   logic next_carry;
+  logic near_carry;
   logic far_carry;
 
   always_ff @(posedge step_clk) begin
     if (rst) begin
       dtime_value <= '0;
       dtime_next  <= TIME_BITS'(1);
+      near_limit  <= NEAR_DISTANCE;
       far_limit   <= FAR_DISTANCE;
       next_carry  <= 1'b0;
+      near_carry  <= 1'b0;
       far_carry   <= 1'b0;
     end else begin
       dtime_value                    <= dtime_next;
       dtime_next[HALF-1:0]           <= dtime_next[HALF-1:0] + 1'b1;
       dtime_next[TIME_BITS-1:HALF]   <= dtime_next[TIME_BITS-1:HALF] + HALF'(next_carry);
       next_carry                     <= (&dtime_next[HALF-1:1]) & ~dtime_next[0];
+      near_limit[HALF-1:0]           <= near_limit[HALF-1:0] + 1'b1;
+      near_limit[TIME_BITS-1:HALF]   <= near_limit[TIME_BITS-1:HALF] + HALF'(near_carry);
+      near_carry                     <= (&near_limit[HALF-1:1]) & ~near_limit[0];
       far_limit[HALF-1:0]            <= far_limit[HALF-1:0] + 1'b1;
       far_limit[TIME_BITS-1:HALF]    <= far_limit[TIME_BITS-1:HALF] + HALF'(far_carry);
       far_carry                      <= (&far_limit[HALF-1:1]) & ~far_limit[0];

@@ -16,6 +16,11 @@ module tms_egress
   input  logic [KEY_BITS-1:0]                issue_key,
   output logic                               credit_ok,
 
+  // design time, and the largest time sent
+  input  logic [TIME_BITS-1:0]               dtime,
+  input  logic [TIME_BITS-1:0]               far_limit,
+  output logic [TIME_BITS-1:0]               latest_sent,
+
   // payload banks, and slot release at the read
   output logic [GROUPS-1:0]                  bank_read,
   output logic [GROUPS-1:0]                  slot_release,
@@ -59,6 +64,32 @@ module tms_egress
   always_ff @(posedge clk) begin
     read_slot <= head_slot;
     read_key  <= issue_key;
+  end
+
+  // =========================================================================
+  // Largest time sent
+  // =========================================================================
+  // A key in the block lies above D and less than 2^22 beyond it, so its
+  // upper time bits are those of D, or of D + 2^22 when the key has wrapped.
+  logic [TIME_BITS-1:0] read_time;
+  logic                 sent_later;
+  logic                 sent_clk;
+
+  assign read_time  = {(read_key > dtime[KEY_BITS-1:0]) ? dtime[TIME_BITS-1:KEY_BITS] : far_limit[TIME_BITS-1:KEY_BITS], read_key};
+  assign sent_later = (|bank_read) & (read_time > latest_sent);
+
+  tms_clock_gate sent_gate (
+    .clk         (clk),
+    .enable      (sent_later | rst),
+    .test_enable (test_enable),
+    .gclk        (sent_clk)
+  );
+
+  always_ff @(posedge sent_clk) begin
+    if (rst)
+      latest_sent <= '0;
+    else
+      latest_sent <= read_time;
   end
 
   // =========================================================================

@@ -15,6 +15,7 @@ module tms_horizon
   input  logic [CHANNELS-1:0][LOOKAHEAD_BITS-1:0] lookahead,
   input  logic [TIME_BITS-1:0]                    dtime_next,
   input  logic [TIME_BITS-1:0]                    far_limit,
+  input  logic [TIME_BITS-1:0]                    latest_sent,
 
   // accepted message leaving the input register
   input  logic                                    update_valid,
@@ -22,11 +23,12 @@ module tms_horizon
   input  logic [CHANNEL_BITS-1:0]                 header_channel,
   input  logic                                    header_advance,
   input  logic                                    header_late,
-  input  logic                                    late_check,
+  input  logic                                    near_check,
 
-  // enable and late-data handling
+  // enable and near-data handling
   output logic                                    enable_block,
   output logic                                    enable_block_next,
+  output logic                                    freeze,
   output logic                                    hold,
 
   // minimum
@@ -42,11 +44,12 @@ module tms_horizon
   localparam int STAGE1 = (CHANNELS + 1) / 2;
   localparam int STAGE2 = (STAGE1 + 3) / 4;
 
-  // A new row reaches the registered minimum three cycles after its write
-  localparam int HOLD_CYCLES = 3;
+  // A new row reaches the registered minimum three cycles after its write,
+  // and the merge tree's clamped key one cycle later
+  localparam int ENABLE_HOLD_CYCLES = 4;
 
-  // Late data reaches the registered P three cycles after its check
-  localparam int LATE_HOLD_CYCLES = 2;
+  // Data reaches the registered P three cycles after its check
+  localparam int NEAR_HOLD_CYCLES = 2;
 
   logic [CHANNELS-1:0]                row_enabled;
   logic [CHANNELS-1:0][TIME_BITS-1:0] row;
@@ -62,7 +65,7 @@ module tms_horizon
   // =========================================================================
   // A newly enabled channel enters the update pipeline as a fill in a cycle
   // in which ingress takes no message, and its row is written with
-  // D + 1 + lookahead unless a message has written it first.
+  // max(D, R) + 1 + lookahead unless a message has written it first.
   logic [CHANNELS-1:0] waiting;
   logic [CHANNELS-1:0] filling;
   logic [CHANNELS-1:0] pick;
@@ -134,6 +137,9 @@ module tms_horizon
   // =========================================================================
   logic [TIME_BITS-1:0] selected_row;
   logic                 selected_live;
+  logic                 sent_ahead;
+  logic [TIME_BITS-1:0] fresh_base;
+  logic [TIME_BITS:0]   fresh_sum;
   logic [TIME_BITS-1:0] fresh;
 
   always_comb begin
@@ -144,7 +150,14 @@ module tms_horizon
   end
 
   assign selected_live = |(arrival_select & row_enabled);
-  assign fresh         = dtime_next + TIME_BITS'(arrival_lookahead);
+
+  // A fresh row starts past every time already sent, so that no message
+  // released before the enable is younger than the channel's first one.
+  // When R is the larger, its + 1 enters the add through the low bit.
+  assign sent_ahead = latest_sent >= dtime_next;
+  assign fresh_base = sent_ahead ? latest_sent : dtime_next;
+  assign fresh_sum  = {fresh_base, 1'b1} + {TIME_BITS'(arrival_lookahead), sent_ahead};
+  assign fresh      = fresh_sum[TIME_BITS:1];
 
   logic                 lookup_valid;
   logic                 lookup_fill;
@@ -164,7 +177,7 @@ module tms_horizon
       lookup_valid <= arrival_valid;
   end
 
-  // A row not yet written since its enable counts as D + 1 + lookahead
+  // A row not yet written since its enable counts as fresh
   always_ff @(posedge clk) begin
     if (arrival_valid) begin
       lookup_fill    <= arrival_fill;
@@ -258,27 +271,41 @@ module tms_horizon
   end
 
   // =========================================================================
-  // Design-time hold after an enable or late data
+  // Merge freeze and design-time holds
   // =========================================================================
-  // Late data is keyed D + 1 before P shows it, so D holds in the check
-  // cycle and in the two cycles after it.
-  logic [1:0] hold_count;
+  // From an enable until the merge tree's Hmin holds the new rows, neither
+  // the merge tree nor D moves.
+  logic [2:0] enable_count;
   logic       unfilled;
 
   assign unfilled = |(chan_enable & ~row_enabled);
 
   always_ff @(posedge clk) begin
     if (rst)
-      hold_count <= '0;
+      enable_count <= '0;
     else if (unfilled)
-      hold_count <= 2'(HOLD_CYCLES);
-    else if (late_check)
-      hold_count <= 2'(LATE_HOLD_CYCLES);
-    else if (hold_count != 2'd0)
-      hold_count <= hold_count - 1'b1;
+      enable_count <= 3'(ENABLE_HOLD_CYCLES);
+    else if (enable_count != 3'd0)
+      enable_count <= enable_count - 1'b1;
   end
 
-  assign hold = unfilled | late_check | (hold_count != 2'd0);
+  assign freeze = unfilled | (enable_count != 3'd0);
+
+  // D could reach data at most three past it before P shows that data, so
+  // it holds in the check cycle and in the two cycles after it.
+  logic [1:0] near_count;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      near_count <= '0;
+    else if (near_check)
+      near_count <= 2'(NEAR_HOLD_CYCLES);
+    else if (near_count != 2'd0)
+      near_count <= near_count - 1'b1;
+  end
+
+  // D also holds while no channel is enabled
+  assign hold = freeze | near_check | (near_count != 2'd0) | ~(|chan_enable);
 
   // =========================================================================
   // Minimum in three stages

@@ -20,6 +20,7 @@ module tms_ingress
   // configuration and design time
   input  logic [CHANNELS-1:0]                 chan_enable,
   input  logic [TIME_BITS-1:0]                dtime_next,
+  input  logic [TIME_BITS-1:0]                near_limit,
   input  logic [TIME_BITS-1:0]                far_limit,
 
   // horizon update
@@ -30,7 +31,7 @@ module tms_ingress
   output logic [CHANNEL_BITS-1:0]             header_channel,
   output logic                                header_advance,
   output logic                                header_late,
-  output logic                                late_check,
+  output logic                                near_check,
 
   // slot allocators
   input  logic [GROUPS-1:0]                   slot_valid,
@@ -192,14 +193,20 @@ module tms_ingress
   // =========================================================================
   // The message behind msg_in_ready is not yet known, so the next input
   // register is taken for granted only when any header would be admitted.
+  // An entry that waits for a read of its bank now is written in the next
+  // cycle, because a heap pops at most every second cycle and so no bank is
+  // read in two cycles running.
   logic                   in_may_hold;
+  logic [1:0]             read_wait;
   logic                   buffer_next_free;
   logic [GROUPS-1:0]      room_next;
   logic                   admit_next;
   logic                   ready_next;
 
   assign in_may_hold      = msg_in_ready | (in_valid & ~take);
-  assign buffer_next_free = ~(stays[0] & stays[1]) & ~((stays[0] | stays[1]) & in_valid & (in_kind == KIND_DATA));
+  assign read_wait[0]     = bank_read[buffer_group[0]];
+  assign read_wait[1]     = bank_read[buffer_group[1]];
+  assign buffer_next_free = ~(stays[0] & stays[1]) & ~((|(stays & ~read_wait)) & in_valid & (in_kind == KIND_DATA));
 
   for (genvar g = 0; g < GROUPS; g++) begin : group_room_next
     logic arriving;
@@ -336,8 +343,10 @@ module tms_ingress
   assign header_channel = in_channel;
   assign header_advance = in_kind == KIND_ADVANCE;
   assign header_late    = late & (in_kind == KIND_DATA);
-  // A late time is never far, so the far compare stays out of the hold
-  assign late_check     = in_valid & ~kind_error & ~channel_error & (in_kind == KIND_DATA) & late;
+
+  // Data of every class holds D when it is near, dropped data too, so that
+  // the hold waits for no other check.
+  assign near_check     = in_valid & (in_kind == KIND_DATA) & (in_time < near_limit);
 
   assign in_pending.valid = in_valid & is_data;
   assign in_pending.key   = in_key;

@@ -8,6 +8,7 @@ module tms_merge
   input  logic                       rst,
 
   // heaps: head offered now, and the two values it is chosen from
+  input  logic [GROUPS-1:0]          head_valid,
   input  heap_entry_t [GROUPS-1:0]   head,
   input  logic [GROUPS-1:0]          root_valid,
   input  heap_entry_t [GROUPS-1:0]   root_entry,
@@ -20,6 +21,7 @@ module tms_merge
   // release bounds
   input  pending_t                   q,
   input  logic [KEY_BITS-1:0]        hmin_key,
+  input  logic                       freeze,
 
   // egress
   input  logic                       credit_ok,
@@ -48,8 +50,9 @@ module tms_merge
   // =========================================================================
   // Eligibility of both values of every head
   // =========================================================================
-  function automatic logic release_ok(input logic valid, input logic [KEY_BITS-1:0] key);
-    return valid & key_older(key, hmin_key) & (~q.valid | ~key_older(q.key, key));
+  function automatic logic release_ok(input logic valid, input logic [KEY_BITS-1:0] key,
+                                      input logic [KEY_BITS-1:0] limit, input pending_t oldest);
+    return valid & key_older(key, limit) & (~oldest.valid | ~key_older(oldest.key, key));
   endfunction
 
   logic [GROUPS-1:0] eligible;
@@ -58,8 +61,8 @@ module tms_merge
     logic root_ok;
     logic after_ok;
 
-    assign root_ok     = release_ok(root_valid[i], root_entry[i].key);
-    assign after_ok    = release_ok(after_valid[i], after_entry[i].key);
+    assign root_ok     = release_ok(root_valid[i], root_entry[i].key, hmin_key, q);
+    assign after_ok    = release_ok(after_valid[i], after_entry[i].key, hmin_key, q);
     assign eligible[i] = stay[i] ? root_ok : after_ok;
   end
 
@@ -68,53 +71,78 @@ module tms_merge
   // =========================================================================
   logic take_1;
   logic take_3;
+  logic rank_1;
+  logic rank_3;
+  logic equal_1;
+  logic equal_3;
+
+  // equal heads, for the rank of the insert hold
+  assign equal_1 = head_valid[0] & head_valid[1] & (head[0].key == head[1].key);
+  assign equal_3 = head_valid[2] & head_valid[3] & (head[2].key == head[3].key);
 
   tms_merge_node node_low (
     .left_stay         (stay[0]),
+    .left_insert_due   (insert_due[0]),
     .left_root_valid   (root_valid[0]),
     .left_root_key     (root_entry[0].key),
     .left_after_valid  (after_valid[0]),
     .left_after_key    (after_entry[0].key),
     .right_stay        (stay[1]),
+    .right_insert_due  (insert_due[1]),
     .right_root_valid  (root_valid[1]),
     .right_root_key    (root_entry[1].key),
     .right_after_valid (after_valid[1]),
     .right_after_key   (after_entry[1].key),
-    .take_right        (take_1)
+    .heads_equal       (equal_1),
+    .take_right        (take_1),
+    .rank_right        (rank_1)
   );
 
   tms_merge_node node_high (
     .left_stay         (stay[2]),
+    .left_insert_due   (insert_due[2]),
     .left_root_valid   (root_valid[2]),
     .left_root_key     (root_entry[2].key),
     .left_after_valid  (after_valid[2]),
     .left_after_key    (after_entry[2].key),
     .right_stay        (stay[3]),
+    .right_insert_due  (insert_due[3]),
     .right_root_valid  (root_valid[3]),
     .right_root_key    (root_entry[3].key),
     .right_after_valid (after_valid[3]),
     .right_after_key   (after_entry[3].key),
-    .take_right        (take_3)
+    .heads_equal       (equal_3),
+    .take_right        (take_3),
+    .rank_right        (rank_3)
   );
 
   // The root compares all four pairings alongside the leaves and picks one
   // with their results, because a compare after a select misses the cycle.
   logic [1:0][1:0] root_take;
+  logic [1:0][1:0] root_rank;
 
   for (genvar l = 0; l < 2; l++) begin : root_left
     for (genvar r = 0; r < 2; r++) begin : root_right
+      logic equal;
+
+      assign equal = head_valid[l] & head_valid[2+r] & (head[l].key == head[2+r].key);
+
       tms_merge_node node_root (
         .left_stay         (stay[l]),
+        .left_insert_due   (insert_due[l]),
         .left_root_valid   (root_valid[l]),
         .left_root_key     (root_entry[l].key),
         .left_after_valid  (after_valid[l]),
         .left_after_key    (after_entry[l].key),
         .right_stay        (stay[2+r]),
+        .right_insert_due  (insert_due[2+r]),
         .right_root_valid  (root_valid[2+r]),
         .right_root_key    (root_entry[2+r].key),
         .right_after_valid (after_valid[2+r]),
         .right_after_key   (after_entry[2+r].key),
-        .take_right        (root_take[l][r])
+        .heads_equal       (equal),
+        .take_right        (root_take[l][r]),
+        .rank_right        (root_rank[l][r])
       );
     end
   end
@@ -140,11 +168,12 @@ module tms_merge
   // =========================================================================
   // Nothing is sent while the oldest head is not eligible or its heap is
   // still busy, even when a younger head could go. A heap can take the pop
-  // unless it starts one now or an insert would start instead.
+  // unless it starts one now or an insert would start instead. An enable
+  // freezes the decision until the clamped Hmin holds the new horizons.
   logic [GROUPS-1:0] pop_ready;
 
   assign pop_ready    = stay & ~insert_due;
-  assign issue        = credit_ok & (|(winner & eligible & pop_ready));
+  assign issue        = credit_ok & ~freeze & (|(winner & eligible & pop_ready));
   assign issue_select = winner;
 
   always_comb begin
@@ -160,15 +189,17 @@ module tms_merge
   // The heap expected to hold the oldest eligible head in the next cycle
   // keeps its queued entry for a replace instead of starting an insert,
   // because an insert would leave it busy for the pop. Without a credit no
-  // pop follows, so inserts go on while the output stalls.
+  // pop follows, so inserts go on while the output stalls. A hold that
+  // lands on a heap starting an operation now is harmless, because that
+  // heap cannot start an insert in the next cycle.
   logic [GROUPS-1:0][2:0] older;
   logic [GROUPS-1:0]      second;
 
-  // heads older than each head, from the six compares
-  assign older[0] = {take_1, root_take[0][0], root_take[0][1]};
-  assign older[1] = {~take_1, root_take[1][0], root_take[1][1]};
-  assign older[2] = {~root_take[0][0], ~root_take[1][0], take_3};
-  assign older[3] = {~root_take[0][1], ~root_take[1][1], ~take_3};
+  // heads ranked ahead of each head, from the six ranks
+  assign older[0] = {rank_1, root_rank[0][0], root_rank[0][1]};
+  assign older[1] = {~rank_1, root_rank[1][0], root_rank[1][1]};
+  assign older[2] = {~root_rank[0][0], ~root_rank[1][0], rank_3};
+  assign older[3] = {~root_rank[0][1], ~root_rank[1][1], ~rank_3};
 
   for (genvar i = 0; i < GROUPS; i++) begin : rank
     assign second[i] = (older[i] == 3'b001) | (older[i] == 3'b010) | (older[i] == 3'b100);
