@@ -74,8 +74,8 @@ plusargs, and a layout run by its record under ``runs/``.
        edge.
      - serious
      - Both edges of each reset are synchronized, and the port handshake flops
-       take their reset from the first stage, one cycle ahead of the rest of
-       the domain.
+       take their reset from the second synchronizer flop, one cycle ahead
+       of the rest of the domain, which takes it from the third.
      - ``+test=core_reset`` and ``+test=fabric_reset``, which assert each
        reset alone at each phase of a transfer and make an access in the
        first cycle after each reset.
@@ -195,8 +195,8 @@ fault that the ordering model found before the RTL was written, which led to
 the late-data hold. Rows 16 to 19 are the faults of the second review, which
 found none in the merge rule or in the depths of the holds. Its note on the
 credit timing, which is not a fault, is written into the specification,
-section 9. Rows 16 and 17 are open in this revision, and the specification,
-section 17, states them as known limits. The rows follow in the table below.
+section 9. Rows 16 and 17 were fixed in the RTL after a later review raised
+the first of them again (section 4). The rows follow in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -228,11 +228,14 @@ section 17, states them as known limits. The rows follow in the table below.
        race the same happens when a head above the new horizon left while
        ``D`` was still climbing towards it.
      - serious
-     - Open. No fix is in the RTL yet. The planned fix keeps the largest time
-       sent in a 48-bit register ``R`` (reset 0), sets the new horizon to
-       ``max(D, R) + 1 + LOOKAHEADc``, and freezes the merge tree from the
-       enable write until the enable hold ends.
-     - None yet.
+     - Fixed. The egress keeps ``R``, the largest 48-bit time sent (reset
+       0), and an enable sets the new horizon to
+       ``max(D, R) + 1 + LOOKAHEADc``. The merge tree is frozen and ``D``
+       held from the cycle in which the enable takes effect until the clamped
+       ``Hmin`` includes every new horizon, at most 7 + ``k`` cycles for
+       ``k`` channels enabled by one write.
+     - ``+test=enable_late``, with both cases, which fails with ``R`` or the
+       freeze removed. ``tms_order`` model, which fails with ``R`` removed.
    * - 17
      - Data below its channel's horizon, and so counted in ``ERR_ORDER``, is
        checked at a time three above ``D`` while ``D`` steps in each cycle
@@ -240,11 +243,12 @@ section 17, states them as known limits. The rows follow in the table below.
        before ``P`` shows the message, against the rule for ``D`` in the
        interface, sections 4 and 10.
      - minor
-     - Open. The planned fix applies the check-cycle hold to every data
-       message with a time of at most ``D + 3``, whatever its class, and
-       loads the hold counter with the larger of its remaining and new
-       counts.
-     - None yet.
+     - Fixed. The check-cycle hold applies to every data message with a
+       time of at most ``D + 3``, whatever its class, compared against a
+       counter of ``D + 4``. It has a counter of its own, so that no hold
+       shortens another.
+     - ``+test=late_order``, which fails with the hold limited to late
+       data.
    * - 18
      - A head at 20 is sent at ``D`` = 9, and late data at 5 is then checked
        at ``D`` = 11, keyed 12 and sent after it. The specification stated
@@ -271,3 +275,86 @@ section 17, states them as known limits. The rows follow in the table below.
        younger head until its queue fills and the input stops.
      - ``+test=workload`` and ``+test=rates``, whose rates need the pop of a
        heap with a queued entry to start as a replace.
+
+4. Second review of the plan
+============================
+
+A second reading of the plan against the requirements raised five cases.
+Each was turned into a directed test or check, run on the design, and fixed
+where it failed. Four are rows 20 to 23 below. The fifth, an enable after
+heads above the new horizon were sent, is the fault of row 16 and was fixed
+with it. The four-state simulation that the requirements ask for found the
+fault of row 24.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 20
+     - ``core_rst_n`` changes inside the setup window of the first
+       synchronizer flop, which stays undecided into the next cycle. If the
+       port handshake flops took their reset from that flop, ``msg_in_ready``
+       could stay high for one more cycle while the ingress resets, and the
+       transfer would be lost. ``ahb_hreadyout`` would share the fault.
+     - serious
+     - Already handled in the RTL. ``tms_reset_sync`` has three flops, the
+       handshake flops take their reset from the second and the rest of the
+       domain from the third. The specification, section 4, and the RTL
+       comments called the second flop the first stage and were corrected.
+     - ``make check-reset-sync``, a unit bench that makes the pin undecided at
+       an edge and checks which flops see it. It fails on
+       ``tests/cases/reset_sync_first_stage.patch``.
+   * - 21
+     - Every group holds heads of one time ``T`` and the output is always
+       ready. The heap popped in one decision offers its after-operation head,
+       also ``T``, and wins the next tie by its index although it cannot pop,
+       so nothing is sent. Equal times over four groups left at about one in
+       two cycles.
+     - serious
+     - Fixed. A heap that cannot start a pop in the next cycle wins a compare
+       only when its head is strictly older. The insert hold ranks equal
+       heads by heap priority alone, and a buffered write delayed by a bank
+       read no longer lowers ``msg_in_ready``, which had also cost rate.
+     - ``+test=equal_time``, 1,000 in and 1,000 out per 1,000 cycles. It read
+       635 and 545 with the old tie rule, and 960 with the tie rule alone.
+   * - 22
+     - ``fabric_rst_n`` rises, and the slave stays in synchronized reset for
+       three more edges. The master writes ``LOOKAHEAD`` at the first edge,
+       with ``ahb_hready`` high from another slave. The slave did not record
+       the address phase and ended the data phase with OKAY, so the write was
+       lost. A write at the second edge was applied after the reset instead.
+     - serious
+     - Fixed. Flops without reset record every address phase taken while the
+       slave is in reset. ``ahb_hreadyout`` stays low for it until the domain
+       is out of reset, and the transfer then ends with the two-cycle ERROR
+       response with no register change. The Tutuila-TMS interface, sections
+       5 and 8, gives the rule.
+     - The reset-end test of the AHB unit bench, which writes at each of the
+       first four edges after the release and fails on the previous slave.
+       ``+test=ahb_reset``.
+   * - 23
+     - Channel 0 is the only enabled channel and ``D`` waits at 100 for the
+       host. Software disables it to change its lookahead. With no channel
+       enabled, every channel counted as unbounded and ``D`` stepped in each
+       cycle, so the host's next data arrived late. ``D`` also ran from 0
+       after each core reset until the first enable.
+     - serious
+     - Fixed. ``D`` holds while no channel is enabled. The enables reset to
+       0, so ``D`` stays 0 after a core reset until the first enable.
+     - ``+test=no_enable``, and the start-up check of every run.
+   * - 24
+     - In the four-state simulation (Icarus, all flops and memories unknown
+       at power-up), no head was ever released. The merge tree's eligibility
+       function read ``Hmin`` and ``Q`` from the module instead of its
+       arguments, so an event-driven simulator did not evaluate it again when
+       they changed. Synthesis and Verilator were not affected.
+     - minor
+     - Fixed. The bounds are passed to the function as arguments.
+     - ``make check-four-state``, which delivers 16 messages after both
+       resets and checks every control output for unknowns. Its bad case,
+       ``tests/cases/four_state_no_reset.patch``, is rejected.

@@ -106,12 +106,24 @@ the core is in reset and until it is ready, and then stays high. A core reset
 clears ``D`` to 0, and ``D`` may step before ``dtime_valid`` rises. In each
 cycle ``D`` steps by exactly 1 or holds.
 
-``D`` steps to ``D + 1`` only when ``D + 1`` is below the horizon of each
-enabled channel and below the time of each data message held in the block.
-Late data counts with the time ``D + 1`` here, so ``D`` holds while late data
-is undelivered. From the input handshake of late data until its output
-handshake, ``D`` rises by at most one. With no channel enabled and no data
-message held, ``D`` steps in each cycle.
+``D`` steps to ``D + 1`` only when at least one channel is enabled and
+``D + 1`` is below the horizon of each enabled channel and below the time of
+each data message held in the block. Late data counts with the time ``D + 1``
+here, so ``D`` holds while late data is undelivered. From the input handshake
+of late data until its output handshake, ``D`` rises by at most one.
+
+``D`` also holds in the cases listed below.
+
+* While no channel is enabled. After a core reset ``D`` therefore stays 0
+  until the first enable, and it holds while the only enabled channel is
+  disabled to change its lookahead.
+* From the core cycle in which a write that enables channels takes effect,
+  for at most ``7 + k`` cycles for ``k`` channels enabled by the write
+  (section 6).
+* In the cycle in which the header of a data message is checked and in the
+  two cycles after it, when its time is at most ``D + 3`` in the check cycle.
+  This applies to every data message, whatever its class in section 7, and
+  it is repeated in each cycle in which the message waits to be taken.
 
 5. AHB-Lite slave
 =================
@@ -131,6 +143,8 @@ or not yet ready
 ``ahb_hsize`` other than 2                     1            ERROR
 ``ahb_haddr[1:0]`` not 0                       1            ERROR
 unmapped address                               1            ERROR
+any access taken while the slave is in reset   2 to 4       ERROR
+(section 8)
 =============================================  ===========  ======================
 
 An ERROR response takes two cycles, as AHB-Lite requires. ``ahb_hresp`` is high
@@ -191,9 +205,15 @@ The access types behave as follows.
 between them. Software that needs a consistent value reads ``DTIME_HI``,
 ``DTIME_LO`` and ``DTIME_HI`` again, and repeats if the two high halves differ.
 
-Enabling channel ``c`` sets its horizon to ``D + 1 + LOOKAHEADc``, and ``D``
-then holds while the new horizon reaches the minimum. The hold lasts at most
-nine cycles, plus one cycle for each further channel enabled by the same write.
+Enabling channel ``c`` sets its horizon to ``max(D, R) + 1 + LOOKAHEADc``.
+``R`` is the largest time of a message that the block has released for output
+since its last core reset, or 0. A message counts in ``R`` from its release,
+and at most four released messages wait for their output handshake at any
+time. Late data counts with its key (section 7). From the core cycle in which
+the write takes effect, no message is released and ``D`` holds, for at most
+``7 + k`` cycles when the write enables ``k`` channels. The first legal
+message of a newly enabled channel therefore never leaves after a message
+with a later time.
 Disabling a channel makes its horizon unbounded. Its messages already accepted
 are delivered normally.
 
@@ -243,6 +263,11 @@ domain reset must be held for at least four cycles of its clock with the clock
 running, because the domain resets synchronously. The two domains may be reset
 alone or together, in any order.
 
+Edges are counted below as rising edges of the domain clock after the pin
+changes. The port handshake flops follow the pin at the third edge, and the
+rest of the domain at the fourth. A pin that changes within the setup time of
+an edge can add one edge to both.
+
 A core reset alone discards all stored messages, refills the slot free maps,
 clears the horizons, ``D`` and all core registers to their reset values, and
 leaves the fabric domain running. The ports show it as listed below.
@@ -275,13 +300,22 @@ normally, and so is the first AHB access after the core is ready. Software can
 poll ``CONFIG`` until it answers OKAY.
 
 A fabric reset alone resets the AHB slave and its side of the crossing. The
-core keeps running, with its messages, registers and counters unchanged.
-During the reset ``ahb_hreadyout`` is high and ``ahb_hresp`` is low, as
-AHB-Lite requires, and the slave takes no transfer. The master must issue only
-IDLE transfers while ``fabric_rst_n`` is low. A register write cut by the
-fabric reset leaves the register either unchanged or fully written. The first
-access after the reset completes normally, with a few more wait states if the
-core side is still finishing the cut handshake.
+core keeps running, with its messages, registers and counters unchanged. The
+master must issue only IDLE transfers while ``fabric_rst_n`` is low. From the
+third edge after the pin falls until the pin rises, ``ahb_hreadyout`` is high
+and ``ahb_hresp`` is low, as AHB-Lite requires. Before that edge a data phase
+that was open when the pin fell may still be stretched or answered. A register
+write cut by the fabric reset leaves the register either unchanged or fully
+written.
+
+The slave is still in reset at the first three edges after ``fabric_rst_n``
+rises. An address phase taken at one of them (``ahb_hsel`` and ``ahb_hready``
+high, ``ahb_htrans`` NONSEQ or SEQ) is recorded, ``ahb_hreadyout`` is low from
+that edge until the slave is out of reset, and the transfer then ends with the
+two-cycle ERROR response. It changes no register, and a read of ``ID`` gets
+ERROR too. An address phase taken at the fourth edge or later is served
+normally, with a few more wait states if the core side is still finishing the
+cut handshake.
 
 With ``scan_mode`` at 1, both domain resets follow their pins directly, so
 the reset takes effect at the first rising edge after the pin falls and ends
@@ -324,8 +358,9 @@ merge decision in cycle ``t``                   bank read at ``t + 1``, output r
 ``msg_out_ready`` low to output stalled         output holds at once, up to three
                                                 messages wait in the skid
 step of ``D``                                   at most one per cycle
-enable of channels to the next step of ``D``    at most 8 + ``k`` cycles of hold for ``k``
-                                                channels enabled by one write
+enable of ``k`` channels by one write           no release and no step of ``D`` for at
+                                                most 7 + ``k`` cycles from the core
+                                                cycle in which the write takes effect
 ==============================================  ======================================
 
 In each cycle ``dtime_value`` is below the horizon of each enabled channel
@@ -362,9 +397,10 @@ the following table. Where the order is free, the testbench accepts either.
 =================================================  ====================================================
 Case                                               Outcome
 =================================================  ====================================================
-equal times from channels of different groups      Order free. The base revision sends the lower heap
-                                                   index first when both heads meet in one decision,
-                                                   and the ECO revision rotates that priority.
+equal times from channels of different groups      Order free. When both heads meet in one decision,
+                                                   the base revision sends the lower heap index first
+                                                   among heaps that can take a pop, and the ECO
+                                                   revision rotates that priority.
 equal times from channels of one group             Order free.
 two messages of one channel with equal times       A rule break. The second counts in ``ERR_ORDER``.
                                                    Two data messages are both delivered, in either
@@ -386,8 +422,9 @@ enables its channel                                dropped in ``ERR_CHANNEL``. T
                                                    channel's first message after the enable's OKAY.
 message checked in the cycle of the write that     The message sees the channel enabled and is
 disables its channel                               accepted and delivered in order.
-enable of a channel while ``D`` steps every cycle  ``D`` may step in the cycle of the write and
-                                                   holds from the next one.
+enable of a channel while ``D`` steps every cycle  ``D`` may step in the cycle of the write. From
+                                                   the next cycle ``D`` holds and no message is
+                                                   released (section 6).
 message time within two of a check limit while     Either outcome of that check (section 7).
 ``D`` steps
 =================================================  ====================================================

@@ -112,19 +112,24 @@ on it. Neither clock is divided inside the block.
 
 Each domain has an active-low reset pin. Its synchronizer in ``tms_reset_sync``
 synchronizes both edges, and the domain resets synchronously because the ASAP7
-scan flops have no asynchronous reset. The port handshake flops
-(``msg_in_ready``, ``msg_out_valid``, ``dtime_valid``, ``ahb_hreadyout``) take
-their reset from the first synchronizer stage, one cycle ahead of the rest of
-their domain. No port therefore accepts a transfer while the logic behind it is
-in reset.
+scan flops have no asynchronous reset. The synchronizer is a chain of three
+flops. The first samples the pin and may go metastable, so only the second
+reads it. The port handshake flops (``msg_in_ready``, ``msg_out_valid``,
+``dtime_valid``, ``ahb_hreadyout``) take their reset from the second flop and
+the rest of the domain from the third. The handshake flops thus enter reset one
+cycle ahead of the logic behind them, and no port accepts a transfer while
+that logic is in reset.
 
 A core reset alone empties the block. Stored messages are discarded, the slot
 free maps refill, horizons and the design time clear, and the core-domain
 registers return to their defaults. Only flops are reset, and the heap never
 trusts SRAM contents after a reset (section 7). A fabric reset alone resets the
 AHB slave and its side of the crossing while the core keeps running. The
-Tutuila-TMS interface, section 8, gives what the ports show during and after
-each reset.
+master may start a transfer as soon as ``fabric_rst_n`` rises, while the slave
+is still held in reset. The slave records such an address phase in a flop
+without reset, stretches its data phase until the domain is out of reset, and
+then ends it with an ERROR response that changes no register. The Tutuila-TMS
+interface, section 8, gives what the ports show during and after each reset.
 
 The block has two modes, listed below.
 
@@ -281,8 +286,9 @@ which the heap holds the head that the merge tree selects, that head is
 eligible and the registered credit count is not zero. The queued entry then
 waits for the pop and goes in as a replace, because an insert would leave the
 heap busy for the pop and the merge tree does not fall back to a younger head.
-The selected head is found as in the merge decision (section 8), with the same
-tie rule and rotation and with a busy heap's after-operation head. A hold for
+The selected head is found as in the merge decision (section 8), with a busy
+heap's after-operation head, except that equal heads rank by heap priority
+alone (lowest index, rotated in the ECO revision). A hold for
 any eligible head would keep a heap with a younger head from taking inserts
 while other groups supply older messages, until its queue fills and
 ``msg_in_ready`` falls. With the output stalled no credit is free, so inserts
@@ -312,40 +318,88 @@ can take effect, and it stays counted while it moves between units.
 
 A heap head is eligible when its time is below ``Hmin`` and not above ``Q``.
 The merge tree takes the oldest registered head of the four heaps and sends it
-only if it is eligible, its heap can start a pop and an output credit is free.
-It does not fall back to a younger head. The base revision breaks equal times
-by the lowest heap index, and the ECO revision rotates this priority among the
-heaps with a two-bit pointer. A heap that is busy with the operation for its
-last pop still takes part in each decision with its registered
-after-operation head. While that head is the oldest, nothing is sent.
+only if it is eligible, its heap can start a pop in the next cycle and an
+output credit is free. It does not fall back to a younger head. A heap cannot
+start a pop in the next cycle while it is busy with the operation for its last
+pop or while an insert starts in it. Such a heap still takes part in each
+decision, a busy one with its registered after-operation head, but it holds
+back the decision only when its head is strictly older than the head of every
+heap that can pop. Equal times go to the lowest heap index among the heaps
+that can pop, and the ECO revision rotates this priority among them with a
+two-bit pointer. With every group offering heads of one time and the output
+ready, messages therefore leave at one per cycle.
 
-The design time ``D`` steps to ``D + 1`` in a cycle when ``D + 1 < Hmin`` and
-``D + 1 < P``. ``dtime_value`` is thus the last design cycle whose messages have
-all been delivered. The step costs one 48-bit compare against each registered
-minimum and one increment, which fits one cycle.
+The insert hold of section 7 looks ahead to the next decision, in which every
+heap but the one just popped can pop. It therefore ranks equal heads by the
+heap priority alone. Ranking them as the decision does would hold a heap that
+the next decision passes over, and with equal times in every group that
+heap's queue would fill and stop the input.
+
+The design time ``D`` steps to ``D + 1`` in a cycle when at least one channel
+is enabled, ``D + 1 < Hmin``, ``D + 1 < P`` and no hold applies.
+``dtime_value`` is thus the last design cycle whose messages have all been
+delivered. The step costs one 48-bit compare against each registered minimum
+and one increment, which fits one cycle. With no channel enabled ``D`` holds.
+After a core reset it therefore stays 0 until the first enable, and it also
+holds while the only enabled channel is disabled to change its lookahead.
 
 A time-advance message reaches the registered ``Hmin`` at most nine cycles
 after its input handshake. Its path runs through the input register, the
 lookahead add, the horizon array write, the three stages of the minimum and
 the ``Hmin`` register, and the bound leaves a spare cycle.
 
-A channel's lookahead and enable may change only while the channel is disabled.
-Enabling channel ``c`` sets ``H[c] = D + 1 + lookahead[c]``. Because an enable
-lowers ``Hmin`` from unbounded, ``D`` holds for the depth of the horizon
-pipeline after an enable, so that the registered ``Hmin`` includes the new
-horizon before the next step. ``D`` may still step in the cycle of the enable
-itself, because the new horizon lies at least two beyond the old ``D``. The
-horizons of channels enabled by one write are filled one per cycle, and the
-hold lasts until the last of them has reached the registered ``Hmin``.
+A channel's lookahead and enable may change only while the channel is
+disabled. The core keeps ``R``, the largest 48-bit time that the merge tree has
+sent, which a core reset clears to 0. Late data counts in ``R`` with its key.
+Enabling channel ``c`` sets ``H[c] = max(D, R) + 1 + lookahead[c]``. The
+enable takes effect in the core cycle after the register write. From that
+cycle the merge tree sends nothing and ``D`` holds, until the registered
+``Hmin`` that the merge tree uses includes every new horizon. Each message sent
+before this freeze has a time of at most ``R``, and each one sent after it is
+below the new horizon. The first legal message of the channel therefore never
+leaves after a message with a later time that was released before it.
 
-Late data needs one more rule. It is keyed ``D + 1`` with ``D`` of the cycle in
-which its header is checked, and ``P``, which has three register stages, shows
-the key from the third cycle after the check. Its horizon does not stop ``D``
-in that window as a legal message's does, so ``D`` holds in the check cycle and
-in the two cycles after it. The counter of the enable hold serves for this too.
-Late data then leaves as a message at ``D + 1`` would, once ``Hmin`` is above
-``D + 1``. Messages with later times that were released before it arrived, or
-before ``Q`` shows its key, may leave ahead of it.
+The following table gives the cycles of the freeze for ``k`` channels enabled
+by one write that takes effect in cycle ``e``. Their horizons are filled one
+per cycle.
+
+=================  =========================================================
+Cycle              Event
+=================  =========================================================
+``e - 1``          last merge decision before the freeze
+``e``              freeze and hold begin, and a message checked now sees
+                   the channel enabled
+``e + 1``          ``R`` includes the decision of ``e - 1``, and the horizon
+                   of a message checked in ``e`` is formed from it
+``e + 1 + i``      horizon of the ``i``-th new channel formed, ``i`` = 1 to
+                   ``k``
+``e + k + 2``      last new horizon written
+``e + k + 6``      last cycle of the freeze and the hold
+``e + k + 7``      merge tree and ``D`` go on with the new ``Hmin``
+=================  =========================================================
+
+``R`` takes a sent message in its bank read cycle, one cycle after the
+decision, and includes it from the cycle after that. Its earliest use comes
+one cycle after the enable takes effect, so ``R`` then includes every decision
+before the freeze, with no cycle to spare. The 48-bit time is formed from the
+24-bit key and ``D``, because the key of a message in the block lies above
+``D`` and less than 2^22 beyond it. The merge tree compares against a clamped
+copy of ``Hmin`` that is registered once more than the copy used by ``D``, so
+the freeze lasts four cycles past the last horizon write. ``D`` holds for the
+same cycles, one more than it needs, so that one counter serves both.
+
+Data near ``D`` needs one more rule. ``P`` has three register stages and shows
+a message from the third cycle after its header check, while ``D`` could step
+in each of those cycles. ``D`` therefore holds in the check cycle and in the
+two cycles after it for every data message whose time is at most ``D + 3``
+when its header is checked, whatever its class. Late data, which is keyed
+``D + 1`` with ``D`` of its check cycle, and data below its channel's horizon
+would otherwise let ``D`` reach their keys. The check repeats while a message
+waits in the input register, and the hold has a counter of its own, so a new
+hold never shortens a running one and never freezes the merge tree. Late data
+then leaves as a message at ``D + 1`` would, once ``Hmin`` is above ``D + 1``.
+Messages with later times that were released before it arrived, or before
+``Q`` shows its key, may leave ahead of it.
 
 9. Egress timing
 ================
@@ -385,6 +439,17 @@ bank one read and one write, well within their rates. The goals are 1,000
 messages per 1,000 cycles in and out for spread traffic and 500 for a single
 group, measured by the testbench as the Tutuila-TMS interface, section 11,
 states.
+
+Equal times keep the full rate. A heap popped by one decision cannot be popped
+by the next, and it does not win a tie there (section 8). When every group
+offers heads of one time, another heap therefore takes each decision and
+messages still leave at one per cycle. The decisions then alternate between
+two heaps while ingress writes the four banks in turn, so a bank read often
+delays a buffered write by one cycle. No bank is read in two cycles running,
+because a heap pops at most every second cycle, so the delayed write goes in
+the next cycle and ``msg_in_ready`` stays high. The testbench measures this
+case as well (``+test=equal_time``). An enable of ``k`` channels stops the
+merge decisions for at most ``7 + k`` cycles.
 
 Other group orders fall between these limits. When one group supplies two
 consecutive oldest messages, the second must wait one cycle for the heap. With
@@ -601,14 +666,15 @@ the smallest size at which requests collide. ``make model`` generates each
 verifier with Rumur, compiles it with ``-O2 -mcx16`` and runs it outside CI,
 and a run that finds an error, passes five minutes or prints no verdict fails.
 The configurations are listed in the following table. Each found no error in
-its last run.
+its last run. The longest, ``tms_order``, took 276 s with two threads, close to
+the limit, so ``make model`` runs each verifier with four.
 
 =======================  ====================================================  =========
 Configuration            Size                                                  States
 =======================  ====================================================  =========
-``tms_order``            2 channels in 2 groups, lookahead 1, times up to 3    721,257
-``tms_order_group``      both channels in one group                            124,358
-``tms_order_lookahead``  2 groups, lookahead 2, times up to 4                  741,208
+``tms_order``            2 channels in 2 groups, lookahead 1, times up to 3    1,779,359
+``tms_order_group``      both channels in one group                            217,767
+``tms_order_lookahead``  2 groups, lookahead 2, times up to 4                  1,309,440
 ``tms_heap``             4 levels (2 flop, 2 SRAM), at most 9 entries,         1,437,189
                          keys 0 and 1
 ``tms_heap_full``        3 levels (2 flop, 1 SRAM), full heap, keys 0 to 2     1,383,023
@@ -618,9 +684,10 @@ The ordering model (``model/tms_order.m``) follows messages cycle by cycle from
 the input register through the header check, the write buffer, the insert
 queue, the heap, the two egress stages and an output buffer to the output
 handshake, with ``msg_out_ready`` free in each cycle. It holds the horizons,
-the registered ``Hmin``, ``P`` and ``Q``, the design-time step, channel enables,
-late data and the merge rule of section 8. The host may send any legal stamp,
-late data and time advances, and may enable a channel in any cycle, within the
+the registered ``Hmin``, ``P`` and ``Q``, the design-time step and its holds,
+channel enables with ``R`` and the merge freeze, late data and the merge rule
+of section 8 with its tie rule. The host may send any legal stamp, late data
+and time advances, and may enable a channel in any cycle, within the
 flow-control rule. The model checks that keys of legal data never decrease
 and every released key is above ``D``, that the times of one channel strictly
 increase, that ``D``
@@ -658,8 +725,11 @@ The others are listed below.
   inserts without the hold, which can only delay a pop.
 * The second read of a level is issued even when the operation stops at the
   level above, and its data is then not used.
+* The ordering model clears ``R``, the last released key and the last time of
+  each channel once they are at or below ``D``, because every later release
+  lies above ``D``. This merges states and hides no failure.
 
-Four results changed or confirmed the plan, and each is a testbench case.
+Five results changed or confirmed the plan, and each is a testbench case.
 
 * Late data could let ``D`` pass its key ``D + 1`` before ``P`` showed it.
   ``D`` now holds after the check of late data (section 8). The testbench
@@ -679,44 +749,36 @@ Four results changed or confirmed the plan, and each is a testbench case.
   testbench case inserts two entries in one group in consecutive heap starts,
   the second older, pops at the earliest cycle, and interleaves times in a
   second group.
+* A new horizon of ``D + 1 + lookahead`` broke the time order of the
+  channel's first message. In the counterexample, late data of one channel
+  holds ``D`` at 0 while a message of that channel at 3 leaves, and the other
+  channel is then enabled with a horizon of 2. The case became reachable once
+  ``D`` held at 0 until the first enable, and ``R`` removes it (section 8).
+  Its testbench case (``+test=enable_late``) enables a channel after a head
+  above ``D + 1 + lookahead`` has left or waits in the output, and races the
+  enable with the time advance that releases such a head.
 
 Each model was also run once with one mechanism removed (the write bypass, the
 same-cycle smaller-child bit, the busy heap in the merge decision, the egress
 stages in ``P``, the enable hold, the ``Q`` bound and the late-data hold), and
-each of these runs failed as expected.
+each of these runs failed as expected. The present ordering model without
+``R`` in a new horizon fails with the counterexample above. Without the merge
+freeze it finds no error, because the race of an enable with a time advance
+needs a third channel that holds ``D`` below the releasing one. A run with
+three channels and no freeze was stopped after 20 minutes and 4.8 million
+states without a verdict.
 
 The models leave out the following, which the testbench covers instead.
 
-* Ordering model: 32 channels and 255-entry heaps, the output register with
-  its skid of three and credit count, three stages of ``P`` and ``Q``, the
-  24-bit serial compare and its window, dropped messages and data counted in
-  ``ERR_ORDER``, disabling a channel, lookahead writes, both resets, AHB timing,
-  the insert hold and the ECO rotation. The heap is a sorted list there.
+* Ordering model: 32 channels and 255-entry heaps, a third channel for the
+  race of an enable with a time advance, the merge tree's extra register of
+  ``Hmin``, the output register with its skid of three and credit count,
+  three stages of ``P`` and ``Q``, the 24-bit serial compare and its window,
+  dropped messages and data counted in ``ERR_ORDER``, disabling a channel,
+  lookahead writes, both resets, AHB timing, the insert hold and the ECO
+  rotation. The heap is a sorted list there.
 * Heap model: more than 9 entries on four levels, more than two operations in
   flight (the RTL has up to four, but only consecutive operations interact),
   serial wrap of keys, the channel and slot fields, and the reset
   synchronizer. The merge and the insert queue are free choices of the
   environment there.
-
-17. Known limits of this revision
-=================================
-
-Two faults found in the review of the architecture changes are open in this
-revision, and no fix for them is in the RTL.
-
-The first breaks the time order of legal data. When a channel is enabled, the
-merge tree may already have sent heads above its new horizon
-``D + 1 + LOOKAHEADc``, because heads leave once they are below ``Hmin`` while
-``D`` still climbs. It can also send such heads against the registered ``Hmin``
-before that includes the new horizon, when a time advance races the enable.
-The first legal message of the channel then leaves after them. The planned fix
-keeps the largest time sent in a 48-bit register ``R``, sets the new horizon to
-``max(D, R) + 1 + LOOKAHEADc``, and freezes the merge tree from the enable
-write until the enable hold ends.
-
-The second lets ``D`` reach the time of undelivered data. Data counted in
-``ERR_ORDER`` with a time at most three above ``D``, checked while ``D`` steps
-in each cycle, gets no hold, so ``D`` can reach its time before ``P`` shows it.
-The planned fix applies the late-data hold of section 8 to every data message
-with a time of at most ``D + 3``, whatever its class, and loads the hold
-counter with the larger of its remaining and new counts.
