@@ -481,12 +481,31 @@ Standard cells (planned)                    about 7,500
 Total                                       about 21,600
 ==========================================  ===========
 
-At 54% utilization this needs about 40,000 µm². A 2:1 outline with the long
-edge north gives a core of about 285 x 142 µm. The flow sizes the core in the
-same way from the measured cell area after the scan swap, so the outline at
-RTL freeze is set by the flow from the area measured then. The last placed
-run, p3 with ``CHANNELS`` at 32, measured 11,645 µm² of cells, which with the
-macros gives a core of 308.9 x 154.4 µm.
+The outline was fixed at RTL freeze (commit ``b226018``) from the synthesized
+netlist of that commit, as the following table shows. The standard-cell area
+is taken after the scan swap, and the taps and end caps are those that the
+floorplan stage places in the frozen outline.
+
+==========================================  =====================
+Item                                        Value
+==========================================  =====================
+Cells after synthesis                       76,855
+Standard-cell area after synthesis          9,650 µm²
+Standard-cell area after the scan swap      11,078 µm²
+Taps and end caps (7,549 x 0.0292 µm²)      220 µm²
+Macros                                      14,113 µm²
+Sum                                         25,411 µm²
+Core area at 54% (sum / 0.54)               47,057 µm²
+Core width, sqrt(2 x 47,057)                306.78 µm
+Core (2 sites by 2 rows)                    306.828 x 153.360 µm
+Die (side margins 4.32, top 2.16 µm)        315.468 x 157.680 µm
+Utilization of the core                     54.0%
+==========================================  =====================
+
+The core width is rounded up to a multiple of two sites (0.108 µm) and the
+height down to a multiple of two rows (0.54 µm), which keeps the ratio at
+2.001. The side margins are twice the top and bottom ones, so that the die is
+2:1 as well.
 
 The macros stand in one row along the south edge. The low halves (bits 127:0)
 of the four payload banks stand at the west edge under message bytes 0 to 15,
@@ -509,13 +528,13 @@ Item                                     Width (µm)
 Total                                    about 284
 =======================================  ==========
 
-The flow never makes the core narrower than this row, and the width left over
-is split on both sides of the heap strip (about 12.7 µm each in run p3).
+The floorplan stage stops if the core is narrower than this row. The width left over
+is split on both sides of the heap strip (11.65 µm each in the frozen outline).
 
 A band about 50 µm deep under the north edge holds the input and output
 registers, each bit near its pin, and the ingress write buffer. The payload
-macros rise 84 µm from the south edge, which leaves about 20 µm below the band
-in the core of run p3, and the heap columns rise 62 µm. The heap logic (about
+macros rise 84 µm from the south edge, which leaves about 19 µm below the band
+in the frozen core, and the heap columns rise 62 µm. The heap logic (about
 4,000 µm² of cells) and the merge tree fill the strip above the heap macros,
 about 110 x 43 µm there, and the centre of the north band, so that
 a bank's read address reaches both halves of the bank from the middle. The
