@@ -17,20 +17,22 @@ OPENROAD := openroad -threads $(THREADS) -no_init -exit
 KLAYOUT  := klayout -zz
 
 .DELETE_ON_ERROR:
-.PHONY: all synth scan floorplan pins grid ir-grid place report repair repair-report runs-picture \
-        ci ci-flow check-floorplan check-floorplan-case FORCE
+.PHONY: all synth scan floorplan pins grid ir-grid place chains report repair repair-report \
+        cts groute route final views runs-picture ci ci-flow FORCE
 all: report
 
 -include model/model.mk
+-include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------
 # A stage's stamp holds the sha1 sums of its inputs, of the sections of
-# flow/settings.tcl that it reads, and of the values that steer it. It is
-# rewritten only when that content changes, so a stage runs again when its
-# inputs change, whatever their dates.
-SECTIONS = awk -v names='$(1)' 'prev ~ /^\# -{10}/ && /^\# [A-Z]/ { seen = 1; keep = index("|" names "|", "|" substr($$0, 3) "|") > 0 } !seen || keep; { prev = $$0 }' flow/settings.tcl
+# flow/settings.tcl that it reads (a section title is the line between two
+# rules), and of the values that steer it. It is rewritten only when that
+# content changes, so a stage runs again when its inputs change, whatever
+# their dates.
+SECTIONS = awk -v names='$(1)' 'prev ~ /^\# -{10}/ && before !~ /^\# [A-Z]/ && /^\# [A-Z]/ { seen = 1; keep = index("|" names "|", "|" substr($$0, 3) "|") > 0 } !seen || keep; { before = prev; prev = $$0 }' flow/settings.tcl
 
 define stamp
 $(BUILD)/$(1)/inputs.sha1: $(2) flow/settings.tcl FORCE
@@ -39,13 +41,13 @@ $(BUILD)/$(1)/inputs.sha1: $(2) flow/settings.tcl FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# A stage's run, with its log and run time beside its checkpoint
+# A stage's run, with its log, run time and peak memory beside its checkpoint
 define run
 	@mkdir -p $(BUILD)/$(1)
 	@echo "flow: $(1)"
 	@start=$$(date +%s); \
-	$(2) > $(BUILD)/$(1)/$(1).log 2>&1; status=$$?; \
-	echo "$(1) $$(( $$(date +%s) - start )) s" > $(BUILD)/$(1)/runtime.txt; \
+	/usr/bin/time -f "%M" -o $(BUILD)/$(1)/memory.txt env $(2) > $(BUILD)/$(1)/$(1).log 2>&1; status=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s $$(( $$(tail -n 1 $(BUILD)/$(1)/memory.txt) / 1024 )) MB" > $(BUILD)/$(1)/runtime.txt; \
 	if [ $$status -ne 0 ]; then tail -n 30 $(BUILD)/$(1)/$(1).log; echo "flow: $(1) failed, see $(BUILD)/$(1)/$(1).log"; exit $$status; fi
 endef
 
@@ -91,7 +93,12 @@ $(BUILD)/report/summary.txt: $(BUILD)/report/inputs.sha1
 	$(KLAYOUT) -rd def_file=$(BUILD)/report/tms.def -rd image=$(BUILD)/report/tms.png -rd width=1600 \
 	    -rd lefs="$$(cat $(BUILD)/report/lefs.txt)" -r flow/picture.py
 
-$(eval $(call stamp,repair,flow/repair.tcl $(COMMON) $(SDC_FILES) $(BUILD)/place/tms.odb,Synthesis|Placement))
+$(eval $(call stamp,chains,flow/chains.tcl flow/chain_ends.tcl $(COMMON) $(SDC_FILES) $(BUILD)/place/tms.odb,Synthesis|Scan|Floorplan|Placement|Scan chains))
+$(BUILD)/chains/tms.odb: $(BUILD)/chains/inputs.sha1
+	$(call run,chains,$(OPENROAD) flow/chains.tcl)
+$(BUILD)/chains/order.txt: $(BUILD)/chains/tms.odb
+
+$(eval $(call stamp,repair,flow/repair.tcl flow/repair_common.tcl $(COMMON) $(SDC_FILES) $(BUILD)/chains/tms.odb,Synthesis|Placement|Threshold voltage))
 $(BUILD)/repair/tms.odb: $(BUILD)/repair/inputs.sha1
 	$(call run,repair,$(OPENROAD) flow/repair.tcl)
 
@@ -101,6 +108,38 @@ $(BUILD)/repair-report/summary.txt: $(BUILD)/repair-report/inputs.sha1
 	$(KLAYOUT) -rd def_file=$(BUILD)/repair-report/tms.def -rd image=$(BUILD)/repair-report/tms.png -rd width=1600 \
 	    -rd lefs="$$(cat $(BUILD)/repair-report/lefs.txt)" -r flow/picture.py
 
+$(eval $(call stamp,cts,flow/cts.tcl flow/repair_common.tcl flow/chain_ends.tcl $(COMMON) $(SDC_FILES) $(BUILD)/repair/tms.odb $(BUILD)/chains/order.txt,Synthesis|Scan|Placement|Threshold voltage|Clock tree))
+$(BUILD)/cts/tms.odb: $(BUILD)/cts/inputs.sha1
+	$(call run,cts,$(OPENROAD) flow/cts.tcl)
+
+$(eval $(call stamp,groute,flow/groute.tcl flow/repair_common.tcl $(COMMON) $(SDC_FILES) $(BUILD)/cts/tms.odb,Synthesis|Placement|Threshold voltage|Clock tree|Routing))
+$(BUILD)/groute/tms.odb: $(BUILD)/groute/inputs.sha1
+	$(call run,groute,$(OPENROAD) flow/groute.tcl)
+
+$(eval $(call stamp,route,flow/route.tcl $(COMMON) $(BUILD)/groute/tms.odb,Placement|Routing))
+$(BUILD)/route/tms.odb: $(BUILD)/route/inputs.sha1
+	$(call run,route,$(OPENROAD) flow/route.tcl)
+
+# The final stage streams the GDS with KLayout at its end
+$(eval $(call stamp,final,flow/final.tcl flow/stream.py $(COMMON) $(SDC_FILES) $(BUILD)/route/tms.odb,Floorplan|Placement|Final))
+$(BUILD)/final/tms.gds: $(BUILD)/final/inputs.sha1
+	$(call run,final,$(OPENROAD) flow/final.tcl)
+
+# Hand-off views, one OpenROAD session a corner
+VIEW_CORNERS := slow fast
+$(eval $(call stamp,views,flow/handoff.tcl $(COMMON) $(SDC_FILES) $(BUILD)/final/tms.gds,Placement|Hand-off views))
+$(BUILD)/views/tms.lef: $(BUILD)/views/inputs.sha1
+	@echo "flow: views"
+	@start=$$(date +%s); \
+	for corner in $(VIEW_CORNERS); do \
+	    VIEW_CORNER=$$corner /usr/bin/time -f "%M" -o $(BUILD)/views/memory_$$corner.txt \
+	        $(OPENROAD) flow/handoff.tcl > $(BUILD)/views/views_$$corner.log 2>&1 || \
+	    { tail -n 30 $(BUILD)/views/views_$$corner.log; echo "flow: views failed at $$corner"; exit 1; }; \
+	done; \
+	echo "views $$(( $$(date +%s) - start )) s $$(( $$(cat $(BUILD)/views/memory_*.txt | sort -n | tail -n 1) / 1024 )) MB" \
+	    > $(BUILD)/views/runtime.txt
+	cp $(BUILD)/final/tms.gds $(BUILD)/final/tms.v $(BUILD)/final/tms.sdc $(BUILD)/views/
+
 synth:     $(BUILD)/synth/tms.v
 scan:      $(BUILD)/scan/tms.odb
 floorplan: $(BUILD)/floorplan/tms.odb
@@ -109,11 +148,17 @@ grid:      $(BUILD)/grid/tms.odb
 ir-grid:   $(BUILD)/ir-grid/drop.txt
 	@cat $(BUILD)/ir-grid/drop.txt
 place:     $(BUILD)/place/tms.odb
+chains:    $(BUILD)/chains/tms.odb
 report:    $(BUILD)/report/summary.txt
 	@cat $(BUILD)/report/summary.txt
 	@cat $(BUILD)/*/runtime.txt
 
 repair:        $(BUILD)/repair/tms.odb
+cts:           $(BUILD)/cts/tms.odb
+groute:        $(BUILD)/groute/tms.odb
+route:         $(BUILD)/route/tms.odb
+final:         $(BUILD)/final/tms.gds
+views:         $(BUILD)/views/tms.lef
 repair-report: $(BUILD)/repair-report/summary.txt
 	@cat $(BUILD)/repair-report/summary.txt
 	@cat $(BUILD)/*/runtime.txt
@@ -126,24 +171,7 @@ runs-picture: $(BUILD)/report/summary.txt
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-check-floorplan: $(BUILD)/place/tms.odb
-	CHECK_DB=$(BUILD)/place/tms.odb $(OPENROAD) scripts/check_floorplan.tcl
-
-# The check must reject a placed design with a turned macro, a pin on the
-# south edge and a channel without its keep-out.
-check-floorplan-case: $(BUILD)/place/tms.odb
-	@mkdir -p $(BUILD)/cases
-	CASE_IN=$(BUILD)/place/tms.odb CASE_OUT=$(BUILD)/cases/bad_floorplan.odb \
-	    $(OPENROAD) tests/cases/bad_floorplan.tcl > $(BUILD)/cases/bad_floorplan.log 2>&1
-	@if CHECK_DB=$(BUILD)/cases/bad_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl \
-	        > $(BUILD)/cases/check.log 2>&1; then \
-	    echo "check-floorplan-case: the check passed a bad floorplan"; exit 1; fi
-	@grep "^FAIL" $(BUILD)/cases/check.log
-	@for item in orientation pin_side keep_out; do \
-	    grep -q "^FAIL $$item" $(BUILD)/cases/check.log || \
-	    { echo "check-floorplan-case: no $$item failure reported"; exit 1; }; done
-	@echo "check-floorplan-case: the bad floorplan was rejected"
-
+# The project's own checks come from scripts/checks.mk
 ci-flow: place check-floorplan check-floorplan-case
 
 # ----------------------------------------------------------------------------

@@ -58,24 +58,22 @@ proc height_of {inst} {
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The core is sized from the swapped cell area at the target utilization, but
-# never narrower than the south row of macros and channels.
+# The outline is fixed. The flow checks that the macro row fits in it and
+# reports the utilization that the synthesized cells give there.
 set payload_width [width_of [dict get $payload low 0]]
 set heap_width    [expr {[width_of [dict get $heaps 0 4]] + $heap_channel + [width_of [dict get $heaps 0 7]]}]
 set payload_group [expr {4 * $payload_width + 2 * $payload_channel}]
 set macro_row     [expr {2 * $payload_group + 4 * $heap_width}]
+if {$core_width < $macro_row} {
+    error [format "floorplan: core width %.3f um is below the macro row, %.3f um" $core_width $macro_row]
+}
 
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [expr {max(sqrt($core_area * $aspect), $macro_row)}]
-set core_width  [expr {ceil($core_width / (2 * $site_width)) * 2 * $site_width}]
-set core_height [expr {ceil($core_width / $aspect / (2 * $row_height)) * 2 * $row_height}]
-
-set core_x0 $core_margin
-set core_y0 $core_margin
+set core_x0 $core_margin_x
+set core_y0 $core_margin_y
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
-set die_x1  [expr {$core_x1 + $core_margin}]
-set die_y1  [expr {$core_y1 + $core_margin}]
+set die_x1  [expr {$core_x1 + $core_margin_x}]
+set die_y1  [expr {$core_y1 + $core_margin_y}]
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_x1 $die_y1] \
@@ -83,8 +81,8 @@ initialize_floorplan \
     -site      $site
 source $platform/openRoad/make_tracks.tcl
 
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+    $cell_area $macro_area $core_width $core_height $die_x1 $die_y1]
 
 # ----------------------------------------------------------------------------
 # Macro placement

@@ -1,7 +1,7 @@
 # ============================================================================
 # repair.tcl : electrical and setup repair after global placement
 # ============================================================================
-set from_stage place
+set from_stage chains
 source flow/views.tcl
 
 set block [ord::get_db_block]
@@ -13,32 +13,8 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
-proc step_time {name start} {
-    puts [format "repair: %-20s %4d s" $name [expr {[clock seconds] - $start}]]
-}
-
-# Share of standard cells (taps and macros aside) of one Vt flavour, in percent
-proc vt_share {vt} {
-    set cells 0
-    set count 0
-    foreach inst [$::block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
-            continue
-        }
-        incr cells
-        if {[string match *_ASAP7_75t_$vt [$master getName]]} {
-            incr count
-        }
-    }
-    return [expr {100.0 * $count / $cells}]
-}
-
-proc timing_line {label} {
-    puts [format "repair: %-20s wns %7.1f ps  tns %10.1f ps  slvt %4.1f%%" $label \
-        [sta::time_sta_ui [sta::worst_slack_cmd max]] \
-        [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [vt_share SL]]
-}
+set stage repair
+source flow/repair_common.tcl
 
 timing_line placed
 
@@ -101,37 +77,12 @@ repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilizati
 step_time repair_timing $start
 timing_line repair_timing
 
-# SLVT stops at a budget below the 35% limit. Above the budget, the SLVT cells
-# with the most slack go back to LVT and LVT alone repairs what that costs.
-set slvt_limit  35.0
-set slvt_budget 32.0
+# Above the SLVT budget, the SLVT cells with the most slack go back to LVT and
+# LVT alone repairs what that costs.
 
-set share [vt_share SL]
-if {$share > $slvt_budget} {
+if {[vt_share SL] > $slvt_budget} {
     set start [clock seconds]
-    set slvt_insts {}
-    set cells 0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
-            continue
-        }
-        incr cells
-        if {[string match $slvt_cells [$master getName]]} {
-            set name  [$inst getName]
-            set slack 1e30
-            foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
-                set slack [expr {min($slack, [get_property $pin slack_max])}]
-            }
-            lappend slvt_insts [list $slack $inst]
-        }
-    }
-    set excess [expr {int(ceil(($share - $slvt_budget) * $cells / 100.0))}]
-    foreach entry [lrange [lsort -real -decreasing -index 0 $slvt_insts] 0 [expr {$excess - 1}]] {
-        set inst [lindex $entry 1]
-        set lvt_name [regsub {_SL$} [[$inst getMaster] getName] _L]
-        $inst swapMaster [$db findMaster $lvt_name]
-    }
+    return_slvt $slvt_budget
     estimate_parasitics -placement
     timing_line slvt_returned
 

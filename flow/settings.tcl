@@ -32,6 +32,7 @@ proc cell_libs {vt corner} {
 
 # LVT first: the first library read sets the SDC units (ps, fF)
 set slow_libs   [concat [cell_libs L SS] [cell_libs SL SS] [cell_libs R SS]]
+set fast_libs   [concat [cell_libs L FF] [cell_libs SL FF] [cell_libs R FF]]
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -58,8 +59,14 @@ set scan_chains         16
 # ----------------------------------------------------------------------------
 set utilization         0.54
 set utilization_margin  3.0
-set aspect              2.0
-set core_margin         2.16
+
+# Outline fixed at RTL freeze from the cell area then (specification section
+# 11). The side margins are twice the top and bottom ones, so that the die is
+# 2:1 as well as the core.
+set core_width          306.828
+set core_height         153.360
+set core_margin_x       4.320
+set core_margin_y       2.160
 set row_height          0.270
 set site_width          0.054
 set site                asap7sc7p5t
@@ -114,3 +121,67 @@ set route_fanout_limit  1000
 set density_margin      0.08
 set cell_padding        1
 set reweight_overflow   {64}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Chains 0 to 14 take the core_clk flops and chain 15 the fabric_clk ones, as
+# the shift constraints assume.
+set chain_domains       {core_clk {0 14} fabric_clk {15 15}}
+set sync_pattern        {_sync\.}
+
+# ----------------------------------------------------------------------------
+# Threshold voltage
+# ----------------------------------------------------------------------------
+# SLVT stops at a budget below the 35% limit, to leave room for later repair
+set slvt_limit          35.0
+set slvt_budget         32.0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The platform estimates clock wires at 51 ohm/um, while the tree runs on M5
+# at about 19.
+set clock_wire_layer    M5
+set clock_buffers       {BUFx12_ASAP7_75t_L}
+set clock_root_buffer   BUFx12_ASAP7_75t_L
+set clock_cluster_size  24
+set clock_cluster_diameter 40
+# Clock gates are copied until each drives at most this many flops
+set clock_gate_cells    ICG*
+set clock_gate_output   GCLK
+set clock_gate_fanout   24
+set clock_gate_vt       L
+set cts_setup_margin    10
+# The hold margin covers the step from estimated to extracted parasitics. Every
+# chain hop is a bare QN to SI wire, so each picosecond here costs thousands
+# of hold buffers.
+set cts_hold_margin     8
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# The stock 0.25 on every layer left 38,580 markers after the router's first
+# pass, most of them on M2, and the second pass covered a tenth of the design
+# in a quarter of an hour. M2 and M3 keep room for pin access, and the guides
+# move up to M4 to M7, which the global router had filled to under 40%.
+set route_layer_adjustments {M2 0.6 M3 0.45 M4-M7 0.2}
+set groute_setup_margin 5
+set groute_hold_margin  5
+set route_threads       8
+set route_iterations    64
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+# The placer fills next to each Vt with fillers of the same implant
+set fill_cells          [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+set klayout_tech        $platform/KLayout/asap7.lyt
+set cell_gds            [lmap vt {L R SL} {string cat $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds}]
+# The kit ships no layout for the fake memories
+set gds_allow_empty     {^fake(ram|regfile)_}
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+set rcx_rules           $platform/rcx_patterns.rules

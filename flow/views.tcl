@@ -10,8 +10,23 @@ foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
 
-foreach lib [concat $slow_libs $macro_libs] {
-    read_liberty $lib
+# The slow corner alone, unless the stage names both. The macros have one
+# view, which serves at every corner.
+if {![info exists corners]} {
+    set corners slow
+}
+set corner_libs [dict create slow $slow_libs fast $fast_libs]
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [concat [dict get $corner_libs $corner] $macro_libs] {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib [concat [dict get $corner_libs $corners] $macro_libs] {
+        read_liberty $lib
+    }
 }
 
 set build $::env(BUILD)
