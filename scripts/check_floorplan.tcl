@@ -241,7 +241,20 @@ result pin_order [expr {$out_of_order == 0}] "$out_of_order north pins out of th
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
-set top_signal [[$tech findLayer M7] getRoutingLevel]
+# Signals, clocks and signal pins stay on M1 to M7, in the settings and in the
+# layer range that the placed database carries for the router. M8 and M9 are
+# left to the grid.
+set bottom_signal [[$tech findLayer M1] getRoutingLevel]
+set top_signal    [[$tech findLayer M7] getRoutingLevel]
+proc signal_level {name} {
+    set layer [$::tech findLayer $name]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+        return 0
+    }
+    set level [$layer getRoutingLevel]
+    return [expr {$level >= $::bottom_signal && $level <= $::top_signal}]
+}
+
 set high 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
@@ -255,15 +268,34 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-set settings_high 0
-foreach range [list $signal_layers $clock_layers] {
-    regexp {^M(\d)-M(\d)$} $range -> low top
-    if {$low < 1 || $top > 7} {
-        set settings_high 1
+
+set wrong_settings {}
+foreach {name range} [list signal_layers $signal_layers clock_layers $clock_layers] {
+    if {![regexp {^(M\d)-(M\d)$} $range -> low top] || ![signal_level $low] || ![signal_level $top]} {
+        lappend wrong_settings "$name $range"
     }
 }
-result routing_layers [expr {$high == 0 && !$settings_high}] \
-    "signals $signal_layers, clocks $clock_layers, $high signal pins above M7"
+foreach name {north_pin_layer west_pin_layer} {
+    if {![signal_level [set $name]]} {
+        lappend wrong_settings "$name [set $name]"
+    }
+}
+
+proc routing_name {level} {
+    set layer [$::tech findRoutingLayer $level]
+    return [expr {$layer eq "NULL" ? "level $level" : [$layer getName]}]
+}
+set database_low  [$block getMinRoutingLayer]
+set database_high [$block getMaxRoutingLayer]
+set database_range "[routing_name $database_low]-[routing_name $database_high]"
+if {$database_low < $bottom_signal || $database_high > $top_signal || $database_high < $database_low} {
+    lappend wrong_settings "database range $database_range"
+}
+foreach item $wrong_settings {
+    puts "  $item is outside M1 to M7"
+}
+result routing_layers [expr {$high == 0 && ![llength $wrong_settings]}] \
+    "signals $signal_layers, clocks $clock_layers, database $database_range, $high signal pins above M7"
 
 # ----------------------------------------------------------------------------
 # Supplies
@@ -348,6 +380,84 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 result scan_flops [expr {$plain == 0 && $loose == 0 && $flops > 0 && $chain_ports == 2 * $scan_chains}] \
     "$flops scan flops, $plain plain flops, $loose SE pins not on scan_en, $chain_ports of [expr {2 * $scan_chains}] chain ports"
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Each chain is followed from its scan_in port through SI pins, repeaters
+# allowed between flops, and must end on its own scan_out port. The last
+# chain holds the fabric_clk flops and the others the core_clk flops.
+source scripts/scan_trace.tcl
+
+set fabric_chain [expr {$scan_chains - 1}]
+set sync_first_stage {*.first_stage*}
+set balance_margin 10.0
+
+set broken 0
+set lengths {}
+set on_chain [dict create]
+set mixed 0
+set sync_ends 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set trace [trace_chain $block $chain]
+    set chain_flops [dict get $trace flops]
+    lappend lengths [llength $chain_flops]
+    if {[dict get $trace end] ne "scan_out\[$chain\]"} {
+        incr broken
+        puts "  chain $chain stops after [llength $chain_flops] flops: [dict get $trace end]"
+    }
+
+    set wanted [expr {$chain == $fabric_chain ? "fabric_clk" : "core_clk"}]
+    set strangers 0
+    foreach flop $chain_flops {
+        dict incr on_chain [$flop getName]
+        if {[flop_clock $flop] ne $wanted} {
+            incr strangers
+        }
+    }
+    if {$strangers} {
+        incr mixed
+        puts "  chain $chain: $strangers flops not clocked by $wanted"
+    }
+
+    if {[llength $chain_flops] && [string match $sync_first_stage [[lindex $chain_flops end] getName]]} {
+        incr sync_ends
+        puts "  chain $chain ends on the synchronizer stage [[lindex $chain_flops end] getName]"
+    }
+}
+result scan_chains [expr {$broken == 0}] \
+    "$broken of $scan_chains chains not whole from scan_in to scan_out, lengths [join $lengths {, }]"
+
+set missing 0
+set repeated 0
+foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst]} {
+        continue
+    }
+    set count [expr {[dict exists $on_chain [$inst getName]] ? [dict get $on_chain [$inst getName]] : 0}]
+    if {$count == 0} {
+        incr missing
+    } elseif {$count > 1} {
+        incr repeated
+    }
+}
+result scan_coverage [expr {$missing == 0 && $repeated == 0}] \
+    "$missing scan flops on no chain, $repeated on more than one"
+
+result scan_domains [expr {$mixed == 0}] \
+    "$mixed chains with a flop of the wrong clock, chain $fabric_chain fabric_clk, the rest core_clk"
+
+set core_lengths [lrange $lengths 0 [expr {$fabric_chain - 1}]]
+set mean  [expr {double([tcl::mathop::+ {*}$core_lengths]) / [llength $core_lengths]}]
+set worst 0.0
+foreach length $core_lengths {
+    set worst [expr {max($worst, $mean > 0 ? 100 * abs($length - $mean) / $mean : 100.0)}]
+}
+result scan_balance [expr {$worst <= $balance_margin}] \
+    [format "core chains within %.1f%% of their mean of %.1f flops, %.0f%% allowed" $worst $mean $balance_margin]
+
+result scan_chain_end [expr {$sync_ends == 0}] \
+    "$sync_ends chains end on a synchronizer first stage"
 
 # ----------------------------------------------------------------------------
 # Verdict

@@ -1,7 +1,7 @@
 # ============================================================================
 # tms.toml : sign-off configuration of both revisions
 # ============================================================================
-include = "signoff/tms.limits.toml"
+include = ["signoff/tms.limits.toml", "signoff/power_sources.toml"]
 name    = "tms-$variant"
 design  = "design.json"
 

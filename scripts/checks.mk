@@ -1,0 +1,152 @@
+# ============================================================================
+# checks.mk : the project's own checks beside sign-off
+# ============================================================================
+# The Makefile includes this file once BUILD, THREADS and OPENROAD are set.
+
+.PHONY: check-floorplan check-floorplan-case check-figures check-figures-case \
+        check-scan-flush check-scan-flush-case check-feed-points check-feed-points-case \
+        check-four-state check-four-state-case check-reset-sync check-reset-sync-case check-ahb check-cases
+
+CASES := $(BUILD)/cases
+
+# ----------------------------------------------------------------------------
+# Floorplan, scan chains and routing layers
+# ----------------------------------------------------------------------------
+check-floorplan: $(BUILD)/chains/tms.odb
+	CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+FLOORPLAN_FAULTS := orientation pin_side keep_out routing_layers scan_chains scan_coverage \
+                    scan_domains scan_balance scan_chain_end
+
+check-floorplan-case: $(BUILD)/chains/tms.odb
+	@mkdir -p $(CASES)
+	CASE_IN=$< CASE_OUT=$(CASES)/bad_floorplan.odb \
+	    $(OPENROAD) tests/cases/bad_floorplan.tcl > $(CASES)/bad_floorplan.log 2>&1
+	@if CHECK_DB=$(CASES)/bad_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	        > $(CASES)/check_floorplan.log 2>&1; then \
+	    echo "check-floorplan-case: the check passed a bad floorplan"; exit 1; fi
+	@grep "^FAIL" $(CASES)/check_floorplan.log
+	@for item in $(FLOORPLAN_FAULTS); do \
+	    grep -q "^FAIL $$item" $(CASES)/check_floorplan.log || \
+	    { echo "check-floorplan-case: no $$item failure reported"; exit 1; }; done
+	@echo "check-floorplan-case: the bad floorplan was rejected"
+
+# ----------------------------------------------------------------------------
+# Design figures
+# ----------------------------------------------------------------------------
+# Clock figures need the tree. On a stage before it, give FIGURES_CLOCKS=ideal.
+# Without FIGURES_SPEF the parasitics are estimated from placement.
+FIGURES_STAGE  ?= final
+FIGURES_CLOCKS ?= tree
+FIGURES_SPEF   ?=
+
+check-figures: $(BUILD)/$(FIGURES_STAGE)/tms.odb
+	@mkdir -p $(BUILD)/figures
+	FIGURES_DB=$< FIGURES_OUT=$(BUILD)/figures/$(FIGURES_STAGE) FIGURES_CLOCKS=$(FIGURES_CLOCKS) \
+	    $(if $(FIGURES_SPEF),FIGURES_SPEF=$(FIGURES_SPEF)) \
+	    $(OPENROAD) scripts/design_figures.tcl > $(BUILD)/figures/$(FIGURES_STAGE).log 2>&1 || \
+	    { tail -n 60 $(BUILD)/figures/$(FIGURES_STAGE).log; exit 1; }
+	@cat $(BUILD)/figures/$(FIGURES_STAGE)/figures.txt
+
+check-figures-case: $(BUILD)/chains/tms.odb
+	@mkdir -p $(CASES)
+	CASE_IN=$< CASE_OUT=$(CASES)/bad_figures.odb \
+	    $(OPENROAD) tests/cases/bad_figures.tcl > $(CASES)/bad_figures.log 2>&1
+	@if FIGURES_DB=$(CASES)/bad_figures.odb FIGURES_OUT=$(CASES)/figures FIGURES_CLOCKS=tree \
+	        $(OPENROAD) scripts/design_figures.tcl > $(CASES)/design_figures.log 2>&1; then \
+	    echo "check-figures-case: the figures of a bad database passed"; exit 1; fi
+	@for figure in slvt_cells_pct core_clk_sinks_on_port_net; do \
+	    grep -E "^$$figure .* FAIL$$" $(CASES)/design_figures.log || \
+	    { echo "check-figures-case: no $$figure failure reported"; exit 1; }; done
+	@echo "check-figures-case: the bad database was rejected"
+
+# ----------------------------------------------------------------------------
+# Scan flush
+# ----------------------------------------------------------------------------
+FLUSH_STAGE ?= final
+
+check-scan-flush: $(BUILD)/$(FLUSH_STAGE)/tms.odb
+	THREADS=$(THREADS) scripts/scan_flush.sh $< $(BUILD)/scan-flush/$(FLUSH_STAGE)
+
+check-scan-flush-case: $(BUILD)/chains/tms.odb
+	@mkdir -p $(CASES)
+	CASE_IN=$< CASE_OUT=$(CASES)/bad_scan_flush.odb \
+	    $(OPENROAD) tests/cases/bad_scan_flush.tcl > $(CASES)/bad_scan_flush.log 2>&1
+	@if THREADS=$(THREADS) scripts/scan_flush.sh $(CASES)/bad_scan_flush.odb $(CASES)/scan-flush \
+	        > $(CASES)/scan_flush.log 2>&1; then \
+	    echo "check-scan-flush-case: the flush passed a broken chain"; exit 1; fi
+	@for chain in 3 7; do \
+	    grep -E "^ +$$chain .* FAIL$$" $(CASES)/scan_flush.log || \
+	    { echo "check-scan-flush-case: chain $$chain not reported"; exit 1; }; done
+	@echo "check-scan-flush-case: the broken chains were found"
+
+# ----------------------------------------------------------------------------
+# IR-drop feed points
+# ----------------------------------------------------------------------------
+# The points follow the outline, so they are generated again from the grid
+# database. The committed file is replaced only after the generator passes.
+signoff/power_sources.toml: $(BUILD)/grid/tms.odb scripts/feed_points.tcl
+	@mkdir -p $(BUILD)/feed-points
+	FEED_DB=$< FEED_TOML=$(BUILD)/feed-points/power_sources.toml FEED_REPORT=$(BUILD)/feed-points/feed_points.txt \
+	    $(OPENROAD) scripts/feed_points.tcl > $(BUILD)/feed-points/feed_points.log 2>&1 || \
+	    { tail -n 20 $(BUILD)/feed-points/feed_points.log; exit 1; }
+	cp $(BUILD)/feed-points/power_sources.toml $@
+
+check-feed-points: signoff/power_sources.toml
+	@cat $(BUILD)/feed-points/feed_points.txt
+	@cmp -s $(BUILD)/feed-points/power_sources.toml $< || \
+	    { echo "check-feed-points: $< differs from the grid database"; exit 1; }
+
+check-feed-points-case: $(BUILD)/grid/tms.odb
+	@mkdir -p $(CASES)
+	CASE_IN=$< CASE_OUT=$(CASES)/bad_grid.odb \
+	    $(OPENROAD) tests/cases/bad_grid.tcl > $(CASES)/bad_grid.log 2>&1
+	@if FEED_DB=$(CASES)/bad_grid.odb FEED_TOML=$(CASES)/power_sources.toml FEED_REPORT=$(CASES)/feed_points.txt \
+	        $(OPENROAD) scripts/feed_points.tcl > $(CASES)/feed_points.log 2>&1; then \
+	    echo "check-feed-points-case: feed points were written for a grid without straps"; exit 1; fi
+	@grep "no VSS strap" $(CASES)/feed_points.log
+	@echo "check-feed-points-case: the bad grid was rejected"
+
+# ----------------------------------------------------------------------------
+# Four-state simulation
+# ----------------------------------------------------------------------------
+check-four-state:
+	scripts/four_state.sh $(BUILD)/four-state
+
+# The case must fail on the unknown AHB outputs themselves, not on any other
+# fault of the run.
+check-four-state-case:
+	@mkdir -p $(CASES)
+	@if scripts/four_state.sh $(CASES)/four-state tests/cases/four_state_no_reset.patch \
+	        > $(CASES)/four_state.log 2>&1; then \
+	    echo "check-four-state-case: the simulation passed a missing reset"; exit 1; fi
+	@grep -m 1 "AHB control unknown" $(CASES)/four_state.log || \
+	    { tail -n 20 $(CASES)/four_state.log; echo "check-four-state-case: no unknown AHB output reported"; exit 1; }
+	@echo "check-four-state-case: the missing reset was found"
+
+# ----------------------------------------------------------------------------
+# Reset synchronizer
+# ----------------------------------------------------------------------------
+check-reset-sync:
+	tb/reset/run.sh $(BUILD)/reset-sync
+
+check-reset-sync-case:
+	@mkdir -p $(CASES)
+	@if tb/reset/run.sh $(CASES)/reset-sync tests/cases/reset_sync_first_stage.patch \
+	        > $(CASES)/reset_sync.log 2>&1; then \
+	    echo "check-reset-sync-case: the bench passed an early reset from the first flop"; exit 1; fi
+	@grep -m 1 "undecided change, edge 1: rst_early x" $(CASES)/reset_sync.log || \
+	    { tail -n 20 $(CASES)/reset_sync.log; echo "check-reset-sync-case: no unknown early reset reported"; exit 1; }
+	@echo "check-reset-sync-case: the early reset from the first flop was found"
+
+# ----------------------------------------------------------------------------
+# AHB slave and registers
+# ----------------------------------------------------------------------------
+check-ahb:
+	CHANNELS=$(CHANNELS) tb/ahb/run.sh $(BUILD)/ahb
+
+# ----------------------------------------------------------------------------
+# All faulty inputs
+# ----------------------------------------------------------------------------
+check-cases: check-floorplan-case check-figures-case check-scan-flush-case check-feed-points-case \
+             check-four-state-case check-reset-sync-case
