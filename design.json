@@ -61,14 +61,16 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=rates +seed=2",
-      "+test=traffic +seed=3",
-      "+test=traffic +seed=4",
-      "+test=single +seed=5",
+      "+test=traffic,single +seed=3",
       "+test=full +seed=6",
       "+test=errors +seed=7",
       "+test=latency +seed=8",
-      "+test=core_reset +seed=9",
-      "+test=fabric_reset +seed=10"
+      "+test=core_reset,fabric_reset +seed=9",
+      "+test=equal_time +seed=11",
+      "+test=enable_late +seed=12",
+      "+test=no_enable +seed=13",
+      "+test=late_order +seed=14",
+      "+test=ahb_reset +seed=15"
     ]
   },
   "spec": "doc/specification.rst",

@@ -10,6 +10,8 @@ package tms_model_pkg;
   localparam longint UNBOUNDED    = 64'd1 << 50;
   localparam int     GROUP_LIMIT  = 255;
   localparam int     COUNT_LIMIT  = 16'hFFFF;
+  localparam int     NEAR_LIMIT   = 3;
+  localparam int     NEAR_HOLD    = 3;
 
   localparam int ERR_KIND    = 0;
   localparam int ERR_CHANNEL = 1;
@@ -25,16 +27,18 @@ package tms_model_pkg;
     OUTCOME_FAR,
     OUTCOME_LATE,
     OUTCOME_ORDER_DATA,
-    OUTCOME_ORDER_ADVANCE
+    OUTCOME_ORDER_ADVANCE,
+    OUTCOME_DATA_UNSURE
   } outcome_t;
 
   typedef struct {
     logic [255:0] data;
     longint       key;
-    longint       bound;
     int           group;
+    int           epoch;
     bit           ordinary;
     bit           late;
+    bit           unsure;
   } entry_t;
 
   // --------------------------------------------------------------------------
@@ -56,40 +60,54 @@ package tms_model_pkg;
     return data[95:64];
   endfunction
 
+  function automatic longint larger(longint a, longint b);
+    return (a > b) ? a : b;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Model
   // --------------------------------------------------------------------------
-  // Late data is keyed D + 1 in the cycle after its handshake, and D may still
-  // step while that key passes the three stages of the P minimum, so the bound
-  // that late data puts on D leaves late_slack steps to spare.
+  // The model takes each message with the design time of its check cycle.
+  // Where the bench cannot know a value of the block exactly, the model keeps
+  // bounds that hold it: a horizon lies between horizon_low and horizon, and
+  // the largest time sent lies between sent_low and the keys that may have
+  // been sent.
   class tms_model;
 
     int      channels;
-    bit      enabled     [64];
-    int      lookahead   [64];
-    longint  horizon     [64];
-    int      errors      [5];
-    int      outstanding [4];
-    entry_t  pending     [int unsigned];
-    int      bound_count [longint];
+    bit      enabled      [64];
+    int      lookahead    [64];
+    longint  horizon      [64];
+    longint  horizon_low  [64];
+    int      errors       [5];
+    int      order_unsure;
+    int      outstanding  [4];
+    entry_t  pending      [int unsigned];
+    int      bound_count  [longint];
+    longint  epoch_high   [$];
     longint  floor_key;
-    longint  hmin_high;
-    int      late_slack;
+    longint  sent_low;
+    longint  write_dtime;
+    longint  write_sent;
+    bit      write_enables;
+    int      writes_open;
     int      delivered;
     outcome_t last_outcome;
 
     function new(int channel_count);
-      channels   = channel_count;
-      late_slack = 4;
+      channels    = channel_count;
+      writes_open = 0;
       reset();
     endfunction
 
-    // Core reset: every stored message discarded, configuration at defaults
+    // Core reset: every stored message discarded, configuration at defaults.
+    // Register writes in flight belong to the bench and stay open.
     function void reset();
       for (int c = 0; c < 64; c++) begin
-        enabled[c]   = 0;
-        lookahead[c] = 1;
-        horizon[c]   = 0;
+        enabled[c]     = 0;
+        lookahead[c]   = 1;
+        horizon[c]     = 0;
+        horizon_low[c] = 0;
       end
       for (int e = 0; e < 5; e++)
         errors[e] = 0;
@@ -97,11 +115,20 @@ package tms_model_pkg;
         outstanding[g] = 0;
       pending.delete();
       bound_count.delete();
-      floor_key = 0;
-      hmin_high = 0;
-      delivered = 0;
+      epoch_high.delete();
+      epoch_high.push_back(UNBOUNDED);
+      order_unsure = 0;
+      floor_key    = 0;
+      sent_low     = 0;
+      write_dtime   = 0;
+      write_sent    = 0;
+      write_enables = 0;
+      delivered     = 0;
     endfunction
 
+    // ------------------------------------------------------------------------
+    // Minima and bounds
+    // ------------------------------------------------------------------------
     function longint hmin();
       longint minimum = UNBOUNDED;
       for (int c = 0; c < channels; c++)
@@ -110,10 +137,17 @@ package tms_model_pkg;
       return minimum;
     endfunction
 
+    // Each enable starts an epoch, because it may lower Hmin. A message may
+    // leave below the highest Hmin of any epoch since it was accepted.
     function void note_hmin();
-      longint value = hmin();
-      if (value > hmin_high)
-        hmin_high = value;
+      epoch_high[epoch_high.size() - 1] = larger(epoch_high[epoch_high.size() - 1], hmin());
+    endfunction
+
+    function longint release_bound(int epoch);
+      longint bound = 0;
+      for (int e = epoch; e < epoch_high.size(); e++)
+        bound = larger(bound, epoch_high[e]);
+      return bound;
     endfunction
 
     function longint min_bound();
@@ -125,6 +159,27 @@ package tms_model_pkg;
 
     function int pending_count();
       return pending.num();
+    endfunction
+
+    // Largest key that the merge tree may have sent: every key delivered or
+    // seen at the output, and every pending key already below a horizon
+    // minimum of its time in the block
+    function longint sent_high();
+      longint high = sent_low;
+      foreach (pending[serial])
+        if (pending[serial].key < release_bound(pending[serial].epoch))
+          high = larger(high, pending[serial].key);
+      return high;
+    endfunction
+
+    // With no channel enabled and no enable write on its way, D holds
+    function bit dtime_frozen();
+      if (writes_open != 0)
+        return 0;
+      for (int c = 0; c < channels; c++)
+        if (enabled[c])
+          return 0;
+      return 1;
     endfunction
 
     function void count_error(int index);
@@ -140,17 +195,32 @@ package tms_model_pkg;
         lookahead[channel] = (value[15:0] == 0) ? 1 : int'(value[15:0]);
     endfunction
 
-    // Enabling is taken at the end of the register write with the design time
-    // seen then, so the model horizon is never below the one in the block.
+    // An enable write takes effect in the block between write_start and
+    // write_end, with D and the largest time sent of that cycle
+    function void write_start(longint dtime);
+      writes_open++;
+      write_dtime   = dtime;
+      write_sent    = sent_low;
+      write_enables = 0;
+    endfunction
+
+    function void write_end();
+      writes_open--;
+      if (write_enables)
+        epoch_high.push_back(hmin());
+    endfunction
+
     function void enable_channel(int channel, longint dtime);
       if (channel >= channels || enabled[channel])
         return;
-      enabled[channel] = 1;
-      horizon[channel] = dtime + 1 + lookahead[channel];
-      floor_key        = 0;
+      enabled[channel]     = 1;
+      horizon_low[channel] = larger(write_dtime, write_sent) + 1 + lookahead[channel];
+      horizon[channel]     = larger(dtime, sent_high()) + 1 + lookahead[channel];
+      write_enables        = 1;
     endfunction
 
-    // Disabling is taken at the start of the register write for the same reason
+    // Disabling is taken at the start of the register write, so that the
+    // model never holds a channel back that the block has already freed
     function void disable_channel(int channel);
       if (channel >= channels)
         return;
@@ -158,25 +228,41 @@ package tms_model_pkg;
       note_hmin();
     endfunction
 
+    // Once the bench has measured a new horizon it states it exactly
+    function void pin_horizon(int channel, longint value);
+      horizon_low[channel] = value;
+      horizon[channel]     = value;
+      note_hmin();
+    endfunction
+
     // ------------------------------------------------------------------------
-    // Input handshake
+    // Input check
     // ------------------------------------------------------------------------
-    function void add_pending(logic [255:0] data, longint key, longint bound, bit ordinary, bit late);
+    function void add_pending(logic [255:0] data, longint key, bit ordinary, bit late, bit unsure);
       entry_t entry;
-      int     group;
-      group          = message_channel(data) % 4;
       entry.data     = data;
       entry.key      = key;
-      entry.bound    = bound;
-      entry.group    = group;
+      entry.group    = message_channel(data) % 4;
+      entry.epoch    = epoch_high.size() - 1;
       entry.ordinary = ordinary;
       entry.late     = late;
+      entry.unsure   = unsure;
       pending[message_serial(data)] = entry;
-      if (bound_count.exists(bound))
-        bound_count[bound]++;
+      if (bound_count.exists(key))
+        bound_count[key]++;
       else
-        bound_count[bound] = 1;
-      outstanding[group]++;
+        bound_count[key] = 1;
+      outstanding[entry.group]++;
+    endfunction
+
+    function void raise_horizon(int channel, longint value);
+      horizon[channel]     = larger(horizon[channel], value);
+      horizon_low[channel] = larger(horizon_low[channel], value);
+    endfunction
+
+    // Data at most D + 3 at its check holds D in that cycle and the two after
+    function bit holds_dtime(logic [255:0] data, longint dtime);
+      return message_kind(data) == 0 && message_time(data) <= dtime + NEAR_LIMIT;
     endfunction
 
     function outcome_t accept(logic [255:0] data, longint dtime);
@@ -205,24 +291,32 @@ package tms_model_pkg;
 
       if (kind == 0 && time_value <= dtime) begin
         count_error(ERR_LATE);
-        add_pending(data, dtime + 1, dtime + 1 + late_slack, 0, 1);
-        if (time_value + lookahead[channel] > horizon[channel])
-          horizon[channel] = time_value + lookahead[channel];
+        add_pending(data, dtime + 1, 0, 1, 0);
+        raise_horizon(channel, time_value + lookahead[channel]);
         last_outcome = OUTCOME_LATE;
-      end else if (time_value < horizon[channel]) begin
+      end else if (time_value < horizon_low[channel]) begin
         count_error(ERR_ORDER);
         if (kind == 0) begin
-          add_pending(data, time_value, time_value, 0, 0);
-          if (time_value + lookahead[channel] > horizon[channel])
-            horizon[channel] = time_value + lookahead[channel];
+          add_pending(data, time_value, 0, 0, 0);
+          raise_horizon(channel, time_value + lookahead[channel]);
           last_outcome = OUTCOME_ORDER_DATA;
         end else begin
           last_outcome = OUTCOME_ORDER_ADVANCE;
         end
+      end else if (time_value < horizon[channel]) begin
+        // The bench sends no time advance into the band it cannot decide
+        if (kind != 0)
+          $fatal(1, "bench set-up: time advance %0d between horizon bounds %0d and %0d of channel %0d",
+                 time_value, horizon_low[channel], horizon[channel], channel);
+        order_unsure++;
+        add_pending(data, time_value, 0, 0, 1);
+        raise_horizon(channel, time_value + lookahead[channel]);
+        last_outcome = OUTCOME_DATA_UNSURE;
       end else begin
-        horizon[channel] = time_value + lookahead[channel];
+        horizon[channel]     = time_value + lookahead[channel];
+        horizon_low[channel] = horizon[channel];
         if (kind == 0) begin
-          add_pending(data, time_value, time_value, 1, 0);
+          add_pending(data, time_value, 1, 0, 0);
           last_outcome = OUTCOME_DATA;
         end else begin
           last_outcome = OUTCOME_ADVANCE;
@@ -233,8 +327,14 @@ package tms_model_pkg;
     endfunction
 
     // ------------------------------------------------------------------------
-    // Output handshake: returns an empty string when the release is legal
+    // Output
     // ------------------------------------------------------------------------
+    function void note_sent(int unsigned serial);
+      if (pending.exists(serial))
+        sent_low = larger(sent_low, pending[serial].key);
+    endfunction
+
+    // Returns an empty string when the release is legal
     function string deliver(logic [255:0] data);
       int unsigned serial;
       entry_t      entry;
@@ -246,16 +346,45 @@ package tms_model_pkg;
         return $sformatf("message serial %0d corrupted: expected %h seen %h", serial, entry.data, data);
       if (entry.ordinary && entry.key < floor_key)
         return $sformatf("message serial %0d time %0d released after time %0d", serial, entry.key, floor_key);
-      if (!entry.late && entry.key >= hmin_high)
-        return $sformatf("message serial %0d time %0d released before the horizon passed it (highest %0d)", serial, entry.key, hmin_high);
+      if (!entry.late && entry.key >= release_bound(entry.epoch))
+        return $sformatf("message serial %0d time %0d released before the horizon passed it (highest %0d)",
+                         serial, entry.key, release_bound(entry.epoch));
+
+      // A message that the block may have taken as legal must have been an
+      // order error if it leaves after a later time
+      if (entry.unsure && entry.key < floor_key) begin
+        order_unsure--;
+        count_error(ERR_ORDER);
+      end
       if (entry.ordinary)
         floor_key = entry.key;
+      sent_low = larger(sent_low, entry.key);
       pending.delete(serial);
-      bound_count[entry.bound]--;
-      if (bound_count[entry.bound] == 0)
-        bound_count.delete(entry.bound);
+      bound_count[entry.key]--;
+      if (bound_count[entry.key] == 0)
+        bound_count.delete(entry.key);
       outstanding[entry.group]--;
       delivered++;
+      return "";
+    endfunction
+
+    function int unsure_pending();
+      int count = 0;
+      foreach (pending[serial])
+        if (pending[serial].unsure)
+          count++;
+      return count;
+    endfunction
+
+    // The ERR_ORDER register settles the messages that the model could not
+    // class, once all of them have left
+    function string settle_order(int value);
+      if (value < errors[ERR_ORDER] || value > errors[ERR_ORDER] + order_unsure)
+        return $sformatf("ERR_ORDER reads %0d, expected %0d to %0d", value, errors[ERR_ORDER], errors[ERR_ORDER] + order_unsure);
+      if (unsure_pending() == 0) begin
+        errors[ERR_ORDER] = value;
+        order_unsure      = 0;
+      end
       return "";
     endfunction
 

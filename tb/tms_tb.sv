@@ -35,6 +35,11 @@ module tms_tb;
   localparam int          LATE_OVERTAKES   = 7;
   localparam int          INPUT_STALL      = 16;
   localparam int          ADVANCE_BURST    = 40;
+  localparam int          PACER_LOOKAHEAD  = 2000;
+  localparam int          NEAR_MESSAGES    = 600;
+  localparam int          CARRIER_LOOKAHEAD = 3000;
+  localparam int          RACE_ROUNDS      = 12;
+  localparam int          RELEASE_EDGES    = 6;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_LOW    = 1;
@@ -44,6 +49,8 @@ module tms_tb;
   localparam int PATTERN_SINGLE = 1;
   localparam int PATTERN_PAIRED = 2;
   localparam int PATTERN_RANDOM = 3;
+  localparam int PATTERN_EQUAL  = 4;
+  localparam int PATTERN_SHUFFLED = 5;
 
   // ==========================================================================
   // Ports
@@ -75,8 +82,17 @@ module tms_tb;
   logic [15:0]  scan_in       = '0;
   logic [15:0]  scan_out;
 
-  // Single slave, so the bus ready is the slave's own
-  assign ahb_hready = ahb_hreadyout;
+  // Another slave answers whenever this one does not own the data phase
+  logic         ahb_data_ours = 1'b0;
+
+  assign ahb_hready = ahb_data_ours ? ahb_hreadyout : 1'b1;
+
+  always @(posedge fabric_clk or negedge fabric_rst_n) begin
+    if (!fabric_rst_n)
+      ahb_data_ours <= 1'b0;
+    else if (ahb_hready)
+      ahb_data_ours <= ahb_hsel;
+  end
 
   tms dut (
     .core_clk      (core_clk),
@@ -137,7 +153,7 @@ module tms_tb;
   longint      core_reset_edges = 0;
   longint      reset_ready_cycle    = 0;
   longint      reset_first_in_cycle = 0;
-  bit          after_reset    = 1'b0;
+  bit          zero_since_reset = 1'b0;
   bit          started        = 1'b0;
   bit          dtime_seen     = 1'b0;
   longint      dtime_prev     = 0;
@@ -151,6 +167,10 @@ module tms_tb;
   int          input_stall  = 0;
   bit          enable_writing = 1'b0;
   int          late_overtakes [int unsigned];
+  longint      hold_value     = 0;
+  longint      hold_time      = 0;
+  int          hold_left      = 0;
+  bit          near_busy      = 1'b0;
 
   // ==========================================================================
   // Failure and pass
@@ -199,7 +219,6 @@ module tms_tb;
   always @(posedge core_clk) begin
     string    problem;
     longint   dtime_now;
-    outcome_t outcome;
 
     cycle++;
     if (cycle > cycle_limit)
@@ -229,8 +248,9 @@ module tms_tb;
         late_overtakes.delete();
         reset_ready_cycle    = 0;
         reset_first_in_cycle = 0;
-        after_reset = 1'b1;
-        dtime_seen  = 1'b0;
+        zero_since_reset     = 1'b1;
+        dtime_seen           = 1'b0;
+        hold_left            = 0;
       end
     end
 
@@ -246,15 +266,16 @@ module tms_tb;
       if (dtime_valid && core_reset_edges == 0) begin
         if (dtime_seen && (dtime_now < dtime_prev || dtime_now > dtime_prev + 1))
           fail($sformatf("design time moved from %0d to %0d", dtime_prev, dtime_now));
-        if (!dtime_seen && after_reset && dtime_now > 64)
-          fail($sformatf("design time %0d after core reset", dtime_now));
+        if (zero_since_reset && dtime_now != 0)
+          fail($sformatf("design time %0d after core reset with no channel enabled since", dtime_now));
+        if (dtime_seen && dtime_now != dtime_prev && model.dtime_frozen())
+          fail($sformatf("design time stepped to %0d with no channel enabled", dtime_now));
         if (dtime_now >= model.min_bound())
           fail($sformatf("design time %0d reached undelivered message time %0d", dtime_now, model.min_bound()));
         if (dtime_now >= model.hmin())
           fail($sformatf("design time %0d not below horizon minimum %0d", dtime_now, model.hmin()));
-        dtime_seen  = 1'b1;
-        dtime_prev  = dtime_now;
-        after_reset = 1'b0;
+        dtime_seen = 1'b1;
+        dtime_prev = dtime_now;
       end else if (!dtime_valid && dtime_seen && core_reset_edges == 0) begin
         fail("dtime_valid fell outside core reset");
       end
@@ -266,14 +287,6 @@ module tms_tb;
         reset_first_in_cycle = cycle;
       in_ready_prev = msg_in_ready;
       if (msg_in_valid && msg_in_ready) begin
-        outcome = model.accept(msg_in_data, dtime_valid ? dtime_now : 0);
-        if (outcome == OUTCOME_LATE) begin
-          late_serials.push_back(message_serial(msg_in_data));
-          late_overtakes[message_serial(msg_in_data)] = 0;
-        end
-        if (trace)
-          $display("trace %0d in serial %0d time %0d channel %0d kind %0d: %s, D %0d", cycle, message_serial(msg_in_data),
-                   message_time(msg_in_data), message_channel(msg_in_data), message_kind(msg_in_data), outcome.name(), dtime_now);
         in_count++;
         last_in_cycle = cycle;
       end
@@ -303,6 +316,8 @@ module tms_tb;
       end
       if (msg_out_valid && !out_valid_prev)
         last_out_rise = cycle;
+      if (msg_out_valid)
+        model.note_sent(message_serial(msg_out_data));
       if (msg_out_valid && msg_out_ready) begin
         longint key;
         bit     order_break;
@@ -345,6 +360,47 @@ module tms_tb;
       out_hold       = msg_out_valid && !msg_out_ready;
       out_hold_data  = msg_out_data;
       out_valid_prev = msg_out_valid;
+    end
+  end
+
+  // ==========================================================================
+  // Header check of each message taken at the input
+  // ==========================================================================
+  // The block checks a message in the cycle after its handshake, against the
+  // design time of that cycle, so the model takes it a quarter period after
+  // the edge, when dtime_value already shows that time.
+  always @(posedge core_clk) begin
+    bit           taken;
+    logic [255:0] data;
+    longint       dtime_check;
+    outcome_t     outcome;
+
+    taken = started && msg_in_valid && msg_in_ready;
+    data  = msg_in_data;
+    #(core_period / 4.0);
+    dtime_check = longint'(dtime_value);
+
+    // design time held after near data
+    if (hold_left > 0) begin
+      if (dtime_valid && core_reset_edges == 0 && dtime_check != hold_value)
+        fail($sformatf("design time stepped to %0d within %0d cycles of the check of data at %0d", dtime_check, NEAR_HOLD, hold_time));
+      hold_left--;
+    end
+
+    if (taken) begin
+      outcome = model.accept(data, dtime_check);
+      if (model.holds_dtime(data, dtime_check)) begin
+        hold_value = dtime_check;
+        hold_time  = message_time(data);
+        hold_left  = NEAR_HOLD;
+      end
+      if (outcome == OUTCOME_LATE) begin
+        late_serials.push_back(message_serial(data));
+        late_overtakes[message_serial(data)] = 0;
+      end
+      if (trace)
+        $display("trace %0d in serial %0d time %0d channel %0d kind %0d: %s, D %0d", cycle, message_serial(data),
+                 message_time(data), message_channel(data), message_kind(data), outcome.name(), dtime_check);
     end
   end
 
@@ -426,6 +482,20 @@ module tms_tb;
     @(negedge core_clk);
     msg_in_valid <= 1'b0;
     send_wait = waited;
+  endtask
+
+  // Time taken relative to D in the cycle of the handshake. Valid rises only
+  // with msg_in_ready high, so the handshake is at the next edge.
+  task automatic send_near(int channel, int offset, int kind);
+    logic [255:0] data;
+    align_core();
+    while (!msg_in_ready)
+      @(negedge core_clk);
+    data = make_message(longint'(dtime_value) + offset, channel, kind);
+    msg_in_valid <= 1'b1;
+    msg_in_data  <= data;
+    @(negedge core_clk);
+    msg_in_valid <= 1'b0;
   endtask
 
   task automatic send_expect(longint time_value, int channel, int kind, outcome_t expected);
@@ -527,11 +597,9 @@ module tms_tb;
     ahb_htrans <= 2'b00;
   endtask
 
-  // One single transfer. A fabric reset at the pin ends it at once, as it
-  // would reset the master.
-  task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                            input logic [2:0] size, output logic [31:0] rdata, output bit error,
-                            output bit aborted);
+  // Data phase, from the falling edge after its address phase was taken
+  task automatic ahb_data_phase(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                                output logic [31:0] rdata, output bit error, output bit aborted);
     int waited;
     bit error_first;
     waited      = 0;
@@ -539,32 +607,6 @@ module tms_tb;
     aborted     = 1'b0;
     error       = 1'b0;
     rdata       = '0;
-    @(negedge fabric_clk);
-    if (!fabric_rst_n) begin
-      aborted = 1'b1;
-      return;
-    end
-
-    // address phase, taken at the rising edge after a falling edge with hready high
-    ahb_hsel   <= 1'b1;
-    ahb_htrans <= ahb_trans;
-    ahb_haddr  <= address;
-    ahb_hwrite <= write;
-    ahb_hsize  <= size;
-    while (!ahb_hready) begin
-      @(negedge fabric_clk);
-      if (!fabric_rst_n) begin
-        ahb_idle();
-        aborted = 1'b1;
-        return;
-      end
-      waited++;
-      if (waited > AHB_TIMEOUT)
-        fail($sformatf("AHB address phase at %h not taken", address));
-    end
-    @(negedge fabric_clk);
-
-    // data phase
     ahb_idle();
     ahb_hwdata <= wdata;
     ahb_waits  = 0;
@@ -593,6 +635,90 @@ module tms_tb;
       fail($sformatf("AHB ERROR at %h without its first cycle", address));
     if (!error && error_first)
       fail($sformatf("AHB response at %h started ERROR and ended OKAY", address));
+  endtask
+
+  // One single transfer. A fabric reset at the pin ends it at once, as it
+  // would reset the master.
+  task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            input logic [2:0] size, output logic [31:0] rdata, output bit error,
+                            output bit aborted);
+    int waited;
+    waited  = 0;
+    aborted = 1'b0;
+    error   = 1'b0;
+    rdata   = '0;
+    @(negedge fabric_clk);
+    if (!fabric_rst_n) begin
+      aborted = 1'b1;
+      return;
+    end
+
+    // address phase, taken at the rising edge after a falling edge with hready high
+    ahb_hsel   <= 1'b1;
+    ahb_htrans <= ahb_trans;
+    ahb_haddr  <= address;
+    ahb_hwrite <= write;
+    ahb_hsize  <= size;
+    while (!ahb_hready) begin
+      @(negedge fabric_clk);
+      if (!fabric_rst_n) begin
+        ahb_idle();
+        aborted = 1'b1;
+        return;
+      end
+      waited++;
+      if (waited > AHB_TIMEOUT)
+        fail($sformatf("AHB address phase at %h not taken", address));
+    end
+    @(negedge fabric_clk);
+    ahb_data_phase(write, address, wdata, rdata, error, aborted);
+  endtask
+
+  // Raise fabric_rst_n and put a NONSEQ word transfer on the bus for the
+  // rising edge given, counted from the pin. Called at a falling edge, and
+  // the pin keeps clear of the rising edge so that the count is exact.
+  task automatic fabric_release_access(input int edge_index, input bit write, input logic [11:0] address,
+                                       input logic [31:0] wdata, output logic [31:0] rdata, output bit error,
+                                       output bit aborted);
+    int percent;
+    percent = $urandom_range(5, 85);
+    if (percent >= 45)
+      percent += 10;
+    #(FABRIC_PERIOD * percent / 100.0);
+    fabric_rst_n = 1'b1;
+    if (edge_index > 1) begin
+      repeat (edge_index - 1) @(posedge fabric_clk);
+      #(FABRIC_PERIOD / 4.0);
+    end
+    if (!ahb_hready)
+      fail("bench set-up: bus not ready after the fabric reset");
+    ahb_hsel   <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr  <= address;
+    ahb_hwrite <= write;
+    ahb_hsize  <= 3'd2;
+    @(posedge fabric_clk);
+    @(negedge fabric_clk);
+    ahb_data_phase(write, address, wdata, rdata, error, aborted);
+  endtask
+
+  // Raise core_rst_n and put a word transfer on the bus for the next rising
+  // edge of fabric_clk
+  task automatic core_release_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                                     output logic [31:0] rdata, output bit error);
+    bit aborted;
+    #(FABRIC_PERIOD * $urandom_range(5, 95) / 100.0);
+    core_rst_n = 1'b1;
+    ahb_hsel   <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr  <= address;
+    ahb_hwrite <= write;
+    ahb_hsize  <= 3'd2;
+    @(posedge fabric_clk);
+    @(negedge fabric_clk);
+    ahb_data_phase(write, address, wdata, rdata, error, aborted);
+    if (aborted)
+      fail("bench set-up: access after the core reset aborted");
   endtask
 
   // ID answers with no wait state, core registers with 1 to 16
@@ -686,19 +812,24 @@ module tms_tb;
 
   task automatic set_enables(bit [63:0] mask);
     longint dtime_end;
-    for (int c = 0; c < channels; c++)
+    for (int c = 0; c < channels; c++) begin
       if (model.enabled[c] && !mask[c])
         model.disable_channel(c);
+      if (mask[c] && !model.enabled[c])
+        zero_since_reset = 1'b0;
+    end
     enable_writing = 1'b1;
+    model.write_start(longint'(dtime_value));
     reg_write(REG_ENABLE0, mask[31:0]);
     if (channels > 32)
       reg_write(REG_ENABLE1, mask[63:32]);
-    enable_writing = 1'b0;
 
     dtime_end = longint'(dtime_value);
     for (int c = 0; c < channels; c++)
       if (mask[c] && !model.enabled[c])
         model.enable_channel(c, dtime_end);
+    model.write_end();
+    enable_writing = 1'b0;
   endtask
 
   // Lookahead of every channel in the mask, written while all are disabled, then enable
@@ -712,9 +843,14 @@ module tms_tb;
   endtask
 
   task automatic check_counters(string where);
+    logic [31:0] value;
+    string       problem;
     reg_expect(REG_ERR_KIND,    32'(model.errors[ERR_KIND]),    {where, " ERR_KIND"});
     reg_expect(REG_ERR_CHANNEL, 32'(model.errors[ERR_CHANNEL]), {where, " ERR_CHANNEL"});
-    reg_expect(REG_ERR_ORDER,   32'(model.errors[ERR_ORDER]),   {where, " ERR_ORDER"});
+    reg_read(REG_ERR_ORDER, value);
+    problem = model.settle_order(int'(value));
+    if (problem != "")
+      fail({where, ": ", problem});
     reg_expect(REG_ERR_FAR,     32'(model.errors[ERR_FAR]),     {where, " ERR_FAR"});
     reg_expect(REG_LATE,        32'(model.errors[ERR_LATE]),    {where, " LATE"});
   endtask
@@ -725,6 +861,8 @@ module tms_tb;
     reg_write(REG_ERR_ORDER, 32'h1);
     reg_write(REG_ERR_FAR, '0);
     reg_write(REG_LATE, '0);
+    if (model.order_unsure != 0)
+      fail("bench set-up: counters cleared with unclassed messages");
     for (int e = 0; e < 5; e++)
       model.errors[e] = 0;
   endtask
@@ -775,9 +913,12 @@ module tms_tb;
     int     index [4];
     int     group;
     int     channel;
+    int     order [$];
     longint n;
     for (int g = 0; g < 4; g++)
       index[g] = 0;
+    for (int c = 0; c < channels; c++)
+      order.push_back(c);
     n = 0;
     while (!stream_stop) begin
       case (pattern)
@@ -788,7 +929,16 @@ module tms_tb;
       endcase
       channel = group + 4 * (index[group] % group_size(group));
       index[group]++;
-      send(make_message(base + n, channel, 0));
+
+      // every channel once at each time, so each group holds several heads of it
+      if (pattern == PATTERN_SHUFFLED && n % channels == 0)
+        order.shuffle();
+      if (pattern == PATTERN_EQUAL || pattern == PATTERN_SHUFFLED) begin
+        channel = order[n % channels];
+        send(make_message(base + n / channels, channel, 0));
+      end else begin
+        send(make_message(base + n, channel, 0));
+      end
       n++;
     end
   endtask
@@ -833,7 +983,11 @@ module tms_tb;
     wait_cycles(8);
     #(core_period * $urandom_range(5, 95) / 100.0);
     core_rst_n = 1'b1;
-    repeat (6) @(negedge fabric_clk);
+    for (int k = 0; k < 6; k++) begin
+      @(negedge fabric_clk);
+      if (k >= 3 && (!ahb_hreadyout || ahb_hresp))
+        fail("AHB slave not idle-ready while fabric_rst_n is low");
+    end
     #(FABRIC_PERIOD * $urandom_range(5, 95) / 100.0);
     fabric_rst_n = 1'b1;
     repeat (8) @(negedge fabric_clk);
@@ -1153,7 +1307,6 @@ module tms_tb;
       fail($sformatf("design time %0d, expected %0d", dtime_value, base));
     reg_expect(REG_DTIME_LO, 32'(base), "DTIME_LO");
     reg_expect(REG_DTIME_HI, 32'(base >> 32), "DTIME_HI");
-    model.late_slack = 0;
 
     // kind
     send_expect(base + 1, 0, 2, OUTCOME_KIND);
@@ -1203,7 +1356,6 @@ module tms_tb;
       if (delivered_keys[k] < delivered_keys[k - 1])
         fail($sformatf("errors: key %0d delivered after %0d", delivered_keys[k], delivered_keys[k - 1]));
     check_settled_dtime("errors after release", 1'b1);
-    model.late_slack = 4;
 
     // read-clear counters
     check_counters("errors again");
@@ -1221,15 +1373,19 @@ module tms_tb;
     reg_expect(REG_LOOKAHEAD + 12'(4 * (channels - 1)), 32'd1, "lookahead default");
 
     // enable bits above the channel count read 0
+    model.write_start(longint'(dtime_value));
     reg_write(REG_ENABLE1, 32'hFFFF_FFFF);
+    for (int c = 32; c < channels; c++)
+      model.enable_channel(c, longint'(dtime_value));
+    model.write_end();
     value = (channels > 32) ? 32'((64'd1 << (channels - 32)) - 1) : 32'd0;
     reg_expect(REG_ENABLE1, value, "ENABLE1");
     for (int c = 32; c < channels; c++)
-      model.enable_channel(c, longint'(dtime_value));
-    for (int c = 32; c < channels; c++)
       if (!mask[c])
         model.disable_channel(c);
+    model.write_start(longint'(dtime_value));
     reg_write(REG_ENABLE1, mask[63:32]);
+    model.write_end();
 
     // transfer errors: unmapped words and sizes other than a word
     reg_expect_error(1'b0, 12'h008, 3'd2, "unmapped");
@@ -1357,6 +1513,100 @@ module tms_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Enable while D steps every cycle
+  // --------------------------------------------------------------------------
+  // D holds at most 8 + k cycles for k channels, never passes the new
+  // horizons, and the first message of a new channel goes at the earliest
+  // time that its horizon allows. D may step in the cycle of the write, so
+  // the new horizon is one or two above the value at which D holds. With
+  // near_delay at 0 or more, data at D + 2 for the idle channel follows the
+  // start of the hold by that many cycles.
+  task automatic enable_while_stepping(bit [63:0] running, bit [63:0] enabling, int look, int near_delay, int idle);
+    int     count;
+    int     limit;
+    int     hold_length;
+    int     first_channel;
+    longint previous;
+    longint dtime_hold;
+    longint dtime_final;
+    bit     enable_done;
+    bit     hold_seen;
+
+    count         = $countones(enabling);
+    first_channel = -1;
+    for (int c = channels - 1; c >= 0; c--)
+      if (enabling[c])
+        first_channel = c;
+    limit = (near_delay + 5 > 8 + count) ? near_delay + 5 : 8 + count;
+
+    // the hold of the write that enabled the running channels may outlast its OKAY
+    wait_cycles(20);
+    previous = longint'(dtime_value);
+    wait_cycles(20);
+    if (longint'(dtime_value) != previous + 20)
+      fail($sformatf("enable: design time moved %0d in 20 cycles before the enable", longint'(dtime_value) - previous));
+
+    enable_done = 1'b0;
+    hold_seen   = 1'b0;
+    fork
+      begin
+        set_enables(running | enabling);
+        enable_done = 1'b1;
+      end
+    join_none
+
+    previous = longint'(dtime_value);
+    while (!hold_seen) begin
+      @(negedge core_clk);
+      if (longint'(dtime_value) == previous) begin
+        hold_seen  = 1'b1;
+        dtime_hold = previous;
+      end
+      previous = longint'(dtime_value);
+      if (enable_done && !hold_seen)
+        fail("enable: design time never held after the enable");
+    end
+    if (near_delay >= 0) begin
+      near_busy = 1'b1;
+      fork
+        begin
+          wait_cycles(near_delay);
+          send_near(idle, 2, 0);
+          near_busy = 1'b0;
+        end
+      join_none
+    end
+
+    hold_length = 1;
+    forever begin
+      @(negedge core_clk);
+      if (longint'(dtime_value) != dtime_hold)
+        break;
+      hold_length++;
+      if (hold_length > limit)
+        fail($sformatf("enable: design time held more than %0d cycles", limit));
+    end
+    while (!enable_done || near_busy)
+      @(negedge core_clk);
+
+    check_settled_dtime("enable", 1'b0);
+    dtime_final = longint'(dtime_value);
+    if (dtime_final > dtime_hold + look || dtime_final < dtime_hold + look - 1)
+      fail($sformatf("enable: design time stopped at %0d, held at %0d with lookahead %0d", dtime_final, dtime_hold, look));
+    for (int c = 0; c < channels; c++)
+      if (enabling[c])
+        model.pin_horizon(c, dtime_final + 1);
+
+    send_expect(dtime_final + 1, first_channel, 0, OUTCOME_DATA);
+    for (int c = 0; c < channels; c++)
+      if (enabling[c] && c != first_channel)
+        advance(c, dtime_final + 1);
+    wait_drained(200, "enable");
+    check_settled_dtime("enable", 1'b1);
+    $display("hold after enabling %0d channels %0d cycles", count, hold_length);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Time-advance latency, held output, interleaved heaps and enabling
   // --------------------------------------------------------------------------
   task automatic test_latency();
@@ -1366,15 +1616,10 @@ module tms_tb;
     int     latency;
     int     worst;
     longint handshake;
-    longint dtime_hold;
-    longint dtime_final;
-    int     hold_length;
-    longint previous;
-    int     late_channel;
     int     look;
-    bit     enable_done;
-    bit     hold_seen;
-    logic [255:0] first_message;
+    int     pacer;
+
+    pacer = 1;
 
     configure(all_channels(), 1);
     ready_mode = READY_ALWAYS;
@@ -1465,72 +1710,21 @@ module tms_tb;
       wait_drained(400, "interleaved heaps");
     end
 
-    // Enable k channels by one write while D steps every cycle: D holds at
-    // most 8 + k cycles and never passes the new horizons, and the first
-    // message goes at the earliest time that the horizon allows.
+    // Enable k channels by one write while a pacer channel lets D step
+    // every cycle
     for (int round = 0; round < 2; round++) begin
-      int        count;
       bit [63:0] enabling;
-      count    = (round == 0) ? 1 : 4;
       enabling = '0;
       flush("before enable");
       set_enables('0);
       look = $urandom_range(2, 4);
-      for (int k = 0; k < count; k++) begin
+      for (int k = 0; k < ((round == 0) ? 1 : 4); k++) begin
         enabling[6 + 3 * k] = 1'b1;
         set_lookahead(6 + 3 * k, look);
       end
-      late_channel = 6;
-      wait_cycles(20);
-      previous = longint'(dtime_value);
-      wait_cycles(20);
-      if (longint'(dtime_value) != previous + 20)
-        fail($sformatf("design time moved %0d in 20 cycles with every channel disabled", longint'(dtime_value) - previous));
-      enable_done = 1'b0;
-      hold_seen   = 1'b0;
-      fork
-        begin
-          reg_write(REG_ENABLE0, enabling[31:0]);
-          enable_done = 1'b1;
-        end
-      join_none
-      previous = longint'(dtime_value);
-      while (!hold_seen) begin
-        @(negedge core_clk);
-        if (longint'(dtime_value) == previous) begin
-          hold_seen  = 1'b1;
-          dtime_hold = previous;
-        end
-        previous = longint'(dtime_value);
-        if (enable_done && !hold_seen)
-          fail("enable: design time never held after the enable");
-      end
-      hold_length = 1;
-      forever begin
-        @(negedge core_clk);
-        if (longint'(dtime_value) != dtime_hold)
-          break;
-        hold_length++;
-        if (hold_length > 8 + count)
-          fail($sformatf("enable: design time held more than %0d cycles", 8 + count));
-      end
-      while (!enable_done)
-        @(negedge core_clk);
-      check_settled_dtime("enable", 1'b0);
-      dtime_final = longint'(dtime_value);
-      if (dtime_final > dtime_hold + look || dtime_final < dtime_hold + look - 1)
-        fail($sformatf("enable: design time stopped at %0d, held at %0d with lookahead %0d", dtime_final, dtime_hold, look));
-      for (int k = 0; k < count; k++)
-        model.enable_channel(6 + 3 * k, dtime_final - look);
-      first_message = make_message(dtime_final + 1, late_channel, 0);
-      send(first_message);
-      if (model.last_outcome != OUTCOME_DATA)
-        fail($sformatf("enable: first message classed %s", model.last_outcome.name()));
-      for (int k = 1; k < count; k++)
-        advance(6 + 3 * k, dtime_final + 1);
-      wait_drained(200, "enable");
-      check_settled_dtime("enable", 1'b1);
-      $display("hold after enabling %0d channels %0d cycles", count, hold_length);
+      set_lookahead(pacer, PACER_LOOKAHEAD);
+      set_enables(64'd1 << pacer);
+      enable_while_stepping(64'd1 << pacer, enabling, look, -1, 0);
     end
     check_counters("latency");
   endtask
@@ -1712,6 +1906,8 @@ module tms_tb;
     int          old_value;
     int          new_value;
     logic [31:0] value;
+    bit          error;
+    bit          aborted;
     bit          ahb_done;
     longint      in_before;
     longint      dtime_before;
@@ -1765,13 +1961,12 @@ module tms_tb;
       if (in_count == in_before && longint'(dtime_value) == dtime_before && traffic_busy != 0)
         fail("fabric reset stopped the core");
 
-      // release, then an access in the first fabric cycle
-      #(FABRIC_PERIOD * $urandom_range(5, 95) / 100.0);
-      fabric_rst_n = 1'b1;
-      if (iteration % 3 == 2)
-        reg_read(REG_OCCUPANCY, value);
-      else
-        reg_expect(REG_ID, ID_VALUE, "ID after fabric reset");
+      // Release with an access in the first fabric cycle, which the slave
+      // still in reset ends with ERROR. The next access completes.
+      fabric_release_access(1, 1'b0, (iteration % 3 == 2) ? REG_OCCUPANCY : REG_ID, '0, value, error, aborted);
+      if (aborted || !error || ahb_waits < 2 || ahb_waits > 4)
+        fail($sformatf("access in the first cycle after a fabric reset: %s after %0d wait states",
+                       error ? "ERROR" : "OKAY", ahb_waits));
       reg_read(REG_LOOKAHEAD + 12'(4 * spare), value);
       if (value != old_value && !(iteration % 2 == 0 && value == new_value))
         fail($sformatf("lookahead %0d after a write cut by fabric reset, was %0d, written %0d", value, old_value, new_value));
@@ -1789,20 +1984,502 @@ module tms_tb;
     check_occupancy("fabric reset");
   endtask
 
+  // --------------------------------------------------------------------------
+  // Equal times in every group
+  // --------------------------------------------------------------------------
+  // Every channel sends in turn at one time, so each heap holds several heads
+  // of that time and ties meet busy heaps in most decisions.
+  task automatic test_equal_time();
+    int in_rate;
+    int out_rate;
+    configure(all_channels(), 1);
+    measure(PATTERN_EQUAL, 1000, 3 * WINDOW_CYCLES, in_rate, out_rate);
+    $display("FIGURE equal_in_rate %0d", in_rate);
+    $display("FIGURE equal_out_rate %0d", out_rate);
+    flush("equal times");
+    check_counters("equal times");
+    check_occupancy("equal times");
+    if (in_rate < 1000 || out_rate < 1000)
+      fail($sformatf("equal-time rates %0d in, %0d out, goal 1000", in_rate, out_rate));
+
+    // the channels in a new order at each time, output ready or not
+    stream_stop = 1'b0;
+    fork
+      stream(PATTERN_SHUFFLED, horizon_top() + 4);
+    join_none
+    ready_mode = READY_MIXED;
+    wait_cycles(3000);
+    stream_stop = 1'b1;
+    while (msg_in_valid)
+      @(negedge core_clk);
+    ready_mode = READY_ALWAYS;
+    flush("equal times shuffled");
+    check_counters("equal times shuffled");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Enable after heads above the new horizon have left
+  // --------------------------------------------------------------------------
+  task automatic test_enable_late();
+    int        newcomer;
+    int        limiter;
+    int        carrier;
+    int        look;
+    int        offset;
+    int        waited;
+    longint    base;
+    longint    expected;
+    longint    first_time;
+    bit [63:0] mask;
+    bit        advance_done;
+    logic [255:0] carried;
+
+    newcomer = 9;
+    limiter  = 2;
+    carrier  = 7;
+    mask     = all_channels() & ~(64'd1 << newcomer);
+    look     = 40;
+
+    // The head left and was delivered, or still waits in the output
+    // register, when the write arrives. Either way the new horizon lies
+    // above its time, so data at the old horizon D + 1 + LOOKAHEAD is an
+    // order error.
+    for (int round = 0; round < 2; round++) begin
+      configure(mask, 1);
+      set_lookahead(newcomer, look);
+      ready_mode = (round == 0) ? READY_ALWAYS : READY_LOW;
+      base = horizon_top() + 10;
+      for (int c = 0; c < channels; c++)
+        if (mask[c] && c != limiter && c != carrier)
+          advance(c, base + 1500);
+      advance(carrier, base);
+      advance(limiter, base);
+      check_settled_dtime("enable after a send", 1'b1);
+      carried = make_message(base + 600, carrier, 0);
+      send(carried);
+      advance(limiter, base + 1000);
+      waited = 0;
+      while (waited < 100 && !(msg_out_valid && msg_out_data === carried)) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (waited >= 100)
+        fail("enable after a send: head not sent after its release");
+
+      // The monitor takes the head as sent at the next rising edge, and the
+      // write must not start before the model knows it
+      wait_cycles(1);
+      if (round == 0)
+        wait_drained(100, "enable after a send");
+
+      set_enables(mask | (64'd1 << newcomer));
+      expected = base + 600 + 1 + look;
+      if (model.horizon_low[newcomer] != expected || model.horizon[newcomer] != expected)
+        fail($sformatf("bench set-up: new horizon between %0d and %0d, meant %0d",
+                       model.horizon_low[newcomer], model.horizon[newcomer], expected));
+      send_expect(longint'(dtime_value) + 2 + look, newcomer, 0, OUTCOME_ORDER_DATA);
+      send_expect(expected - 1, newcomer, 1, OUTCOME_ORDER_ADVANCE);
+      send_expect(expected, newcomer, 0, OUTCOME_DATA);
+      ready_mode = READY_ALWAYS;
+      flush("enable after a send");
+      check_counters("enable after a send");
+    end
+
+    // A time advance that releases a head races the enable write. Data of
+    // the new channel at the lowest horizon it can have is legal only if
+    // the head had not been sent, and must then leave first.
+    configure(mask, 1);
+    for (int round = 0; round < RACE_ROUNDS; round++) begin
+      set_enables(mask);
+      look   = 1 + round % 3;
+      offset = 4 * round;
+      set_lookahead(newcomer, look);
+      base = horizon_top() + 10;
+      for (int c = 0; c < channels; c++)
+        if (mask[c] && c != limiter && c != carrier)
+          advance(c, base + 200);
+      advance(carrier, base);
+      advance(limiter, base);
+      check_settled_dtime("enable racing an advance", 1'b1);
+      send_expect(base + 50, carrier, 0, OUTCOME_DATA);
+
+      advance_done = 1'b0;
+      fork
+        begin
+          wait_cycles(offset);
+          send_expect(base + 200, limiter, 1, OUTCOME_ADVANCE);
+          advance_done = 1'b1;
+        end
+      join_none
+      set_enables(mask | (64'd1 << newcomer));
+      while (!advance_done)
+        @(negedge core_clk);
+
+      first_time = model.horizon_low[newcomer];
+      send(make_message(first_time, newcomer, 0));
+      if (trace)
+        $display("trace race offset %0d: first message at %0d classed %s, horizon %0d to %0d", offset, first_time,
+                 model.last_outcome.name(), model.horizon_low[newcomer], model.horizon[newcomer]);
+      flush("enable racing an advance");
+      check_counters("enable racing an advance");
+    end
+    check_occupancy("enable late");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // No channel enabled
+  // --------------------------------------------------------------------------
+  task automatic test_no_enable();
+    int     only;
+    longint held;
+
+    only = 5;
+
+    // after the start-up reset D stays 0, also for dropped messages
+    wait_cycles(300);
+    send_expect(1, only, 0, OUTCOME_CHANNEL);
+    send_expect(3, 2, 1, OUTCOME_CHANNEL);
+    wait_cycles(50);
+    reg_expect(REG_DTIME_LO, 32'd0, "DTIME_LO with no channel enabled");
+    reg_expect(REG_DTIME_HI, 32'd0, "DTIME_HI with no channel enabled");
+
+    // one channel: D climbs to one below its horizon D + 1 + LOOKAHEAD
+    set_lookahead(only, 40);
+    set_enables(64'd1 << only);
+    check_settled_dtime("first enable", 1'b0);
+    if (longint'(dtime_value) != 40)
+      fail($sformatf("first enable: design time %0d, expected 40", dtime_value));
+    model.pin_horizon(only, 41);
+
+    // Disabled with its messages in the output: they leave, and D holds
+    ready_mode = READY_LOW;
+    for (int k = 0; k < 4; k++)
+      send_expect(41 + 40 * k, only, 0, OUTCOME_DATA);
+    wait_cycles(40);
+    held = longint'(dtime_value);
+    set_enables('0);
+    ready_mode = READY_ALWAYS;
+    wait_drained(100, "disabled with messages held");
+    wait_cycles(100);
+    if (longint'(dtime_value) != held)
+      fail($sformatf("design time moved from %0d to %0d with no channel enabled", held, dtime_value));
+
+    // new lookahead: the horizon starts above the last time sent
+    set_lookahead(only, 20);
+    set_enables(64'd1 << only);
+    check_settled_dtime("enable after the lookahead change", 1'b0);
+    if (longint'(dtime_value) != 161 + 20)
+      fail($sformatf("enable after the lookahead change: design time %0d, expected %0d", dtime_value, 161 + 20));
+    model.pin_horizon(only, 161 + 21);
+
+    // disabled while D steps every cycle
+    set_enables('0);
+    set_lookahead(only, PACER_LOOKAHEAD);
+    set_enables(64'd1 << only);
+    wait_cycles(100);
+    held = longint'(dtime_value);
+    if (held < 161 + 20 + 50)
+      fail($sformatf("design time %0d not stepping with a far horizon", held));
+    set_enables('0);
+    wait_cycles(100);
+
+    // core reset: D stays 0 until the first enable
+    @(posedge core_clk);
+    #(core_period * $urandom_range(5, 95) / 100.0);
+    core_rst_n = 1'b0;
+    wait_cycles(10);
+    #(core_period * $urandom_range(5, 95) / 100.0);
+    core_rst_n = 1'b1;
+    wait_core_ready();
+    wait_cycles(300);
+    reg_expect(REG_DTIME_LO, 32'd0, "DTIME_LO after core reset");
+    set_lookahead(only, 7);
+    set_enables(64'd1 << only);
+    check_settled_dtime("enable after core reset", 1'b0);
+    if (longint'(dtime_value) != 7)
+      fail($sformatf("enable after core reset: design time %0d, expected 7", dtime_value));
+    check_counters("no enable");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Data near D while D steps
+  // --------------------------------------------------------------------------
+  // Data at D - 1 to D + 3 of every class. The monitor checks that D holds
+  // three cycles after each check and never reaches an undelivered time.
+  task automatic test_late_order();
+    int carrier_a;
+    int carrier_b;
+    int idle;
+    int newcomer;
+    int choice;
+
+    carrier_a = 2;
+    carrier_b = 7;
+    idle      = 5;
+    newcomer  = 9;
+    set_enables('0);
+    set_lookahead(carrier_a, CARRIER_LOOKAHEAD);
+    set_lookahead(carrier_b, CARRIER_LOOKAHEAD);
+    set_enables((64'd1 << carrier_a) | (64'd1 << carrier_b));
+    ready_mode = READY_ALWAYS;
+
+    for (int n = 0; n < NEAR_MESSAGES; n++) begin
+      if (n % 150 == 0)
+        ready_mode = ((n / 150) % 2 == 1) ? READY_MIXED : READY_ALWAYS;
+      if (model.horizon[carrier_a] < longint'(dtime_value) + 1000)
+        advance(carrier_a, model.horizon[carrier_a]);
+      if (model.horizon[carrier_b] < longint'(dtime_value) + 1000)
+        advance(carrier_b, model.horizon[carrier_b]);
+      wait_cycles($urandom_range(0, 4));
+      choice = $urandom_range(0, 19);
+      if (choice < 14)
+        send_near((choice % 2 == 0) ? carrier_a : carrier_b, $urandom_range(0, 4), 0);
+      else if (choice < 17)
+        send_near(idle, $urandom_range(1, 3), 0);
+      else if (choice < 18)
+        send_near(63, $urandom_range(1, 3), 0);
+      else
+        send_near(carrier_a, $urandom_range(1, 3), 1);
+    end
+    ready_mode = READY_ALWAYS;
+
+    // Late data in each of the four cycles after a time-advance handshake
+    for (int gap = 0; gap < 4; gap++) begin
+      for (int round = 0; round < 3; round++) begin
+        wait_cycles(20);
+        send_expect(model.horizon[carrier_a], carrier_a, 1, OUTCOME_ADVANCE);
+        wait_cycles(gap);
+        send_near(carrier_b, -(round % 2), 0);
+        if (model.last_outcome != OUTCOME_LATE)
+          fail($sformatf("bench set-up: data after an advance classed %s", model.last_outcome.name()));
+      end
+    end
+    flush("near data");
+    check_counters("near data");
+    check_occupancy("near data");
+
+    // Near data in the hold after an enable must not shorten it
+    for (int round = 0; round < 6; round++) begin
+      set_enables('0);
+      set_lookahead(carrier_a, PACER_LOOKAHEAD);
+      set_lookahead(newcomer, 1 + round % 2);
+      set_enables(64'd1 << carrier_a);
+      enable_while_stepping(64'd1 << carrier_a, 64'd1 << newcomer, 1 + round % 2, round, idle);
+    end
+    check_counters("near data after an enable");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // AHB access at the end of each reset
+  // --------------------------------------------------------------------------
+  task automatic test_ahb_reset();
+    int          spare;
+    int          edge_index;
+    int          old_value;
+    int          new_value;
+    int          hold;
+    bit          write;
+    bit          error;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    logic [31:0] value;
+    logic [31:0] cut_value;
+    bit          cut_error;
+    bit          aborted;
+    bit          read_done;
+    bit [63:0]   mask;
+
+    spare = channels - 1;
+    mask  = all_channels() & ~(64'd1 << spare);
+    configure(mask, 1);
+    ready_mode   = READY_MIXED;
+    traffic_stop = 1'b0;
+    fork
+      traffic(1000000, mask, 80, 5);
+    join_none
+    old_value = 1;
+
+    // Fabric reset alone, in mid-traffic, with one access at the k-th rising
+    // edge after the pin rises. The first three edges fall in the
+    // synchronized reset and end in ERROR, from the fourth the slave serves.
+    for (int iteration = 0; iteration < 3 * RELEASE_EDGES; iteration++) begin
+      edge_index = iteration % RELEASE_EDGES + 1;
+      new_value  = $urandom_range(2, 60000);
+      case (iteration / RELEASE_EDGES)
+        0: begin
+          write   = 1'b1;
+          address = REG_LOOKAHEAD + 12'(4 * spare);
+          wdata   = 32'(new_value);
+        end
+        1: begin
+          write   = 1'b0;
+          address = (iteration % 2 == 0) ? REG_ID : REG_DTIME_LO;
+          wdata   = '0;
+        end
+        default: begin
+          write   = 1'b1;
+          address = (edge_index <= 3) ? REG_ENABLE0 : REG_LOOKAHEAD + 12'(4 * spare);
+          wdata   = (edge_index <= 3) ? 32'hFFFF_FFFF : 32'(new_value);
+        end
+      endcase
+
+      wait_cycles($urandom_range(50, 200));
+      @(negedge fabric_clk);
+      #(FABRIC_PERIOD * $urandom_range(5, 95) / 100.0);
+      fabric_rst_n = 1'b0;
+      hold = $urandom_range(4, 10);
+      for (int k = 0; k < hold; k++) begin
+        @(negedge fabric_clk);
+        if (k >= 3 && (!ahb_hreadyout || ahb_hresp))
+          fail("AHB slave not idle-ready while fabric_rst_n is low");
+      end
+
+      fabric_release_access(edge_index, write, address, wdata, value, error, aborted);
+      if (aborted)
+        fail("bench set-up: access after a fabric reset aborted");
+      if (edge_index <= 3 && (!error || ahb_waits < 2 || ahb_waits > 4))
+        fail($sformatf("access at rising edge %0d after a fabric reset: %s after %0d wait states, expected ERROR after 2 to 4",
+                       edge_index, error ? "ERROR" : "OKAY", ahb_waits));
+      if (edge_index >= 4 && error)
+        fail($sformatf("access at rising edge %0d after a fabric reset ended in ERROR", edge_index));
+      if (edge_index >= 4)
+        check_waits(address);
+      if (!error && write && address != REG_ENABLE0)
+        old_value = new_value;
+      if (!error && !write && address == REG_ID && value != ID_VALUE)
+        fail($sformatf("ID reads %h after a fabric reset", value));
+
+      // the next access completes, and the registers show whether the write took effect
+      reg_expect(REG_LOOKAHEAD + 12'(4 * spare), 32'(old_value), "lookahead after an access at a fabric reset");
+      model.set_lookahead(spare, old_value);
+      reg_expect(REG_ENABLE0, mask[31:0], "ENABLE0 after an access at a fabric reset");
+    end
+    // The pin falls again while an access taken at the first edge still
+    // waits for its ERROR. The access is dropped with the master, and the
+    // slave is idle-ready from the third edge of the new reset.
+    for (int iteration = 0; iteration < 4; iteration++) begin
+      wait_cycles($urandom_range(50, 200));
+      @(negedge fabric_clk);
+      #(FABRIC_PERIOD * $urandom_range(5, 95) / 100.0);
+      fabric_rst_n = 1'b0;
+      repeat (6) @(negedge fabric_clk);
+      read_done = 1'b0;
+      fork
+        begin
+          logic [31:0] lost_value;
+          bit          lost_error;
+          bit          lost_aborted;
+          fabric_release_access(1, 1'b1, REG_LOOKAHEAD + 12'(4 * spare), 32'd5, lost_value, lost_error, lost_aborted);
+          read_done = 1'b1;
+        end
+      join_none
+      repeat (1 + iteration % 2) @(posedge fabric_clk);
+      #(FABRIC_PERIOD / 4.0);
+      fabric_rst_n = 1'b0;
+      while (!read_done)
+        @(negedge fabric_clk);
+      for (int k = 0; k < 8; k++) begin
+        @(negedge fabric_clk);
+        if (k >= 3 && (!ahb_hreadyout || ahb_hresp))
+          fail("AHB slave not idle-ready in a fabric reset that cut an access taken in the last one");
+      end
+      fabric_release_access(5, 1'b0, REG_LOOKAHEAD + 12'(4 * spare), '0, value, error, aborted);
+      if (aborted || error || value != 32'(old_value))
+        fail($sformatf("lookahead %0d after two fabric resets, expected %0d", value, old_value));
+    end
+    traffic_stop = 1'b1;
+    while (traffic_busy != 0)
+      @(negedge core_clk);
+    ready_mode = READY_ALWAYS;
+    flush("fabric reset");
+    check_counters("fabric reset");
+
+    // A read on its way when the core reset arrives ends in ERROR, or OKAY
+    // with the value from before the reset. The read before it returns
+    // another value, which a stale answer would repeat.
+    for (int iteration = 0; iteration < 12; iteration++) begin
+      configure(mask, 1);
+      reg_expect(REG_CONFIG, 32'(channels), "CONFIG before a read cut by a core reset");
+      read_done = 1'b0;
+      fork
+        begin
+          bit cut_aborted;
+          ahb_access(1'b0, REG_ENABLE0, '0, 3'd2, cut_value, cut_error, cut_aborted);
+          read_done = 1'b1;
+        end
+      join_none
+      wait_cycles(iteration);
+      @(posedge core_clk);
+      #(core_period * $urandom_range(5, 95) / 100.0);
+      core_rst_n = 1'b0;
+      while (!read_done)
+        @(negedge core_clk);
+      if (!cut_error && cut_value != mask[31:0] && cut_value != 0)
+        fail($sformatf("ENABLE0 read across a core reset returned %h", cut_value));
+      wait_cycles(8);
+      #(core_period * $urandom_range(5, 95) / 100.0);
+      core_rst_n = 1'b1;
+      wait_core_ready();
+    end
+
+    // Core reset alone, with an access in the first fabric cycle after the
+    // pin rises: ERROR with one wait state for a core register, OKAY for ID
+    for (int iteration = 0; iteration < 4; iteration++) begin
+      @(posedge core_clk);
+      #(core_period * $urandom_range(5, 95) / 100.0);
+      core_rst_n = 1'b0;
+      wait_cycles(10);
+      write   = iteration % 2 == 0;
+      address = write ? REG_ENABLE0 : REG_ID;
+      core_release_access(write, address, 32'hFFFF_FFFF, value, error);
+      if (write && (!error || ahb_waits != 1))
+        fail($sformatf("write of ENABLE0 just after a core reset: %s after %0d wait states", error ? "ERROR" : "OKAY", ahb_waits));
+      if (!write && (error || ahb_waits != 0 || value != ID_VALUE))
+        fail($sformatf("ID just after a core reset: %s, %h after %0d wait states", error ? "ERROR" : "OKAY", value, ahb_waits));
+      wait_core_ready();
+      reg_expect(REG_ENABLE0, '0, "ENABLE0 after an access at a core reset");
+      set_lookahead(spare, 3);
+      reg_expect(REG_LOOKAHEAD + 12'(4 * spare), 32'd3, "first write after a core reset");
+    end
+
+    // Both resets, each released first in turn: the first access after the
+    // fabric release ends in ERROR, and the core registers answer once ready
+    for (int iteration = 0; iteration < 2; iteration++) begin
+      @(negedge fabric_clk);
+      #(FABRIC_PERIOD * $urandom_range(5, 95) / 100.0);
+      core_rst_n   = 1'b0;
+      fabric_rst_n = 1'b0;
+      repeat (6) @(negedge fabric_clk);
+      if (iteration == 1) begin
+        #(FABRIC_PERIOD * $urandom_range(5, 95) / 100.0);
+        core_rst_n = 1'b1;
+        repeat (2) @(negedge fabric_clk);
+      end
+      fabric_release_access(1, 1'b1, REG_LOOKAHEAD + 12'(4 * spare), 32'd9, value, error, aborted);
+      if (aborted || !error)
+        fail("write in the first cycle after both resets did not end in ERROR");
+      if (iteration == 0) begin
+        repeat (2) @(negedge fabric_clk);
+        #(FABRIC_PERIOD * $urandom_range(5, 95) / 100.0);
+        core_rst_n = 1'b1;
+      end
+      wait_core_ready();
+      reg_expect(REG_LOOKAHEAD + 12'(4 * spare), 32'd1, "lookahead after both resets");
+      reg_expect(REG_ID, ID_VALUE, "ID after both resets");
+    end
+    configure(mask, 1);
+    traffic_stop = 1'b0;
+    traffic(300, mask, 90, 5);
+    flush("after both resets");
+    check_counters("ahb reset end");
+    check_occupancy("ahb reset end");
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("period_ns=%f", core_period));
-    trace = $test$plusargs("trace");
-    void'($urandom(seed));
-    model = new(DEFAULT_CHANNELS);
-    run_clocks();
-    start_up();
-
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload":     test_workload();
       "rates":        test_rates();
       "traffic":      test_traffic(all_channels(), 15000);
@@ -1812,8 +2489,37 @@ module tms_tb;
       "latency":      test_latency();
       "core_reset":   test_core_reset();
       "fabric_reset": test_fabric_reset();
-      default:        fail({"unknown test ", test_name});
+      "equal_time":   test_equal_time();
+      "enable_late":  test_enable_late();
+      "no_enable":    test_no_enable();
+      "late_order":   test_late_order();
+      "ahb_reset":    test_ahb_reset();
+      default:        fail({"unknown test ", name});
     endcase
+  endtask
+
+  // +test takes one test or several separated by commas, run in that order
+  initial begin
+    string remaining;
+    int    cut;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+    model = new(DEFAULT_CHANNELS);
+    run_clocks();
+    start_up();
+
+    remaining = test_name;
+    while (remaining.len() != 0) begin
+      cut = remaining.len();
+      for (int i = remaining.len() - 1; i >= 0; i--)
+        if (remaining[i] == ",")
+          cut = i;
+      run_test(remaining.substr(0, cut - 1));
+      remaining = (cut < remaining.len()) ? remaining.substr(cut + 1, remaining.len() - 1) : "";
+    end
 
     wait_cycles(10);
     if (!failed) begin
