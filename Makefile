@@ -18,7 +18,7 @@ KLAYOUT  := klayout -zz
 
 .DELETE_ON_ERROR:
 .PHONY: all synth scan floorplan pins grid ir-grid place chains report repair repair-report \
-        cts groute route final views runs-picture ci ci-flow FORCE
+        cts groute groute-report route final views runs-picture signoff ci ci-flow FORCE
 all: report
 
 -include model/model.mk
@@ -140,6 +140,12 @@ $(BUILD)/views/tms.lef: $(BUILD)/views/inputs.sha1
 	    > $(BUILD)/views/runtime.txt
 	cp $(BUILD)/final/tms.gds $(BUILD)/final/tms.v $(BUILD)/final/tms.sdc $(BUILD)/views/
 
+$(eval $(call stamp,groute-report,flow/report.tcl flow/picture.py $(COMMON) $(SDC_FILES) $(BUILD)/groute/tms.odb,Placement))
+$(BUILD)/groute-report/summary.txt: $(BUILD)/groute-report/inputs.sha1
+	$(call run,groute-report,REPORT_STAGE=groute $(OPENROAD) flow/report.tcl)
+	$(KLAYOUT) -rd def_file=$(BUILD)/groute-report/tms.def -rd image=$(BUILD)/groute-report/tms.png -rd width=1600 \
+	    -rd lefs="$$(cat $(BUILD)/groute-report/lefs.txt)" -r flow/picture.py
+
 synth:     $(BUILD)/synth/tms.v
 scan:      $(BUILD)/scan/tms.odb
 floorplan: $(BUILD)/floorplan/tms.odb
@@ -163,16 +169,37 @@ repair-report: $(BUILD)/repair-report/summary.txt
 	@cat $(BUILD)/repair-report/summary.txt
 	@cat $(BUILD)/*/runtime.txt
 
-# The placed picture is kept in runs/ for the README
-runs-picture: $(BUILD)/report/summary.txt
+groute-report: $(BUILD)/groute-report/summary.txt
+	@cat $(BUILD)/groute-report/summary.txt
+
+# The picture after global routing is kept in runs/ for the README
+runs-picture: $(BUILD)/groute-report/summary.txt
 	@mkdir -p runs
-	cp $(BUILD)/report/tms.png runs/tms_place.png
+	cp $(BUILD)/groute-report/tms.png runs/tms_groute.png
 
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 # The project's own checks come from scripts/checks.mk
 ci-flow: place check-floorplan check-floorplan-case
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The whole run takes hours and stays outside CI. The project's own checks run
+# even when the command fails, so that every miss shows in one pass.
+SIGNOFF_OUT := build/signoff-run/$(VARIANT)
+OWN_CHECKS  := check-figures check-scan-flush check-four-state check-reset-sync check-ahb \
+               check-feed-points check-cases
+
+signoff: final views
+	@mkdir -p $(SIGNOFF_OUT)
+	@status=0; \
+	signoff run signoff/tms.toml -D variant=$(VARIANT) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
+	tail -n 60 $(SIGNOFF_OUT).log; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	echo "signoff: command and own checks $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Landing checks
