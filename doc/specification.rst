@@ -584,21 +584,35 @@ on top of it and belongs to the chip's budget.
 13. Clock tree and scan
 =======================
 
-``core_clk`` reaches about 15,000 flops and the 24 macros. The macro clock pins
-join the register tree, and their read data comes from the macros' output
-registers one cycle after the address. ``fabric_clk`` reaches only the AHB slave
-and its side of the crossing. Clock gates come from ``tms_clock_gate`` around
-``ICGx1_ASAP7_75t_R``, and their test enable is ``scan_en``. LVT is the base
-threshold voltage. SLVT is used only where timing needs it and stays at or
-below 35% of the cells.
+``core_clk`` reaches 13,615 flops and the 24 macros, and ``fabric_clk`` 98
+flops of the AHB slave and its side of the crossing (frozen RTL). Clock gates
+come from ``tms_clock_gate`` around ``ICGx1_ASAP7_75t_R``, and their test
+enable is ``scan_en``. LVT is the base threshold voltage. SLVT is used only
+where timing needs it and stays at or below 35% of the cells.
+
+The tree builder clocked the 92 clock gates of the netlist about 290 ps ahead
+of the flops they drive, because each gate sat at the root of a large subtree.
+The clock tree stage therefore copies each gate, in LVT, until a copy drives
+at most 24 nearby flops, which gave 293 gates in run f1. The macro clock pins
+are taken off the clock roots before the tree is built, so that the tree
+builder does not put them on a separate macro tree, and each is then driven by
+a buffer of its own from the nearest leaf of the register tree. Clock wires are
+estimated on M5, where the tree is routed. The SDC is read again with the tree
+built, and setup and hold are repaired at SS and FF together.
 
 Full scan uses 16 chains from ``scan_in[i]`` to ``scan_out[i]``, and no chain
-mixes clock domains. Chains 0 to 14 take the ``core_clk`` flops, planned at
-about 1,000 each, and chain 15 takes the ``fabric_clk`` flops. The flow swaps
-each flop for its scan twin after synthesis and stitches the chains after
-placement, and in the RTL ``scan_out`` is tied low. ``scan_en`` selects the
-shift path and enables all clock gates. ``scan_mode`` makes both resets follow
-their pins.
+mixes clock domains. Chains 0 to 14 take the ``core_clk`` flops, 907 or 908
+each, and chain 15 takes the 98 ``fabric_clk`` flops.
+The flow swaps each flop for its scan twin after synthesis, and in the RTL
+``scan_out`` is tied low. The chains are stitched by location after global
+placement, with no chain ending on a synchronizer flop, and each chain is
+ordered again by clock leaf once the tree is built. Every hop between two
+leaves is a hold path with the skew of the two leaves. In the first-pass
+design 12,848 of 17,388 hold buffers sat on scan hops, and the regrouping,
+which leaves 1,576 hops between leaves, together with a hold margin of 8 ps
+took the hold buffers to 5,882 (run r1). ``SDFHx1`` has only a ``QN`` output, so each flop inverts the
+shifted bit. ``scan_en`` selects the shift path and enables all clock gates.
+``scan_mode`` makes both resets follow their pins.
 
 14. Sign-off targets
 ====================

@@ -6,9 +6,11 @@ Tutuila-TMS runs
 ============
 
 Every flow run that decided something is listed in the following table. All
-runs are at the slow corner (SS, 0.63 V, 100 C) in ``func`` with the 38 ps
-setup uncertainty and 5% derates, estimated parasitics after placement and
-ideal clocks. No run has reached detailed routing, so no DRC count exists yet.
+runs are in ``func`` with the 38 ps setup uncertainty and 5% derates. Setup is
+at SS. Up to the repair stage, parasitics are estimated after placement,
+clocks are ideal and hold is at SS. From the clock tree on, clocks are
+propagated and hold is at FF. No detailed route has finished yet, so no DRC
+count exists.
 
 ===  ==========  ==================  ======================  ========  ========  =========  ========  ===============  ======
 Run  Date        RTL                 Stage reached           WNS (ps)  TNS (ns)  Hold (ps)  Overflow  Cell area (µm²)  Cells
@@ -17,12 +19,18 @@ p1   2026-12-19  before ``2635a0b``  global placement        -506.4    -588.7   
 p2   2026-12-20  during ``2bb3371``  global placement        -188.8    -27.9     +26.4      0         11,689           81,003
 p3   2026-12-20  ``88a9674``         repair after placement  +12.4     0.0       +26.4      0         11,864           83,480
 p4   2026-12-20  ``7e99ec6``         repair after placement  +12.9     0.0       +29.9      0         11,364           77,639
+r1   2026-12-20  ``5367037``         detailed route, pass 2  +3.7      0.0       +5.0       0         -                86,904
+f1   2026-12-20  ``b226018``         global route, repaired  +2.3      0.0       +5.0       0         -                87,488
 ===  ==========  ==================  ======================  ========  ========  =========  ========  ===============  ======
 
-Overflow is the global router's estimate on the placed design (nets above
-1,000 pins left out). Hold is measured with ideal clocks and is not a sign-off
-figure. Cell area counts standard cells without taps and macros. The records
-below give the cause and fix of each run.
+For runs p1 to p4, overflow is the global router's estimate on the placed
+design (nets above 1,000 pins left out), and hold is measured with ideal
+clocks, so it is not a sign-off figure. For runs r1 and f1, the timing and
+overflow are those after global routing and its repair, with estimated
+parasitics. Run r1's detailed route was stopped, so its figures are those of
+its global route. Cell area counts standard cells without taps and macros, and
+was not recorded for r1 and f1. Cells include taps, tree and hold buffers. The
+records below give the cause and fix of each run.
 
 2. Records
 ==========
@@ -32,3 +40,7 @@ below give the cause and fix of each run.
 - ``p3_repair.rst``: the repair stage after global placement.
 - ``p4_channels24.rst``: the shortened loops and 24 channels, with repair.
 - ``ir_grid.rst``: run ir1, static IR drop on the floorplan grid.
+- ``r1_first_route.rst``: clock tree, global route and the first detailed
+  route of the first-pass design, stopped in its second pass.
+- ``f1_freeze.rst``: the frozen RTL in the frozen outline through the clock
+  tree and global routing.
