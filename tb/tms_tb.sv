@@ -2478,22 +2478,25 @@ module tms_tb;
   // ==========================================================================
   // Main
   // ==========================================================================
+  // Each test runs in a fork of its own. Verilator inlines a task into the
+  // process that calls it, and one process holding every test made a
+  // function that took over half an hour to compile.
   task automatic run_test(string name);
     case (name)
-      "workload":     test_workload();
-      "rates":        test_rates();
-      "traffic":      test_traffic(all_channels(), 15000);
-      "single":       test_traffic(group_channels($urandom_range(0, 3)), 8000);
-      "full":         test_full();
-      "errors":       test_errors();
-      "latency":      test_latency();
-      "core_reset":   test_core_reset();
-      "fabric_reset": test_fabric_reset();
-      "equal_time":   test_equal_time();
-      "enable_late":  test_enable_late();
-      "no_enable":    test_no_enable();
-      "late_order":   test_late_order();
-      "ahb_reset":    test_ahb_reset();
+      "workload":     fork test_workload(); join
+      "rates":        fork test_rates(); join
+      "traffic":      fork test_traffic(all_channels(), 15000); join
+      "single":       fork test_traffic(group_channels($urandom_range(0, 3)), 8000); join
+      "full":         fork test_full(); join
+      "errors":       fork test_errors(); join
+      "latency":      fork test_latency(); join
+      "core_reset":   fork test_core_reset(); join
+      "fabric_reset": fork test_fabric_reset(); join
+      "equal_time":   fork test_equal_time(); join
+      "enable_late":  fork test_enable_late(); join
+      "no_enable":    fork test_no_enable(); join
+      "late_order":   fork test_late_order(); join
+      "ahb_reset":    fork test_ahb_reset(); join
       default:        fail({"unknown test ", name});
     endcase
   endtask
