@@ -55,6 +55,21 @@ The tree added 201 clock gate copies, so that no gate drives more than 24
 flops, and the hold repair at the tree left 63 endpoints to the repair at
 global route, most of them on payload macro write data.
 
+The scan flush simulation (``make check-scan-flush FLUSH_STAGE=chains``) ran
+on the chains database of the same RTL built again with the scripts of commit
+``afd77a2``, in which the chain port buffers are connected to the supplies.
+Every chain passed, in the order of the chains stage. The order after the
+tree's regrouping has not been flushed yet.
+
+.. code-block:: text
+
+   chain  clock       length  inverted  compared  mismatches  first  verdict
+       0    core_clk     907         1        64           0     -1  pass
+       1    core_clk     908         0        64           0     -1  pass
+      ...
+      15  fabric_clk      98         0        64           0     -1  pass
+   scan_flush: all 16 chains passed
+
 Not checked in this run: detailed routing and its DRC count, extracted
 parasitics, the shift mode (the flow times ``func`` with ``scan_en`` free), the
 hand-off views and the sign-off command. The chain port buffers of this run
