@@ -769,7 +769,7 @@ Five results changed or confirmed the plan, and each is a testbench case.
   sends late data at ``D``, ``D - 1`` and time 0 (``+test=errors``) and mixes
   late data into random traffic (``+test=traffic``). The sharpest case, late
   data in each of the four cycles after a time-advance handshake while ``D``
-  steps in each cycle, is not yet a testbench case.
+  steps in each cycle, is sent three times at each cycle by ``+test=late_order``.
 * An enable hold one cycle short lets ``D`` pass the first legal message of the
   channel. Its testbench case enables a channel while ``D`` steps and sends at
   the earliest legal time, also with two channels enabled in consecutive
