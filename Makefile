@@ -18,7 +18,7 @@ KLAYOUT  := klayout -zz
 
 .DELETE_ON_ERROR:
 .PHONY: all synth scan floorplan pins grid ir-grid place chains report repair repair-report \
-        cts groute groute-report route final views runs-picture signoff ci ci-flow FORCE
+        cts groute groute-report route eco final views runs-picture final-picture signoff ci ci-flow FORCE
 all: report
 
 -include model/model.mk
@@ -120,8 +120,13 @@ $(eval $(call stamp,route,flow/route.tcl $(COMMON) $(BUILD)/groute/tms.odb,Place
 $(BUILD)/route/tms.odb: $(BUILD)/route/inputs.sha1
 	$(call run,route,$(OPENROAD) flow/route.tcl)
 
+# Timing on extracted parasitics, repaired by ECO where it misses
+$(eval $(call stamp,eco,flow/eco.tcl flow/repair_common.tcl $(COMMON) $(SDC_FILES) $(BUILD)/route/tms.odb,Placement|Threshold voltage|Routing|ECO|Hand-off views))
+$(BUILD)/eco/tms.odb: $(BUILD)/eco/inputs.sha1
+	$(call run,eco,$(OPENROAD) flow/eco.tcl)
+
 # The final stage streams the GDS with KLayout at its end
-$(eval $(call stamp,final,flow/final.tcl flow/stream.py $(COMMON) $(SDC_FILES) $(BUILD)/route/tms.odb,Floorplan|Placement|Final))
+$(eval $(call stamp,final,flow/final.tcl flow/stream.py $(COMMON) $(SDC_FILES) $(BUILD)/eco/tms.odb,Floorplan|Placement|Final))
 $(BUILD)/final/tms.gds: $(BUILD)/final/inputs.sha1
 	$(call run,final,$(OPENROAD) flow/final.tcl)
 
@@ -163,6 +168,7 @@ repair:        $(BUILD)/repair/tms.odb
 cts:           $(BUILD)/cts/tms.odb
 groute:        $(BUILD)/groute/tms.odb
 route:         $(BUILD)/route/tms.odb
+eco:           $(BUILD)/eco/tms.odb
 final:         $(BUILD)/final/tms.gds
 views:         $(BUILD)/views/tms.lef
 repair-report: $(BUILD)/repair-report/summary.txt
@@ -176,6 +182,12 @@ groute-report: $(BUILD)/groute-report/summary.txt
 runs-picture: $(BUILD)/groute-report/summary.txt
 	@mkdir -p runs
 	cp $(BUILD)/groute-report/tms.png runs/tms_groute.png
+
+# The routed picture, with the signal wires, is kept in runs/ as well
+final-picture: $(BUILD)/final/tms.gds
+	@mkdir -p runs
+	$(KLAYOUT) -rd def_file=$(BUILD)/final/tms.def -rd image=runs/tms_final.png -rd width=1600 -rd wires=1 \
+	    -rd lefs="$$(cat $(BUILD)/final/lefs.txt)" -r flow/picture.py
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -195,7 +207,7 @@ OWN_CHECKS  := check-figures check-scan-flush check-four-state check-reset-sync 
 signoff: final views
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
-	signoff run signoff/tms.toml -D variant=$(VARIANT) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
+	signoff run signoff/tms.toml -D variant=$(VARIANT) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
 	tail -n 60 $(SIGNOFF_OUT).log; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	echo "signoff: command and own checks $$([ $$status -eq 0 ] && echo passed || echo failed)"; \

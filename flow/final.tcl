@@ -1,7 +1,7 @@
 # ============================================================================
 # final.tcl : filler cells, supply connections and final views
 # ============================================================================
-set from_stage route
+set from_stage eco
 source flow/views.tcl
 
 set block [ord::get_db_block]
@@ -38,6 +38,9 @@ if {$open_supplies} {
 # ----------------------------------------------------------------------------
 write_db $out/$design.odb
 write_def $out/$design.def
+set lefs [open $out/lefs.txt w]
+puts $lefs [concat $tech_lef $cell_lefs $macro_lefs]
+close $lefs
 write_verilog -remove_cells [concat $tap_cell $fill_cells] $out/$design.v
 
 set ::clock_tree_built 1

@@ -34,6 +34,16 @@ styles = {
     "M5.PIN":   (0xe00000, 0xe00000, 0),
 }
 
+# A routed picture adds the signal wires of M2 to M7 underneath
+try:
+    show_wires = wires == "1"
+except NameError:
+    show_wires = False
+if show_wires:
+    for layer, colour in (("M2", 0xc8d8f0), ("M3", 0xb8e0c0), ("M4", 0xf0d0b0),
+                          ("M5", 0xe0c0e0), ("M6", 0xd0e8e8), ("M7", 0xf0e8b0)):
+        styles[layer] = (colour, colour, 0)
+
 layers = view.begin_layers()
 while not layers.at_end():
     node = layers.current().dup()

@@ -53,8 +53,14 @@ puts $summary [format "%-28s %d" antenna_violations $antennas]
 close $summary
 puts [exec cat $out/summary.txt]
 
-if {$violations || $antennas || ![design_is_routed]} {
+# Open nets stop the flow. Markers and antenna violations left by the router
+# are counted in the summary and go on to the sign-off checks of routing and
+# antennas, which judge the final database.
+if {![design_is_routed]} {
     write_db $out/failed.odb
-    error "route: $violations violations, $antennas antenna violations"
+    error "route: the design has unrouted nets"
+}
+if {$violations || $antennas} {
+    puts "route: WARNING $violations violations and $antennas antenna violations remain"
 }
 write_db $out/$design.odb

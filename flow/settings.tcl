@@ -172,6 +172,15 @@ set route_threads       8
 set route_iterations    64
 
 # ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# Repair on extracted parasitics, where the routed database misses timing.
+# The margins are small because the slack is read from extracted wires.
+set eco_setup_margin    2
+set eco_hold_margin     3
+set eco_max_utilization 66
+
+# ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------
 # The placer fills next to each Vt with fillers of the same implant

@@ -4,6 +4,8 @@
 include = ["signoff/tms.limits.toml", "signoff/power_sources.toml"]
 name    = "tms-$variant"
 design  = "design.json"
+# The flat layout has about 90,000 cells, so every tool gets four times its usual time
+patience = 4
 
 [vars]
 variant = "base"
