@@ -59,3 +59,35 @@ reason = "scan flops are swapped in and stitched into 16 chains after synthesis"
 # ----------------------------------------------------------------------------
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]",
+          "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "HTRANS bit 0 only tells SEQ from NONSEQ, which the slave treats alike; write data above the 24 channel enables is reserved"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ahb.acknowledge_sync.d", "ahb.core_ready", "ahb.cross_req"]
+reason = "request, acknowledge and ready levels of the AHB handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "fabric_rst_n"]
+reason = "each reset pin enters its domain through the reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["ahb.cross_write", "ahb.cross_word", "ahb.cross_wdata"]
+reason = "request payload, held while the request is high and taken by the core only on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["ahb.cross_rdata", "ahb.cross_error"]
+reason = "answer of the core, held while the acknowledge is high and taken by the slave only on its synchronized acknowledge"
