@@ -40,6 +40,14 @@ module tms_tb;
   localparam int          CARRIER_LOOKAHEAD = 3000;
   localparam int          RACE_ROUNDS      = 12;
   localparam int          RELEASE_EDGES    = 6;
+  localparam int          STREAM_STEP      = 4;
+  localparam int          STREAM_WARM_UP   = 20;
+  localparam int          STREAM_RACE      = 20;
+  localparam int          STREAM_ROUNDS    = 30;
+  localparam int          STREAM_GAPS      = 3;
+  localparam int          STREAM_LOOKAHEAD = 400;
+  localparam int          FAR_ROUNDS       = 24;
+  localparam int          FAR_LEAD         = 20000;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_LOW    = 1;
@@ -1515,7 +1523,7 @@ module tms_tb;
   // --------------------------------------------------------------------------
   // Enable while D steps every cycle
   // --------------------------------------------------------------------------
-  // D holds at most 8 + k cycles for k channels, never passes the new
+  // D holds at most 7 + k cycles for k channels, never passes the new
   // horizons, and the first message of a new channel goes at the earliest
   // time that its horizon allows. D may step in the cycle of the write, so
   // the new horizon is one or two above the value at which D holds. With
@@ -1537,7 +1545,7 @@ module tms_tb;
     for (int c = channels - 1; c >= 0; c--)
       if (enabling[c])
         first_channel = c;
-    limit = (near_delay + 5 > 8 + count) ? near_delay + 5 : 8 + count;
+    limit = (near_delay + 5 > 7 + count) ? near_delay + 5 : 7 + count;
 
     // the hold of the write that enabled the running channels may outlast its OKAY
     wait_cycles(20);
@@ -2270,6 +2278,141 @@ module tms_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Enable during a single-group stream
+  // --------------------------------------------------------------------------
+  // The merge freeze of an enable keeps the heap with the oldest eligible
+  // head from taking inserts, so its insert queue fills while messages for
+  // its group keep arriving. None of them may be lost. Times rise by
+  // STREAM_STEP, so D lags the stream and is free to step once the freeze
+  // ends. One late message goes at a different place in each round, and the
+  // monitor checks that D stays below its key wherever it waits.
+  task automatic test_enable_stream();
+    int        group;
+    int        newcomer;
+    int        channel;
+    int        index;
+    int        gap;
+    int        late_place;
+    longint    stream_time;
+    bit        enable_done;
+    bit [63:0] stream_mask;
+
+    for (group = 0; group < 4; group++) begin
+      stream_mask = group_channels(group);
+      configure(stream_mask, STREAM_STEP * group_size(group));
+      ready_mode = READY_ALWAYS;
+      index      = 0;
+
+      for (int round = 0; round < STREAM_ROUNDS; round++) begin
+        gap        = round % STREAM_GAPS;
+        late_place = STREAM_WARM_UP + round / STREAM_GAPS;
+        newcomer   = (group + 1) % 4 + 4 * (round % 2);
+        set_enables(stream_mask);
+        set_lookahead(newcomer, STREAM_LOOKAHEAD + round);
+        stream_time = horizon_top() + 4;
+
+        // The gap after the enable sets how full the queue is when the
+        // freeze begins, and so the cycle in which the late key meets it.
+        for (int n = 0; n < STREAM_WARM_UP + STREAM_RACE; n++) begin
+          if (n == STREAM_WARM_UP) begin
+            enable_done = 1'b0;
+            fork
+              begin
+                set_enables(stream_mask | (64'd1 << newcomer));
+                enable_done = 1'b1;
+              end
+            join_none
+          end
+          if (n >= STREAM_WARM_UP)
+            wait_cycles(gap);
+          channel = group + 4 * (index % group_size(group));
+          index++;
+          if (n == late_place) begin
+            send_near(channel, -1, 0);
+            if (model.last_outcome != OUTCOME_LATE)
+              fail($sformatf("bench set-up: late data in the stream classed %s", model.last_outcome.name()));
+          end else begin
+            send_expect(stream_time, channel, 0, OUTCOME_DATA);
+          end
+          stream_time += STREAM_STEP;
+        end
+        while (!enable_done)
+          @(negedge core_clk);
+        flush("enable during a stream");
+      end
+    end
+    check_counters("enable during a stream");
+    check_occupancy("enable during a stream");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Far data and late data behind it
+  // --------------------------------------------------------------------------
+  // D must step in every cycle of a burst of far data, and late data sent
+  // right behind the burst holds it until the late message leaves.
+  task automatic test_far_data();
+    int     pacer;
+    int     group;
+    int     burst;
+    int     channel;
+    int     index [4];
+    longint far_time;
+    longint dtime_start;
+    longint cycle_start;
+
+    pacer = 0;
+    configure(all_channels() & ~(64'd1 << pacer), 1);
+    set_lookahead(pacer, PACER_LOOKAHEAD);
+    set_enables(all_channels());
+    ready_mode = READY_ALWAYS;
+
+    // every other horizon far ahead, so that the pacer alone bounds D
+    far_time = longint'(dtime_value) + FAR_LEAD;
+    for (int c = 0; c < channels; c++)
+      if (c != pacer)
+        advance(c, far_time);
+    far_time++;
+    advance(pacer, model.horizon[pacer]);
+    for (int g = 0; g < 4; g++)
+      index[g] = 0;
+
+    for (int round = 0; round < FAR_ROUNDS; round++) begin
+      group = round % 4;
+      burst = 1 + (round / 4) % 6;
+      if (model.horizon[pacer] < longint'(dtime_value) + 1000)
+        advance(pacer, model.horizon[pacer]);
+      while (late_serials.size() != 0)
+        @(negedge core_clk);
+      wait_cycles(10);
+
+      dtime_start = longint'(dtime_value);
+      cycle_start = cycle;
+      for (int n = 0; n < burst; n++) begin
+        do begin
+          channel = group + 4 * (index[group] % group_size(group));
+          index[group]++;
+        end while (channel == pacer);
+        send_expect(far_time, channel, 0, OUTCOME_DATA);
+        far_time++;
+      end
+      wait_cycles(NEAR_HOLD);
+      if (longint'(dtime_value) - dtime_start != cycle - cycle_start)
+        fail($sformatf("far data: design time stepped %0d times in %0d cycles",
+                       longint'(dtime_value) - dtime_start, cycle - cycle_start));
+
+      send_near(channel, -(round % 2), 0);
+      if (model.last_outcome != OUTCOME_LATE)
+        fail($sformatf("bench set-up: data behind the burst classed %s", model.last_outcome.name()));
+    end
+
+    while (late_serials.size() != 0)
+      @(negedge core_clk);
+    flush("far data");
+    check_counters("far data");
+    check_occupancy("far data");
+  endtask
+
+  // --------------------------------------------------------------------------
   // AHB access at the end of each reset
   // --------------------------------------------------------------------------
   task automatic test_ahb_reset();
@@ -2483,21 +2626,23 @@ module tms_tb;
   // function that took over half an hour to compile.
   task automatic run_test(string name);
     case (name)
-      "workload":     fork test_workload(); join
-      "rates":        fork test_rates(); join
-      "traffic":      fork test_traffic(all_channels(), 15000); join
-      "single":       fork test_traffic(group_channels($urandom_range(0, 3)), 8000); join
-      "full":         fork test_full(); join
-      "errors":       fork test_errors(); join
-      "latency":      fork test_latency(); join
-      "core_reset":   fork test_core_reset(); join
-      "fabric_reset": fork test_fabric_reset(); join
-      "equal_time":   fork test_equal_time(); join
-      "enable_late":  fork test_enable_late(); join
-      "no_enable":    fork test_no_enable(); join
-      "late_order":   fork test_late_order(); join
-      "ahb_reset":    fork test_ahb_reset(); join
-      default:        fail({"unknown test ", name});
+      "workload":      fork test_workload(); join
+      "rates":         fork test_rates(); join
+      "traffic":       fork test_traffic(all_channels(), 15000); join
+      "single":        fork test_traffic(group_channels($urandom_range(0, 3)), 8000); join
+      "full":          fork test_full(); join
+      "errors":        fork test_errors(); join
+      "latency":       fork test_latency(); join
+      "core_reset":    fork test_core_reset(); join
+      "fabric_reset":  fork test_fabric_reset(); join
+      "equal_time":    fork test_equal_time(); join
+      "enable_late":   fork test_enable_late(); join
+      "no_enable":     fork test_no_enable(); join
+      "late_order":    fork test_late_order(); join
+      "ahb_reset":     fork test_ahb_reset(); join
+      "enable_stream": fork test_enable_stream(); join
+      "far_data":      fork test_far_data(); join
+      default:         fail({"unknown test ", name});
     endcase
   endtask
 
