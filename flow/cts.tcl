@@ -257,12 +257,19 @@ dict for {chain flops} $chain_flops {
     set head    [[[lindex $flops 0] findITerm SI] getNet]
     set old_end [[[lindex $flops end] findITerm QN] getNet]
 
-    # The scan_out path may hold repair buffers; its first pin moves
+    # The scan_out path may hold repair buffers of its own, and its first pin
+    # moves to the new end. A buffer that also drives functional loads stays
+    # where it is, and the path leaves it at that point.
     set tail [input_of [$block findInst scan_chain${chain}_out_buffer]]
     while {[$tail getNet] ne $old_end} {
-        set driver [[$tail getNet] getFirstOutput]
+        set net [$tail getNet]
+        set driver [$net getFirstOutput]
         if {$driver eq "NULL" || [[$driver getInst] findITerm SI] ne "NULL"} {
             error "cts: chain $chain does not end at its scan_out buffer"
+        }
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+        if {[llength $loads] > 1 || [llength [$net getBTerms]]} {
+            break
         }
         set tail [input_of [$driver getInst]]
     }
