@@ -610,7 +610,9 @@ ordered again by clock leaf once the tree is built. Every hop between two
 leaves is a hold path with the skew of the two leaves. In the first-pass
 design 12,848 of 17,388 hold buffers sat on scan hops, and the regrouping,
 which leaves 1,576 hops between leaves, together with a hold margin of 8 ps
-took the hold buffers to 5,882 (run r1). ``SDFHx1`` has only a ``QN`` output, so each flop inverts the
+took the hold buffers to 5,882 (run r1). The regrouping moves only the pins
+of the scan path, so a buffer that also drives functional loads keeps its
+input (run f2). ``SDFHx1`` has only a ``QN`` output, so each flop inverts the
 shifted bit. ``scan_en`` selects the shift path and enables all clock gates.
 ``scan_mode`` makes both resets follow their pins.
 

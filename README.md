@@ -102,9 +102,9 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. `make model` also needs
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks (the test command of CI): lock, design, bench, mutants and coverage, the flow through global placement and chain stitching, the floorplan and chain check and its bad case, and `signoff run --early` on the placed design |
-| `make place` ... `make groute`, `make route`, `make final`, `make views` | the flow stages into `build/base/` (synth, scan, floorplan, pins, grid, place, chains, repair, cts, groute, route, final, views), each restarting only when the content of its inputs changes |
-| `make signoff` | everything to the GDS and views, the whole `signoff run`, and every own check and bad case (hours, outside CI) |
-| `make groute-report`, `make runs-picture` | timing, congestion and the layout picture after global routing |
+| `make place` ... `make groute`, `make route`, `make eco`, `make final`, `make views` | the flow stages into `build/base/` (synth, scan, floorplan, pins, grid, place, chains, repair, cts, groute, route, eco, final, views), each restarting only when the content of its inputs changes |
+| `make signoff` | everything to the GDS and views, the whole `signoff run` (extra flags in `SIGNOFF_ARGS`, such as `--record`), and every own check and bad case (hours, outside CI) |
+| `make groute-report`, `make runs-picture`, `make final-picture` | timing, congestion and the layout picture after global routing; the routed picture with its wires |
 | `make check-figures`, `check-scan-flush`, `check-four-state`, `check-reset-sync`, `check-ahb`, `check-feed-points`, `check-cases` | the project's own checks (`scripts/checks.mk`) |
 | `make signoff/power_sources.toml` | the bump feed points of the IR-drop check, from the grid database |
 | `make ir-grid` | static IR drop on the floorplan grid with the planned load |
