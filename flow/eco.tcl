@@ -1,11 +1,6 @@
 # ============================================================================
-# eco.tcl : timing on extracted parasitics, and repair on the routed database
+# eco.tcl : extracted timing and hold repair on the routed database
 # ============================================================================
-# The routed database is timed at both corners on parasitics extracted from
-# its wires. Where setup or hold slack is negative, the resizer repairs it,
-# the new and moved cells are legalized, the nets whose pins changed lose
-# their wires, and the router routes them again. A clean database passes
-# through unchanged.
 set corners    {slow fast}
 set from_stage route
 source flow/views.tcl
@@ -21,8 +16,6 @@ set_thread_count $route_threads
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $platform/setRC.tcl
-set_dont_use [concat $dont_use *_ASAP7_75t_R]
-set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ----------------------------------------------------------------------------
 # Extraction
@@ -47,89 +40,80 @@ puts $summary "# extracted, before repair"
 write_figures $summary $corners
 
 # ----------------------------------------------------------------------------
-# Repair
+# Hold repair by threshold voltage
 # ----------------------------------------------------------------------------
-# Each instance's master and place, and each net's pins, so that the nets to
-# route again can be found after the repair
-proc instance_states {} {
-    set states [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    return $states
-}
-proc net_pins {} {
-    set pins [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        set names {}
-        foreach iterm [$net getITerms] {
-            lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+# Buffers would need new wires, and an incremental detailed route here took up
+# the whole design again. Instead, each logic cell on a failing hold path
+# moves one Vt slower (SLVT to LVT, LVT to RVT). The three flavours share
+# their layout apart from the implant, so the wires stay as they are. A cell
+# moves only while its setup slack stays above the margin.
+proc slower_master {name} {
+    foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+        if {[string match *$from $name]} {
+            return [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
         }
-        dict set pins [$net getName] [lsort $names]
     }
-    return $pins
+    return NULL
 }
 
-set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_wns  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set dirty_count 0
-if {$setup_wns < 0 || $hold_wns < 0} {
-    set insts_before [instance_states]
-    set pins_before  [net_pins]
+set swapped 0
+for {set round 0} {$round < $eco_hold_rounds} {incr round} {
+    set ends [find_timing_paths -path_delay min -group_path_count $eco_hold_paths -endpoint_path_count 1 \
+        -slack_max 0 -sort_by_slack]
 
-    # As at global route, scan_en is left free, so the shift paths keep their
-    # hold repair
-    set scan_enable [get_ports scan_en]
-    unset_case_analysis $scan_enable
-
-    set start [clock seconds]
-    global_route -start_incremental
-    repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $eco_max_utilization
-    repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $eco_max_utilization
-    detailed_placement
-    check_placement -verbose
-    step_time repair_timing $start
-
-    # Nets on an added, resized or moved instance, and nets whose pins
-    # changed, are routed again
-    set insts_after [instance_states]
-    set dirty [dict create]
-    foreach name [dict keys $insts_after] {
-        if {[dict exists $insts_before $name] && [dict get $insts_before $name] eq [dict get $insts_after $name]} {
-            continue
-        }
-        foreach iterm [[$block findInst $name] getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set dirty [$net getName] 1
+    # The paths are read in full before any swap, which renews the timing.
+    # A path's pins run back from its endpoint, and past the launching
+    # register or macro they belong to the clock tree, which stays as it is.
+    set candidates [dict create]
+    foreach end $ends {
+        set pins [lrange [[$end path] pins] 1 end]
+        foreach pin $pins {
+            set cell [$pin instance]
+            if {$cell eq "NULL"} {
+                break
+            }
+            set master [[sta::sta_to_db_inst $cell] getMaster]
+            if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} {
+                break
+            }
+            if {[get_property $pin direction] eq "output"} {
+                dict set candidates $pin [sta::sta_to_db_inst $cell]
             }
         }
     }
-    dict for {name pins} [net_pins] {
-        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-            dict set dirty $name 1
-        }
-    }
-    foreach name [dict keys $dirty] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    set dirty_count [dict size $dirty]
-    puts "eco: $dirty_count nets to route again"
-    global_route -end_incremental -congestion_report_file $out/congestion.rpt
 
-    set start [clock seconds]
-    detailed_route -droute_end_iter $route_iterations -output_drc $out/drc.rpt -verbose 1
-    step_time detailed_route $start
+    set moved 0
+    dict for {pin inst} $candidates {
+        set master [$inst getMaster]
+        set slower [slower_master [$master getName]]
+        if {$slower eq "NULL" || [get_property $pin slack_max] < $eco_swap_setup_margin} {
+            continue
+        }
+        # A slower cell on a large load can cost far more than its margin
+        set faster $master
+        $inst swapMaster $slower
+        if {[get_property $pin slack_max] < $eco_swap_setup_margin / 2.0} {
+            $inst swapMaster $faster
+            continue
+        }
+        incr moved
+    }
+    incr swapped $moved
 
-    set_case_analysis 0 $scan_enable
-    extract_both $out/extracted_after.spef
-    timing_line repaired
-    puts $summary "# extracted, after repair"
-    write_figures $summary $corners
+    # A swap drops the parasitics of the cell's nets in this session, so the
+    # extracted ones are read again before the timing is used
+    foreach corner $corners {
+        read_spef -corner $corner $out/extracted_before.spef
+    }
+    puts "eco: round $round, [llength $ends] hold endpoints below zero, $moved cells moved to a slower Vt"
+    if {!$moved} {
+        break
+    }
 }
+timing_line vt_swapped
+puts $summary "# after the Vt swap, same wires"
+write_figures $summary $corners
+puts $summary [format "%-28s %d" vt_swapped_cells $swapped]
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -141,26 +125,7 @@ report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_c
 report_checks -path_delay max -scenes slow -group_path_count 1 -fields {slew cap fanout} -digits 1 > $out/worst_setup.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
 
-set violations 0
-if {[file exists $out/drc.rpt]} {
-    set handle [open $out/drc.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
-}
-set antennas [check_antennas -report_file $out/antennas.txt]
-puts $summary [format "%-28s %d" rerouted_nets $dirty_count]
-puts $summary [format "%-28s %d" drc_violations $violations]
-puts $summary [format "%-28s %d" antenna_violations $antennas]
 close $summary
 puts [exec cat $out/summary.txt]
 
-# As in the route stage, open nets stop the flow, and markers go on to the
-# sign-off checks
-if {![design_is_routed]} {
-    write_db $out/failed.odb
-    error "eco: the design has unrouted nets"
-}
-if {$violations || $antennas} {
-    puts "eco: WARNING $violations violations and $antennas antenna violations remain"
-}
 write_db $out/$design.odb

@@ -40,6 +40,8 @@ try:
 except NameError:
     show_wires = False
 if show_wires:
+    # Filler cells leave no gap, so cell outlines would cover the wires
+    del styles["OUTLINE"]
     for layer, colour in (("M2", 0xc8d8f0), ("M3", 0xb8e0c0), ("M4", 0xf0d0b0),
                           ("M5", 0xe0c0e0), ("M6", 0xd0e8e8), ("M7", 0xf0e8b0)):
         styles[layer] = (colour, colour, 0)

@@ -174,11 +174,10 @@ set route_iterations    64
 # ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
-# Repair on extracted parasitics, where the routed database misses timing.
-# The margins are small because the slack is read from extracted wires.
-set eco_setup_margin    2
-set eco_hold_margin     3
-set eco_max_utilization 66
+# Hold repair on extracted parasitics by slower Vt, with no new wires
+set eco_hold_rounds       6
+set eco_hold_paths        2000
+set eco_swap_setup_margin 30
 
 # ----------------------------------------------------------------------------
 # Final

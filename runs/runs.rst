@@ -9,8 +9,9 @@ Every flow run that decided something is listed in the following table. All
 runs are in ``func`` with the 38 ps setup uncertainty and 5% derates. Setup is
 at SS. Up to the repair stage, parasitics are estimated after placement,
 clocks are ideal and hold is at SS. From the clock tree on, clocks are
-propagated and hold is at FF. No detailed route has finished yet, so no DRC
-count exists.
+propagated and hold is at FF. Run f2 is the first whose detailed route
+finished, with no router marker and no antenna violation, and its figures
+are on extracted parasitics.
 
 ===  ==========  ==================  ======================  ========  ========  =========  ========  ===============  ======
 Run  Date        RTL                 Stage reached           WNS (ps)  TNS (ns)  Hold (ps)  Overflow  Cell area (µm²)  Cells
@@ -21,13 +22,15 @@ p3   2026-12-20  ``88a9674``         repair after placement  +12.4     0.0      
 p4   2026-12-20  ``7e99ec6``         repair after placement  +12.9     0.0       +29.9      0         11,364           77,639
 r1   2026-12-20  ``5367037``         detailed route, pass 2  +3.7      0.0       +5.0       0         -                86,904
 f1   2026-12-20  ``b226018``         global route, repaired  +2.3      0.0       +5.0       0         -                87,488
+f2   2026-12-20  ``b226018``         routed, hold ECO        +9.0      0.0       -0.7       0         -                87,472
 ===  ==========  ==================  ======================  ========  ========  =========  ========  ===============  ======
 
 For runs p1 to p4, overflow is the global router's estimate on the placed
 design (nets above 1,000 pins left out), and hold is measured with ideal
 clocks, so it is not a sign-off figure. For runs r1 and f1, the timing and
 overflow are those after global routing and its repair, with estimated
-parasitics. Run r1's detailed route was stopped, so its figures are those of
+parasitics. Run f2's timing is the flow's own on extracted parasitics after
+the hold ECO, and its overflow is that of its global route. Run r1's detailed route was stopped, so its figures are those of
 its global route. Cell area counts standard cells without taps and macros, and
 was not recorded for r1 and f1. Cells include taps, tree and hold buffers. The
 records below give the cause and fix of each run.
@@ -44,3 +47,5 @@ records below give the cause and fix of each run.
   route of the first-pass design, stopped in its second pass.
 - ``f1_freeze.rst``: the frozen RTL in the frozen outline through the clock
   tree and global routing.
+- ``f2_route.rst``: the scan path fix, the first finished detailed route, the
+  hold ECO by Vt and the first whole sign-off run.

@@ -58,7 +58,7 @@ reason = "scan flops are swapped in and stitched into 16 chains after synthesis"
 # Power workload
 # ----------------------------------------------------------------------------
 [power]
-workload = "test=workload"
+workload = "+test=workload +seed=1"
 
 # ----------------------------------------------------------------------------
 # Structure
