@@ -18,3 +18,15 @@ module ICGx1_ASAP7_75t_R (
   assign GCLK = CLK & open_latch;
 
 endmodule
+
+// The clock tree stage moves the gates to LVT
+module ICGx1_ASAP7_75t_L (
+  output GCLK,
+  input  ENA,
+  input  SE,
+  input  CLK
+);
+
+  ICGx1_ASAP7_75t_R gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+
+endmodule
