@@ -90,3 +90,42 @@ Stage run time      474 s       889 s       6,501 s     309 s
 
 The routed stage's run time is that of the detailed route, with a peak of
 35.6 GB.
+
+4. Whole sign-off run s1
+========================
+
+Sign-off run s1 is ``signoff run signoff/tms.toml -D variant=base -j 14
+--record`` on the final database, GDS and netlist of this run, in both modes
+at every corner. Its figures are in ``runs/signoff.csv``, and an excerpt of
+its report is in ``runs/signoff_s1.txt``. The following table lists the
+checks that failed and their cause, as far as it is known. Each has a row in
+``signoff/pending``.
+
+===========  ================================================================
+Check        Finding
+===========  ================================================================
+routing      Min-area, corner, end-of-line and spacing markers on M2 to M6
+             that the router had cleared. The ECO stage wrote its database
+             after ``extract_parasitics``, which drops the router's patches,
+             as the check's own note says.
+drc          V1.M2.EN.2 (27,903), M3.S.6 (1,315), M2.S.6 (217), V1.S.3 (9)
+             and M4.S.2 (4) in the 103 windows run. At the first V1.M2.EN.2
+             markers, the router stacks VIA12 and VIA23 on an M1 pin, and the
+             only M2 there is the vias' own pad (0.028 x 0.018 µm around a
+             0.018 µm cut), as where a patch was dropped.
+drc, lvs     6 M2 wires of the database are missing from the GDS, at the
+             places where KLayout's DEF reader warned that it joined a wire
+             with a short end segment.
+ir           10.2% on VDD and 10.2% on VSS at the heap macros on the south
+             edge, against 2%.
+slack        Hold in ``func`` at FF misses by 0.7 ps on three endpoints, and
+             in ``shift`` by up to 35.1 ps from ``scan_in`` to the first flop
+             of each chain. Setup passes in both modes at every corner.
+electrical   91 pins over the 0.32 ns slew limit at SS, worst 0.45 ns.
+constrained  The scan ports have no delays in ``func``, where they carry false
+exceptions   paths, which then match no path.
+===========  ================================================================
+
+Not checked in this run: the joined-path setting of the GDS stream, which
+would avoid the reader's warnings, and the macros' connection to the power
+grid.

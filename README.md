@@ -9,37 +9,42 @@ still arrive. It also publishes the 48-bit design time up to which the
 emulator may run. The block is one flat level, `tms`, in ASAP7 at 800 MHz
 (SS, 0.63 V, 100 C), with 8 payload macros and 16 heap macros.
 
-![Globally routed design, run f1](runs/tms_groute.png)
+![Routed design, run f2](runs/tms_final.png)
 
-The picture shows run f1 after global routing: payload macros in the west and
-east thirds, the four heaps' macros in the centre strip, and the logic in the
-north band above them.
+The picture shows the final database of run f2 with its signal wires: payload
+macros in the west and east thirds, the four heaps' macros in the centre
+strip, and the logic in the north band above them. `runs/tms_groute.png`
+shows the same floorplan after global routing (run f1).
 
 ## Targets and results
 
 The following table compares the targets with the latest measured figures.
-Every figure names the run that gave it (records under `runs/`). Nothing is
-signed off yet: no detailed route has finished, and no whole sign-off run has
-been made. Timing after the clock tree rests on estimated parasitics.
+Every figure names the run that gave it (records under `runs/`). Run f2 is
+the frozen RTL routed with the scripts of commit `c979ba8`, and sign-off s1
+is the whole `signoff run signoff/tms.toml -D variant=base` on it
+(`runs/signoff_s1.txt`, `runs/signoff.csv`). Its verdict is SIGNOFF FAIL, so
+nothing is signed off.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 38 ps uncertainty | 800 MHz, slack >= 0 | +2.3 ps after global routing and repair (propagated clocks, estimated parasitics) | f1 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +5.0 ps after global routing and repair (estimated) | f1 |
-| Fabric clock and crossings | 200 MHz, crossings within 1.25 ns | constrained; the worst crossing path (`ahb.cross_word` to `regs.lookahead_read_q`) arrives at 582 ps of 1,250 | f1 |
-| Port budgets | 450 / 500 / 680 / 2,000 ps | constrained and accepted by `signoff run --early`; slack judged only by a whole sign-off run, not yet made | CI early run |
-| Utilization | 54% at RTL freeze | 54.0% in the frozen outline (floorplan stage); 56.7% after global routing with tree and hold buffers | f1 |
-| Signal layers / supply layers | M1-M7 / up to M9 | M2-M7 in global routing, straps on M5-M9 | f1 |
-| SLVT share of cells | <= 35% | 1.0% | f1 |
-| Clock insertion and spread at the sinks (SS) | reported | `core_clk` 424 to 533 ps (spread 110 ps), `fabric_clk` 108 to 111 ps | f1, `scripts/design_figures.tcl` |
-| Static IR drop, VDD and VSS | <= 2% | 1.87% / 1.99% on the grid of the earlier outline with the planned load (estimate); the sign-off check with the bump feed points of `signoff/power_sources.toml` waits for a routed database | ir1 |
-| Scan | 16 chains, flushed | 15 chains of 907 or 908 `core_clk` flops and one of 98 `fabric_clk` flops; all 16 flushed in the chains-stage order (the order after the tree not yet) | f1 |
-| Spread rate in / out (msg per 1,000 cycles) | 1,000 / 1,000 | 1,000 / 1,000 | bench `+test=workload`, commit `167a31d` |
-| Single-group rate in / out | 500 / 500 | 500 / 500 (paired 666, random order 807, reported only) | bench `+test=rates`, commit `167a31d` |
-| Equal times over four groups, in / out | 1,000 / 1,000 | 1,000 / 1,000 | bench `+test=equal_time`, commit `167a31d` |
-| Coverage of lines / branches | >= 90% / 90% | 100% / 100% | `signoff run --only coverage` in the CI run of commit `167a31d` |
-| Mutants caught, all / control | >= 26 of 30 / 14 of 20 | 27 of 30 / 16 of 20 (survivors listed in the run's notes) | `signoff run --only mutants` in the CI run of commit `167a31d` |
-| Cells | about 47,000 (locked ceiling 94,000 after synthesis) | 76,855 after synthesis, 87,488 after global routing | f1 |
+| Core clock, setup at SS, 5% OCV, 38 ps uncertainty | 800 MHz, slack >= 0 | +9.0 ps in `func` (payload macro write data), +64.1 ps in `shift`; met at SS, TT and FF | s1 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | `func` -0.7 ps on 3 endpoints (two scan hops, one ingress bit); `shift` -28.6 ps at FF and -35.1 ps at SS, from `scan_in` to the chains' first flops | s1 |
+| Fabric clock and crossings | 200 MHz, crossings within 1.25 ns | met; all 6,598 crossings listed and of the listed structure | s1 |
+| Port budgets | 450 / 500 / 680 / 2,000 ps | met in `func`; the scan ports have no delays in `func` (open) | s1 |
+| Utilization | 54% at RTL freeze | 54.0% in the frozen outline (floorplan stage); 56.72% in the final database with tree, hold buffers and taps | f2, `make check-figures` |
+| Signal layers / supply layers | M1-M7 / up to M9 | signals on M2-M7, straps on M5-M9 | f2 |
+| DRC / LVS | clean | detailed route ends with 0 router markers and 0 antenna violations; the kit's deck finds five rules broken in the 103 windows it ran (27,903 of V1.M2.EN.2), and 6 M2 wires are lost in the GDS | f2, s1 |
+| SLVT share of cells | <= 35% | 0.91% (RVT 0.14% after the hold ECO) | f2, `make check-figures` |
+| Clock insertion and spread at the sinks (SS) | reported | `core_clk` 423.7 to 533.1 ps (spread 109.5 ps), `fabric_clk` 107.6 to 110.5 ps | f2, `make check-figures` |
+| Static IR drop, VDD and VSS | <= 2% | 10.2% / 10.2%, at heap macros on the south edge, fed at 56 bump points of `signoff/power_sources.toml` | s1 |
+| Scan | 16 chains, flushed | 15 chains of 907 or 908 `core_clk` flops and one of 98 `fabric_clk` flops, all 16 flushed on the final netlist in the order after the tree | f2, `make check-scan-flush` |
+| Spread rate in / out (msg per 1,000 cycles) | 1,000 / 1,000 | 1,000 / 1,000 (equal times over four groups also 1,000 / 1,000) | s1 |
+| Single-group rate in / out | 500 / 500 | 500 / 500 (paired 666, random order 807, reported only) | s1 |
+| Coverage of lines / branches | >= 90% / 90% | 100% / 100% (590 lines, 334 branches) | s1 |
+| Mutants caught, all / control | >= 26 of 30 / 14 of 20 | 29 of 30 / 17 of 20 (survivors 23, 90, 92, 107; see the bench commit `2451285`) | s1 |
+| Gate-level simulation | every run passes | 24 of 24 (synthesised and final netlists, random and all-ones starts) | s1 |
+| Equivalence, final to synthesised and to RTL | proved | equal; 717 of 44,688 RTL compare points rest on random cycles | s1 |
+| Cells | about 47,000 (locked ceiling 94,000 after synthesis) | 76,855 after synthesis, 87,472 in the final database | f2 |
 
 ## RTL freeze
 
@@ -61,32 +66,53 @@ Closed so far:
   outside CI). The ordering model covers the enable bound `R`, the merge freeze
   and the tie rule, and passes.
 - The whole RTL at full size (`CHANNELS` = 24), frozen, and the self-checking
-  testbench with its reference model (15 tests in 12 runs). Coverage and mutants run in CI (figures below).
-- The flow through synthesis, scan swap, floorplan, pins, power grid,
-  placement, chain stitching, repair, clock trees and global routing on the
-  frozen RTL (run f1), with scripts for detailed routing, the final database,
-  the GDS and the hand-off views.
-- Own checks: floorplan, chains and layers (in CI), design figures, scan flush,
-  bump feed points, four-state simulation, reset synchronizer and AHB unit
-  benches, each shown to fail on its bad input (`make check-cases`).
+  testbench with its reference model (17 tests in 12 runs). Coverage and
+  mutants run in CI.
+- The whole flow on the frozen RTL, from synthesis to the GDS and the hand-off
+  views (run f2): scan swap and 16 stitched chains, clock trees with the macro
+  clock pins on the register tree, repair at SS and FF, global and detailed
+  routing (0 router markers, 0 antenna violations), extraction and a hold ECO
+  by Vt swap on the routed database, fill, GDS, LEF, Liberty for each corner
+  in a session of its own, SPEF and SDC.
+- A whole sign-off run (s1) in both modes at every corner. Passed: lock, design,
+  bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
+  placement, macros, grid, power, corners, parasitics, clocks, sdc, and setup
+  in both modes.
+- Own checks on the final database: design figures, scan flush of all 16
+  chains, bump feed points, four-state simulation, reset synchronizer and AHB
+  unit benches, each shown to fail on its bad input (`make check-cases`).
 
-Open:
-- Detailed routing. The first route of the first-pass design ended its first
-  pass with 38,580 markers, mostly on M2, after 80 minutes and 35 GB, and was
-  stopped (run r1). The global-route adjustments were raised on M2 and M3 for
-  it; no detailed route with them has run yet.
-- Therefore no GDS, views, extracted timing, sign-off IR drop, DRC, LVS or
-  whole `signoff run` exists yet, so nothing is signed off.
-- The setup margin after global routing is only 2.3 ps and the hold margin
-  5 ps, on estimated parasitics.
-- Clock skew: the gated leaves of `core_clk` land up to 110 ps apart at the
-  flops.
-- The flow times only `func`; shift-mode hold rests on repair with `scan_en`
-  left free.
+Open (each failing sign-off item has a row in `signoff/pending`):
+- DRC: the kit's deck finds V1.M2.EN.2 (27,903), M3.S.6 (1,315), M2.S.6 (217),
+  V1.S.3 (9) and M4.S.2 (4) in the 103 windows it ran, where the router
+  reported none (see the dropped patches below).
+- DRC and LVS: 6 M2 wires of the database are missing from the GDS. KLayout's
+  DEF reader joins wires that end in short segments, with a warning for each,
+  when the GDS is streamed. Reading with joined paths avoids the warning, but
+  no run has checked that yet.
+- Routing and DRC: the ECO stage wrote its database after `extract_parasitics`,
+  which drops the router's patches, so the routing check finds min-area, corner
+  and end-of-line markers that the router had cleared, and the deck finds
+  V1 enclosures of bare via pads.
+- Static IR drop of 10.2% on VDD and VSS at the heap macros on the south edge,
+  against 2%, with the bump feed points. The macros' connection to the grid
+  has not been examined yet.
+- Hold: `func` misses by 0.7 ps at FF on three endpoints that the Vt ECO cannot
+  reach, and `shift` by up to 35.1 ps from `scan_in` to the chains' first
+  flops, which the flow does not time. Both need hold buffers, and the ECO's
+  incremental detailed route re-routed the whole design when it was tried.
+- Slew: 91 pins above the 0.32 ns limit at SS (worst 0.45 ns), in both modes.
+- Constraints: in `func`, the scan ports have false paths and no delays, so
+  `constrained` and `exceptions` fail. The fix changes the constraints that
+  every stage from placement reads.
 - The fixes of design review rows 16, 17 and 21 to 23 change the architecture
   and have had no review of their own yet. The merge freeze against a racing
   time advance is covered by the testbench only, because a three-channel run
   of the ordering model did not finish.
+- Mutants 23, 90, 92 and 107 survive: 90 and 92 do not change the function,
+  107 cannot be reached with a core reset of at least four cycles, and 23
+  delays admission only with 255 messages in one group, which the
+  specification does not bound.
 - The cell count, 76,855 after synthesis, is well above the requirement's
   estimate of about 47,000 (the locked ceiling holds). The four heaps take
   about 9,500 cells each.
