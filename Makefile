@@ -121,7 +121,7 @@ $(BUILD)/route/tms.odb: $(BUILD)/route/inputs.sha1
 	$(call run,route,$(OPENROAD) flow/route.tcl)
 
 # Timing on extracted parasitics, repaired by ECO where it misses
-$(eval $(call stamp,eco,flow/eco.tcl flow/repair_common.tcl $(COMMON) $(SDC_FILES) $(BUILD)/route/tms.odb,Placement|Threshold voltage|Routing|ECO|Hand-off views))
+$(eval $(call stamp,eco,flow/eco.tcl flow/extract.tcl flow/repair_common.tcl $(COMMON) $(SDC_FILES) $(BUILD)/route/tms.odb,Placement|Threshold voltage|Routing|ECO|Hand-off views))
 $(BUILD)/eco/tms.odb: $(BUILD)/eco/inputs.sha1
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)
 

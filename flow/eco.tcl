@@ -20,19 +20,14 @@ source $platform/setRC.tcl
 # ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
-# The kit has one set of extraction rules, which serves both corners. Each
-# corner reads the parasitics of its own, as sign-off does.
-proc extract_both {spef_file} {
-    set start [clock seconds]
-    extract_parasitics -ext_model_file $::rcx_rules
-    write_spef $spef_file
-    foreach corner $::corners {
-        read_spef -corner $corner $spef_file
-    }
-    step_time extraction $start
+# Each corner reads the parasitics of its own, as sign-off does
+set start [clock seconds]
+exec openroad -threads $route_threads -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
+set spef_file $out/extracted.spef
+foreach corner $corners {
+    read_spef -corner $corner $spef_file
 }
-define_process_corner -ext_model_index 0 rcx
-extract_both $out/extracted_before.spef
+step_time extraction $start
 timing_line extracted
 
 set summary [open $out/summary.txt w]
@@ -100,10 +95,10 @@ for {set round 0} {$round < $eco_hold_rounds} {incr round} {
     }
     incr swapped $moved
 
-    # A swap drops the parasitics of the cell's nets in this session, so the
-    # extracted ones are read again before the timing is used
+    # After a swap this session's slack read far from a new session's
+    # (-530 ps against +9 ps), so the parasitics are read again
     foreach corner $corners {
-        read_spef -corner $corner $out/extracted_before.spef
+        read_spef -corner $corner $spef_file
     }
     puts "eco: round $round, [llength $ends] hold endpoints below zero, $moved cells moved to a slower Vt"
     if {!$moved} {
