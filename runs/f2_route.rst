@@ -3,9 +3,12 @@ Run f2: frozen RTL through detailed routing and sign-off
 ==============================================================
 
 Run f2 took the frozen RTL (commit ``b226018``) from synthesis to the GDS
-and the hand-off views in ``build/base`` with the scripts of commit
-``54a263e``, and then through a whole sign-off run. It is the first run of
-the design that finished detailed routing.
+and the hand-off views in ``build/base``, and then through a whole sign-off
+run (s1). The stages up to detailed routing ran with the scripts of commit
+``54a263e``, the ECO stage and the final stages of s1 with those of commit
+``c979ba8``, and the stages from ECO on were rebuilt with those of commit
+``d85d551`` (section 5). It is the first run of the design that finished
+detailed routing.
 
 1. Scan path broken by the chain regrouping
 ===========================================
@@ -113,9 +116,8 @@ drc          V1.M2.EN.2 (27,903), M3.S.6 (1,315), M2.S.6 (217), V1.S.3 (9)
              markers, the router stacks VIA12 and VIA23 on an M1 pin, and the
              only M2 there is the vias' own pad (0.028 x 0.018 µm around a
              0.018 µm cut), as where a patch was dropped.
-drc, lvs     6 M2 wires of the database are missing from the GDS, at the
-             places where KLayout's DEF reader warned that it joined a wire
-             with a short end segment.
+drc, lvs     6 M2 wires of the database are missing from the GDS. They
+             came back with the patches (section 5).
 ir           10.2% on VDD and 10.2% on VSS at the heap macros on the south
              edge, against 2%.
 slack        Hold in ``func`` at FF misses by 0.7 ps on three endpoints, and
@@ -126,6 +128,23 @@ constrained  The scan ports have no delays in ``func``, where they carry false
 exceptions   paths, which then match no path.
 ===========  ================================================================
 
-Not checked in this run: the joined-path setting of the GDS stream, which
-would avoid the reader's warnings, and the macros' connection to the power
-grid.
+Not checked in this run: the macros' connection to the power grid.
+
+5. Router patches kept
+======================
+
+Sign-off run s1 noted that no wire of the final database had a patch.
+``extract_parasitics`` drops the router's patches from the database that it
+reads, and the ECO stage had written its database from the session that
+extracted it. From commit ``d85d551``, ``flow/extract.tcl`` writes the SPEF in
+an OpenROAD session of its own, and the ECO stage reads it into the routed
+database as the router left it. The ECO stage gave the same timing and the
+same 43 swaps on the rebuilt database.
+
+The checks of routing, DRC and LVS were run again on the rebuilt final
+database (``signoff run signoff/tms.toml -D variant=base --only
+routing,drc,lvs``, run s2, report excerpt in ``runs/signoff_s2_layout.txt``).
+Every routing, DRC and LVS item passed, including the 6 M2 wires that s1 had
+missed in the GDS, and only the pending rows that s1 had needed failed, as
+rows under which nothing fails. Those rows are removed. The whole run was not
+repeated, and the deck again ran on 103 of the die's 512 windows.

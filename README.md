@@ -23,7 +23,12 @@ Every figure names the run that gave it (records under `runs/`). Run f2 is
 the frozen RTL routed with the scripts of commit `c979ba8`, and sign-off s1
 is the whole `signoff run signoff/tms.toml -D variant=base` on it
 (`runs/signoff_s1.txt`, `runs/signoff.csv`). Its verdict is SIGNOFF FAIL, so
-nothing is signed off.
+nothing is signed off. After s1, the ECO stage was fixed to keep the router's
+patches (commit `d85d551`), the stages from ECO on were rebuilt, and
+`signoff run --only routing,drc,lvs` on that database (s2,
+`runs/signoff_s2_layout.txt`) passed every routing, DRC and LVS item; only
+the rows it made obsolete failed, and they are removed. The other figures of
+s1 stand for the rebuilt database, whose timing in the ECO stage is the same.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
@@ -33,7 +38,7 @@ nothing is signed off.
 | Port budgets | 450 / 500 / 680 / 2,000 ps | met in `func`; the scan ports have no delays in `func` (open) | s1 |
 | Utilization | 54% at RTL freeze | 54.0% in the frozen outline (floorplan stage); 56.72% in the final database with tree, hold buffers and taps | f2, `make check-figures` |
 | Signal layers / supply layers | M1-M7 / up to M9 | signals on M2-M7, straps on M5-M9 | f2 |
-| DRC / LVS | clean | detailed route ends with 0 router markers and 0 antenna violations; the kit's deck finds five rules broken in the 103 windows it ran (27,903 of V1.M2.EN.2), and 6 M2 wires are lost in the GDS | f2, s1 |
+| DRC / LVS | clean | detailed route ends with 0 router markers and 0 antenna violations; routing rules, the kit's deck in 103 of 512 windows, and LVS by tracing pass | f2, s2 |
 | SLVT share of cells | <= 35% | 0.91% (RVT 0.14% after the hold ECO) | f2, `make check-figures` |
 | Clock insertion and spread at the sinks (SS) | reported | `core_clk` 423.7 to 533.1 ps (spread 109.5 ps), `fabric_clk` 107.6 to 110.5 ps | f2, `make check-figures` |
 | Static IR drop, VDD and VSS | <= 2% | 10.2% / 10.2%, at heap macros on the south edge, fed at 56 bump points of `signoff/power_sources.toml` | s1 |
@@ -77,23 +82,12 @@ Closed so far:
 - A whole sign-off run (s1) in both modes at every corner. Passed: lock, design,
   bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
   placement, macros, grid, power, corners, parasitics, clocks, sdc, and setup
-  in both modes.
+  in both modes. Routing, DRC and LVS pass on the rebuilt database (s2).
 - Own checks on the final database: design figures, scan flush of all 16
   chains, bump feed points, four-state simulation, reset synchronizer and AHB
   unit benches, each shown to fail on its bad input (`make check-cases`).
 
 Open (each failing sign-off item has a row in `signoff/pending`):
-- DRC: the kit's deck finds V1.M2.EN.2 (27,903), M3.S.6 (1,315), M2.S.6 (217),
-  V1.S.3 (9) and M4.S.2 (4) in the 103 windows it ran, where the router
-  reported none (see the dropped patches below).
-- DRC and LVS: 6 M2 wires of the database are missing from the GDS. KLayout's
-  DEF reader joins wires that end in short segments, with a warning for each,
-  when the GDS is streamed. Reading with joined paths avoids the warning, but
-  no run has checked that yet.
-- Routing and DRC: the ECO stage wrote its database after `extract_parasitics`,
-  which drops the router's patches, so the routing check finds min-area, corner
-  and end-of-line markers that the router had cleared, and the deck finds
-  V1 enclosures of bare via pads.
 - Static IR drop of 10.2% on VDD and VSS at the heap macros on the south edge,
   against 2%, with the bump feed points. The macros' connection to the grid
   has not been examined yet.
@@ -102,6 +96,14 @@ Open (each failing sign-off item has a row in `signoff/pending`):
   flops, which the flow does not time. Both need hold buffers, and the ECO's
   incremental detailed route re-routed the whole design when it was tried.
 - Slew: 91 pins above the 0.32 ns limit at SS (worst 0.45 ns), in both modes.
+- The whole sign-off run was not repeated after the patch fix. The rebuilt
+  database has the same netlist, cells and places, so s1's function, logic,
+  timing, power and IR results are taken for it, but only routing, DRC and
+  LVS were run on it.
+- The RTL comparison rests on random cycles for 717 of 44,688 compare points,
+  and 370 registers behind the recoded ones never changed in those cycles.
+- DRC ran on 103 of the die's 512 windows, as the command draws them; other
+  windows have not been checked.
 - Constraints: in `func`, the scan ports have false paths and no delays, so
   `constrained` and `exceptions` fail. The fix changes the constraints that
   every stage from placement reads.
