@@ -62,13 +62,13 @@
       "+test=workload +seed=1",
       "+test=rates +seed=2",
       "+test=traffic,single +seed=3",
-      "+test=full +seed=6",
+      "+test=full,full_group +seed=6",
       "+test=errors +seed=7",
-      "+test=latency,enable_stream +seed=8",
+      "+test=latency,enable_stream,enable_advance +seed=8",
       "+test=core_reset,fabric_reset +seed=9",
       "+test=equal_time +seed=11",
-      "+test=enable_late +seed=12",
-      "+test=no_enable +seed=13",
+      "+test=enable_late,enable_time +seed=12",
+      "+test=no_enable,all_disabled +seed=13",
       "+test=late_order,far_data +seed=14",
       "+test=ahb_reset +seed=15"
     ]

@@ -358,3 +358,75 @@ fault of row 24.
      - ``make check-four-state``, which delivers 16 messages after both
        resets and checks every control output for unknowns. Its bad case,
        ``tests/cases/four_state_no_reset.patch``, is rejected.
+
+5. Review of the changes after RTL freeze
+=========================================
+
+The changes of rows 16, 17 and 20 to 24 were reviewed again, from the
+requirements, the specification, the interface and this table. Rows 17, 20,
+21, 22 and 24 held for every case tried, and the tie rule of row 21 was also
+checked against a rotating tie pointer, which it does not hinder. The three
+faults found are rows 25 to 27. Each was written as a directed test, which
+failed on the frozen RTL, and was then fixed in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 25
+     - Channels 0 and 2 have lookahead 1, channel 1 is disabled, and ``D``
+       waits at 49 below the horizon of channel 2. A time advance of channel 2
+       releases a head at 60 into the output register while
+       ``msg_out_ready`` is low, so ``R`` is 60. Enabling channel 1 sets its
+       horizon to 62, but the host sees only ``D`` (51 to 59) and sends the
+       first data of channel 1 at 53. It counts in ``ERR_ORDER`` and leaves
+       after 60.
+     - serious
+     - Fixed. ``ENABLE_TIME`` (0x018 and 0x01C) holds ``max(D, R) + 1`` of
+       the last write that enabled a channel, taken with the first horizon
+       fill and readable from the enable's OKAY. The interface, section 6,
+       states that the first data message of the channel is at or above
+       ``ENABLE_TIME`` plus its lookahead.
+     - ``+test=enable_time``, which stalls the output across the enable,
+       reads the register and sends at the bound and one below. It failed on
+       the frozen RTL, which had no such register.
+   * - 26
+     - Channel 0 (lookahead 1, ``D`` = 100) and channel 1 (data at 5,000 in
+       its heap) are enabled. Software disables channel 1, then channel 0 to
+       change its lookahead. ``D`` holds, but the merge tree's bound becomes
+       the clamp ``D + 2^22``, so 5,000 leaves and ``R`` becomes 5,000. The
+       enable that follows sets the horizon of channel 0 to 5,003, and the
+       host's next data at 103 counts in ``ERR_ORDER`` and leaves after
+       5,000.
+     - serious
+     - Fixed. With no horizon in the minimum, the merge tree's bound is
+       ``D + 1``, so nothing is released while no channel is enabled, and
+       stored messages wait for the next enable or a core reset.
+     - ``+test=all_disabled``, which checks that nothing leaves while every
+       channel is disabled and that data at ``D + 1 + lookahead`` after the
+       enable is legal and leaves first. It failed on the frozen RTL.
+   * - 27
+     - A write enables three channels and takes effect in cycle ``e``. A time
+       advance taken at ``e + 1`` waits in the input register while the
+       fills hold the horizon update from ``e + 1`` to ``e + 3``, and the head
+       it frees is decided at ``h + 10``. With ``k`` channels the decision
+       comes at about ``h + k + 7``, against the nine-cycle bound of the
+       requirements.
+     - minor as reported, a requirement miss
+     - Fixed. A fill takes the horizon update only in a cycle in which the
+       input register is empty, or in the cycle after it was passed over,
+       when ingress takes nothing. A message waits at most one cycle for the
+       fills, within the spare cycle of the bound. Each message taken during
+       the fills lengthens the freeze by one cycle, to at most ``7 + 2k``
+       cycles.
+     - ``+test=enable_advance``, which enables 1, 3 and 8 channels while
+       bursts of one to three time advances arrive from six cycles before to
+       eleven cycles after the hold begins. It checks that the freed head is
+       valid at most 12 cycles after the last advance, or 3 cycles after the
+       hold ends if that is later. It failed on the frozen RTL for three
+       channels (14 cycles).

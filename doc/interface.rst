@@ -85,7 +85,8 @@ For the message input the hub is the source. ``msg_in_ready`` comes from a
 flop, so it never depends on ``msg_in_valid`` in the same cycle. It falls
 whenever the input stage cannot be sure to take the next message. This
 happens for a cycle or two while a group's queue or the write buffer is full,
-and while the horizons of newly enabled channels are written. It stays low
+in every other cycle while a group is full (section 9), and for one cycle at a
+time while the horizons of newly enabled channels are written. It stays low
 while a data message is held for a group without room (section 9). Messages
 are taken in their arrival order, so a time advance behind a held data
 message waits too.
@@ -118,8 +119,8 @@ of late data until its output handshake, ``D`` rises by at most one.
   until the first enable, and it holds while the only enabled channel is
   disabled to change its lookahead.
 * From the core cycle in which a write that enables channels takes effect,
-  for at most ``7 + k`` cycles for ``k`` channels enabled by the write
-  (section 6).
+  for ``7 + k`` cycles for ``k`` channels enabled by the write, and for at
+  most ``7 + 2k`` cycles when messages are taken meanwhile (section 6).
 * In the cycle in which the header of a data message is checked and in the
   two cycles after it, when its time is at most ``D + 3`` in the check cycle.
   This applies to every data message, whatever its class in section 7, and
@@ -167,28 +168,32 @@ does not name read 0 and ignore writes. A write to a read-only register gets
 OKAY and changes nothing. All registers other than ``ID`` live in the core
 domain and take their reset values at a core reset.
 
-===========  ===============  ======  ============  =========================================
-Offset       Name             Access  Reset         Content
-===========  ===============  ======  ============  =========================================
-0x000        ``ID``           RO      0x544D5301    block identifier, answered in the fabric
-                                                    domain
-0x004        ``CONFIG``       RO      24            [5:0] ``CHANNELS``
-0x010        ``DTIME_LO``     RO      0             [31:0] ``D[31:0]``
-0x014        ``DTIME_HI``     RO      0             [15:0] ``D[47:32]``
-0x020 + 4g   ``OCCUPANCYg``   RO      0             [8:0] undelivered data messages of group
-                                                    ``g`` (0 to 3), from admission until
-                                                    their slot is freed
-0x040        ``ERR_KIND``     RC      0             [15:0] messages of kind 2 or 3
-0x044        ``ERR_CHANNEL``  RC      0             [15:0] messages for a channel at or above
-                                                    ``CHANNELS`` or disabled
-0x048        ``ERR_ORDER``    RC      0             [15:0] messages below their channel's
-                                                    horizon, late data excepted
-0x04C        ``ERR_FAR``      RC      0             [15:0] messages at or beyond ``D + 2^22``
-0x050        ``LATE``         RC      0             [15:0] data messages at or below ``D``
-0x080        ``ENABLE0``      RW      0             [31:0] enables of channels 31 to 0
-0x084        ``ENABLE1``      RW      0             [7:0] enables of channels 39 to 32
-0x100 + 4c   ``LOOKAHEADc``   RW      1             [15:0] lookahead of channel ``c``
-===========  ===============  ======  ============  =========================================
+===========  ====================  ======  ============  =========================================
+Offset       Name                  Access  Reset         Content
+===========  ====================  ======  ============  =========================================
+0x000        ``ID``                RO      0x544D5301    block identifier, answered in the fabric
+                                                         domain
+0x004        ``CONFIG``            RO      24            [5:0] ``CHANNELS``
+0x010        ``DTIME_LO``          RO      0             [31:0] ``D[31:0]``
+0x014        ``DTIME_HI``          RO      0             [15:0] ``D[47:32]``
+0x018        ``ENABLE_TIME_LO``    RO      1             [31:0] bits 31:0 of ``max(D, R) + 1``
+                                                         of the last write that enabled a
+                                                         channel (below)
+0x01C        ``ENABLE_TIME_HI``    RO      0             [15:0] bits 47:32 of the same value
+0x020 + 4g   ``OCCUPANCYg``        RO      0             [8:0] undelivered data messages of group
+                                                         ``g`` (0 to 3), from admission until
+                                                         their slot is freed
+0x040        ``ERR_KIND``          RC      0             [15:0] messages of kind 2 or 3
+0x044        ``ERR_CHANNEL``       RC      0             [15:0] messages for a channel at or above
+                                                         ``CHANNELS`` or disabled
+0x048        ``ERR_ORDER``         RC      0             [15:0] messages below their channel's
+                                                         horizon, late data excepted
+0x04C        ``ERR_FAR``           RC      0             [15:0] messages at or beyond ``D + 2^22``
+0x050        ``LATE``              RC      0             [15:0] data messages at or below ``D``
+0x080        ``ENABLE0``           RW      0             [31:0] enables of channels 31 to 0
+0x084        ``ENABLE1``           RW      0             [7:0] enables of channels 39 to 32
+0x100 + 4c   ``LOOKAHEADc``        RW      1             [15:0] lookahead of channel ``c``
+===========  ====================  ======  ============  =========================================
 
 The access types behave as follows.
 
@@ -210,12 +215,24 @@ Enabling channel ``c`` sets its horizon to ``max(D, R) + 1 + LOOKAHEADc``.
 since its last core reset, or 0. A message counts in ``R`` from its release,
 and at most four released messages wait for their output handshake at any
 time. Late data counts with its key (section 7). From the core cycle in which
-the write takes effect, no message is released and ``D`` holds, for at most
-``7 + k`` cycles when the write enables ``k`` channels. The first legal
-message of a newly enabled channel therefore never leaves after a message
-with a later time.
+the write takes effect, no message is released and ``D`` holds, for ``7 + k``
+cycles when the write enables ``k`` channels. Each message taken while the new
+horizons are written adds one cycle, up to ``7 + 2k`` cycles in all. The
+first legal message of a newly enabled channel therefore never leaves after
+a message with a later time.
+
+``R`` is not visible on the ports, so ``ENABLE_TIME`` gives the value
+``max(D, R) + 1`` of the last write that enabled at least one channel. A read
+after the OKAY of that write returns it, and the host must send the first
+data message of each channel that the write enabled at or above
+``ENABLE_TIME + LOOKAHEADc``. A message below that time counts in
+``ERR_ORDER``, or in ``LATE`` for data at or below ``D``. A write that enables
+no channel leaves ``ENABLE_TIME`` unchanged.
+
 Disabling a channel makes its horizon unbounded. Its messages already accepted
-are delivered normally.
+are delivered normally while another channel stays enabled. While no channel
+is enabled, no message is released and ``D`` holds, and stored messages wait
+for the next enable or a core reset.
 
 7. Message checks and errors
 ============================
@@ -333,11 +350,15 @@ leave, so a host that counts them as undelivered stays on the safe side.
 It follows the slot takes and frees of the group one cycle late. It is status
 only, and admission does not depend on it.
 
-A data message for a group that already holds 255 is held at the input, and
-``msg_in_ready`` stays low until that group delivers. A host that breaks the
-rule can stop the block, because the held message can stand in front of the
-time advance that would release its group. A core reset always recovers the
-block.
+While 255 data messages of a group wait in the block and none of them has
+been released, ``msg_in_ready`` is high at most in every other cycle, so other
+messages still enter at half rate. It is high again in the cycle in which the
+first of them rises on ``msg_out_valid``, unless another rule of section 3
+holds it low. A data message for a group that already holds 255 is held at
+the input, and ``msg_in_ready`` stays low until that group delivers. A host
+that breaks the rule can stop the block, because the held message can stand
+in front of the time advance that would release its group. A core reset
+always recovers the block.
 
 10. Latencies
 =============
@@ -348,8 +369,10 @@ table. Cycle ``h`` is the ``core_clk`` edge of the input handshake.
 ==============================================  ======================================
 Event                                           Latency
 ==============================================  ======================================
-time advance to release of a held head          decision at most at cycle ``h + 9``
-time advance to ``msg_out_valid`` of that head  at most at cycle ``h + 12``, with
+time advance to release of a held head          decision at most at cycle ``h + 9``,
+                                                or in the first cycle after the hold
+                                                of an enable if that is later
+time advance to ``msg_out_valid`` of that head  three cycles after the decision, with
                                                 ``msg_out_ready`` high and no older
                                                 eligible message
 merge decision in cycle ``t``                   bank read at ``t + 1``, output register
@@ -358,9 +381,10 @@ merge decision in cycle ``t``                   bank read at ``t + 1``, output r
 ``msg_out_ready`` low to output stalled         output holds at once, up to three
                                                 messages wait in the skid
 step of ``D``                                   at most one per cycle
-enable of ``k`` channels by one write           no release and no step of ``D`` for at
-                                                most 7 + ``k`` cycles from the core
-                                                cycle in which the write takes effect
+enable of ``k`` channels by one write           no release and no step of ``D`` for
+                                                ``7 + k`` cycles from the core cycle in
+                                                which the write takes effect, at most
+                                                ``7 + 2k`` with messages taken meanwhile
 ==============================================  ======================================
 
 In each cycle ``dtime_value`` is below the horizon of each enabled channel
@@ -425,6 +449,12 @@ disables its channel                               accepted and delivered in ord
 enable of a channel while ``D`` steps every cycle  ``D`` may step in the cycle of the write. From
                                                    the next cycle ``D`` holds and no message is
                                                    released (section 6).
+time advance taken while new horizons are written  The time advance updates its horizon first, and
+                                                   the fill waits one cycle. The latency bound of
+                                                   section 10 holds, and the release it allows
+                                                   waits for the end of the enable's hold.
+last enabled channel disabled with messages        They wait for the next enable or a core reset.
+stored                                             Messages already released leave normally.
 message time within two of a check limit while     Either outcome of that check (section 7).
 ``D`` steps
 =================================================  ====================================================

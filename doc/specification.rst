@@ -186,7 +186,10 @@ input until that group delivers. Time-advance messages need no node and are
 never held for room.
 
 The host must therefore keep at most 255 undelivered data messages in each
-group. The register ``OCCUPANCYg`` shows the group's count. A host that
+group. The register ``OCCUPANCYg`` shows the group's count. The free map of a
+bank has 256 slots for the 255 nodes, so a slot is still prefetched while a
+popped message waits for its bank read, and a pop frees room in a full group
+at once (Tutuila-TMS interface, section 9). A host that
 breaks the rule can stop the block, because the held message can stand in
 front of the time advance that would release its group. A core reset always
 recovers the block.
@@ -342,11 +345,22 @@ delivered. The step costs one 48-bit compare against each registered minimum
 and one increment, which fits one cycle. With no channel enabled ``D`` holds.
 After a core reset it therefore stays 0 until the first enable, and it also
 holds while the only enabled channel is disabled to change its lookahead.
+The merge tree then compares against ``D + 1`` in place of the clamped
+``Hmin``, which every stored key reaches, so nothing is released either.
+Stored messages wait for the next enable or a core reset, and ``R`` stays
+where it was, so a channel enabled again starts at ``D + 1 + lookahead``
+unless a message had already left above ``D``.
 
 A time-advance message reaches the registered ``Hmin`` at most nine cycles
 after its input handshake. Its path runs through the input register, the
 lookahead add, the horizon array write, the three stages of the minimum and
-the ``Hmin`` register, and the bound leaves a spare cycle.
+the ``Hmin`` register, and the bound leaves a spare cycle. The horizons that
+an enable fills share the update path with messages, so a fill takes it only
+in a cycle in which the input register is empty, or in the cycle after one
+in which it was passed over. Ingress takes nothing in that second case, so a
+message waits at most one cycle for the fills and uses the spare cycle. The
+bound therefore holds during the fills too, although the freeze below may
+still delay the decision that uses the new ``Hmin``.
 
 A channel's lookahead and enable may change only while the channel is
 disabled. The core keeps ``R``, the largest 48-bit time that the merge tree has
@@ -359,9 +373,17 @@ before this freeze has a time of at most ``R``, and each one sent after it is
 below the new horizon. The first legal message of the channel therefore never
 leaves after a message with a later time that was released before it.
 
+``D`` and ``R`` do not change from the cycle in which the enable takes effect
+until its last fill, so every fill of one write starts from the same value
+``max(D, R) + 1``. The horizon unit keeps that value in ``ENABLE_TIME``, which
+a core reset sets to 1. The host reads it after the enable's OKAY and sends
+the channel's first data message at or above ``ENABLE_TIME + lookahead[c]``,
+because it cannot see ``R`` on ``dtime_value``.
+
 The following table gives the cycles of the freeze for ``k`` channels enabled
-by one write that takes effect in cycle ``e``. Their horizons are filled one
-per cycle.
+by one write that takes effect in cycle ``e``, with no message taken during
+the fills, so that the horizons are filled one per cycle. Each message taken
+while fills are waiting adds one cycle, up to ``k`` cycles in all.
 
 =================  =========================================================
 Cycle              Event
@@ -449,7 +471,8 @@ delays a buffered write by one cycle. No bank is read in two cycles running,
 because a heap pops at most every second cycle, so the delayed write goes in
 the next cycle and ``msg_in_ready`` stays high. The testbench measures this
 case as well (``+test=equal_time``). An enable of ``k`` channels stops the
-merge decisions for at most ``7 + k`` cycles.
+merge decisions for ``7 + k`` cycles, and for at most ``7 + 2k`` while
+messages arrive during the fills.
 
 Other group orders fall between these limits. When one group supplies two
 consecutive oldest messages, the second must wait one cycle for the heap. With
@@ -809,7 +832,9 @@ The models leave out the following, which the testbench covers instead.
   race of an enable with a time advance, the merge tree's extra register of
   ``Hmin``, the output register with its skid of three and credit count,
   three stages of ``P`` and ``Q``, the 24-bit serial compare and its window,
-  dropped messages and data counted in ``ERR_ORDER``, disabling a channel,
+  the horizon fills of an enable and their share of the update path,
+  dropped messages and data counted in ``ERR_ORDER``, disabling a channel
+  (with the bound of ``D + 1`` while none is enabled),
   lookahead writes, both resets, AHB timing, the insert hold and the ECO
   rotation. The heap is a sorted list there.
 * Heap model: more than 9 entries on four levels, more than two operations in

@@ -83,6 +83,7 @@ module tms #(
   logic [CHANNELS-1:0]                     chan_enable;
   logic [CHANNELS-1:0][LOOKAHEAD_BITS-1:0] lookahead;
   logic [GROUPS-1:0][COUNT_BITS-1:0]       occupancy;
+  logic [TIME_BITS-1:0]                    enable_time;
   logic                                    count_kind;
   logic                                    count_channel;
   logic                                    count_order;
@@ -131,6 +132,7 @@ module tms #(
     .chan_enable   (chan_enable),
     .lookahead     (lookahead),
     .dtime         (dtime_value),
+    .enable_time   (enable_time),
     .occupancy     (occupancy),
     .count_kind    (count_kind),
     .count_channel (count_channel),
@@ -147,6 +149,7 @@ module tms #(
   logic [TIME_BITS-1:0]               far_limit;
   logic                               enable_block;
   logic                               enable_block_next;
+  logic                               input_busy;
   logic                               update_valid;
   logic [TIME_BITS-1:0]               header_time;
   logic [CHANNEL_BITS-1:0]            header_channel;
@@ -189,6 +192,7 @@ module tms #(
     .far_limit         (far_limit),
     .enable_block      (enable_block),
     .enable_block_next (enable_block_next),
+    .input_busy        (input_busy),
     .update_valid      (update_valid),
     .header_time       (header_time),
     .header_channel    (header_channel),
@@ -354,6 +358,7 @@ module tms #(
     .dtime_next        (dtime_next),
     .far_limit         (far_limit),
     .latest_sent       (latest_sent),
+    .input_busy        (input_busy),
     .update_valid      (update_valid),
     .header_time       (header_time),
     .header_channel    (header_channel),
@@ -367,6 +372,7 @@ module tms #(
     .hmin_valid        (hmin_valid),
     .hmin              (hmin),
     .hmin_key          (hmin_key),
+    .enable_time       (enable_time),
     .count_order       (count_order)
   );
 

@@ -98,7 +98,7 @@ module tms_ahb_slave #(
   always_comb begin
     casez (address_word)
       10'b00_0000_000?:  address_mapped = 1'b1;
-      10'b00_0000_010?:  address_mapped = 1'b1;
+      10'b00_0000_01??:  address_mapped = 1'b1;
       10'b00_0000_10??:  address_mapped = 1'b1;
       10'b00_0001_00??:  address_mapped = 1'b1;
       10'b00_0001_0100:  address_mapped = 1'b1;

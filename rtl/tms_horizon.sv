@@ -18,6 +18,7 @@ module tms_horizon
   input  logic [TIME_BITS-1:0]                    latest_sent,
 
   // accepted message leaving the input register
+  input  logic                                    input_busy,
   input  logic                                    update_valid,
   input  logic [TIME_BITS-1:0]                    header_time,
   input  logic [CHANNEL_BITS-1:0]                 header_channel,
@@ -36,6 +37,7 @@ module tms_horizon
   output logic [TIME_BITS-1:0]                    hmin,
   output logic [KEY_BITS-1:0]                     hmin_key,
 
+  output logic [TIME_BITS-1:0]                    enable_time,
   output logic                                    count_order
 );
 
@@ -61,27 +63,41 @@ module tms_horizon
   endfunction
 
   // =========================================================================
-  // Enable fill, one channel per cycle
+  // Enable fill, one channel at a time
   // =========================================================================
-  // A newly enabled channel enters the update pipeline as a fill in a cycle
-  // in which ingress takes no message, and its row is written with
-  // max(D, R) + 1 + lookahead unless a message has written it first.
+  // A newly enabled channel enters the update pipeline as a fill, and its
+  // row is written with max(D, R) + 1 + lookahead unless a message has
+  // written it first. A fill goes in a cycle in which the input register is
+  // empty. One that was passed over goes in the next cycle and ingress takes
+  // nothing then, so a message waits at most one cycle for the fills and a
+  // time advance keeps its latency. The freeze covers the longer fill.
   logic [CHANNELS-1:0] waiting;
   logic [CHANNELS-1:0] filling;
   logic [CHANNELS-1:0] pick;
+  logic                pick_valid;
+  logic                pick_load;
+  logic                fill;
 
   assign waiting           = chan_enable & ~row_enabled & ~filling;
-  assign enable_block_next = |waiting;
+  assign fill              = pick_valid & (~input_busy | enable_block);
+  assign pick_load         = ~pick_valid | fill;
+  assign enable_block_next = pick_valid & ~fill;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pick         <= '0;
+      pick_valid   <= 1'b0;
       enable_block <= 1'b0;
       filling      <= '0;
     end else begin
-      pick         <= lowest(waiting);
-      enable_block <= |waiting;
-      filling      <= (filling | lowest(waiting)) & chan_enable & ~row_enabled;
+      enable_block <= enable_block_next;
+      if (pick_load) begin
+        pick       <= lowest(waiting);
+        pick_valid <= |waiting;
+        filling    <= (filling | lowest(waiting)) & chan_enable & ~row_enabled;
+      end else begin
+        filling    <= filling & chan_enable & ~row_enabled;
+      end
     end
   end
 
@@ -104,8 +120,8 @@ module tms_horizon
       header_select[c] = header_channel == CHANNEL_BITS'(c);
   end
 
-  // Ingress takes nothing while enable_block is high
-  assign next_select = enable_block ? pick : header_select;
+  // A fill never meets an update, because ingress takes nothing in a fill cycle
+  assign next_select = fill ? pick : header_select;
 
   always_comb begin
     next_lookahead = '0;
@@ -118,12 +134,12 @@ module tms_horizon
     if (rst)
       arrival_valid <= 1'b0;
     else
-      arrival_valid <= update_valid | enable_block;
+      arrival_valid <= update_valid | fill;
   end
 
   always_ff @(posedge clk) begin
-    if (update_valid | enable_block) begin
-      arrival_fill      <= enable_block;
+    if (update_valid | fill) begin
+      arrival_fill      <= fill;
       arrival_select    <= next_select;
       arrival_time      <= header_time;
       arrival_advance   <= header_advance;
@@ -158,6 +174,15 @@ module tms_horizon
   assign fresh_base = sent_ahead ? latest_sent : dtime_next;
   assign fresh_sum  = {fresh_base, 1'b1} + {TIME_BITS'(arrival_lookahead), sent_ahead};
   assign fresh      = fresh_sum[TIME_BITS:1];
+
+  // D and R hold from the enable until its fills are done, so every fill of
+  // one write stores the same start time for the host to read
+  always_ff @(posedge clk) begin
+    if (rst)
+      enable_time <= TIME_BITS'(1);
+    else if (arrival_valid & arrival_fill)
+      enable_time <= fresh_base + TIME_BITS'(sent_ahead);
+  end
 
   logic                 lookup_valid;
   logic                 lookup_fill;
@@ -357,10 +382,12 @@ module tms_horizon
   // Clamped key for the release decision
   // =========================================================================
   // Every live key lies below D + 2^22, so a horizon at or past that bound
-  // is cut to it and the merge compares 24 bits in serial order.
+  // is cut to it and the merge compares 24 bits in serial order. With no
+  // channel enabled the bound is D + 1, which every stored key reaches, so
+  // nothing leaves until the next enable.
   always_ff @(posedge clk) begin
     if (~hmin_valid | (hmin >= far_limit))
-      hmin_key <= far_limit[KEY_BITS-1:0];
+      hmin_key <= hmin_valid ? far_limit[KEY_BITS-1:0] : dtime_next[KEY_BITS-1:0];
     else
       hmin_key <= hmin[KEY_BITS-1:0];
   end

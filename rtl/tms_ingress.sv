@@ -26,6 +26,7 @@ module tms_ingress
   // horizon update
   input  logic                                enable_block,
   input  logic                                enable_block_next,
+  output logic                                input_busy,
   output logic                                update_valid,
   output logic [TIME_BITS-1:0]                header_time,
   output logic [CHANNEL_BITS-1:0]             header_channel,
@@ -338,6 +339,7 @@ module tms_ingress
   // =========================================================================
   // Horizon update and pending time of the input register
   // =========================================================================
+  assign input_busy     = in_valid;
   assign update_valid   = take & accepted;
   assign header_time    = in_time;
   assign header_channel = in_channel;

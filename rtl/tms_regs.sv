@@ -23,6 +23,7 @@ module tms_regs #(
 
   // status
   input  logic [47:0]               dtime,
+  input  logic [47:0]               enable_time,
   input  logic [3:0][8:0]           occupancy,
   input  logic                      count_kind,
   input  logic                      count_channel,
@@ -144,6 +145,8 @@ module tms_regs #(
       10'b00_0000_0001:  status_read = 32'(CHANNELS);
       10'b00_0000_0100:  status_read = dtime[31:0];
       10'b00_0000_0101:  status_read = {16'd0, dtime[47:32]};
+      10'b00_0000_0110:  status_read = enable_time[31:0];
+      10'b00_0000_0111:  status_read = {16'd0, enable_time[47:32]};
       10'b00_0000_10??:  status_read = {23'd0, occupancy[cross_word[1:0]]};
       10'b00_0001_00??:  status_read = {16'd0, counter[cross_word[1:0]]};
       10'b00_0001_0100:  status_read = {16'd0, counter[4]};

@@ -89,6 +89,8 @@ package tms_model_pkg;
     longint  sent_low;
     longint  write_dtime;
     longint  write_sent;
+    longint  start_low;
+    longint  start_high;
     bit      write_enables;
     int      writes_open;
     int      delivered;
@@ -124,6 +126,8 @@ package tms_model_pkg;
       write_sent    = 0;
       write_enables = 0;
       delivered     = 0;
+      start_low     = 1;
+      start_high    = 1;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -138,8 +142,11 @@ package tms_model_pkg;
     endfunction
 
     // Each enable starts an epoch, because it may lower Hmin. A message may
-    // leave below the highest Hmin of any epoch since it was accepted.
+    // leave below the highest Hmin of any epoch since it was accepted. With
+    // no channel enabled the bound is D + 1, which frees nothing.
     function void note_hmin();
+      if (hmin() >= UNBOUNDED)
+        return;
       epoch_high[epoch_high.size() - 1] = larger(epoch_high[epoch_high.size() - 1], hmin());
     endfunction
 
@@ -214,8 +221,10 @@ package tms_model_pkg;
       if (channel >= channels || enabled[channel])
         return;
       enabled[channel]     = 1;
-      horizon_low[channel] = larger(write_dtime, write_sent) + 1 + lookahead[channel];
-      horizon[channel]     = larger(dtime, sent_high()) + 1 + lookahead[channel];
+      start_low            = larger(write_dtime, write_sent) + 1;
+      start_high           = larger(dtime, sent_high()) + 1;
+      horizon_low[channel] = start_low + lookahead[channel];
+      horizon[channel]     = start_high + lookahead[channel];
       write_enables        = 1;
     endfunction
 
@@ -226,6 +235,16 @@ package tms_model_pkg;
         return;
       enabled[channel] = 0;
       note_hmin();
+    endfunction
+
+    // ENABLE_TIME holds max(D, R) + 1 of the last write that enabled a
+    // channel, and the new horizons follow from it
+    function string take_start(longint value);
+      if (value < start_low || value > start_high)
+        return $sformatf("ENABLE_TIME reads %0d, expected %0d to %0d", value, start_low, start_high);
+      start_low  = value;
+      start_high = value;
+      return "";
     endfunction
 
     // Once the bench has measured a new horizon it states it exactly

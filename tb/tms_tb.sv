@@ -14,6 +14,8 @@ module tms_tb;
   localparam logic [11:0] REG_CONFIG      = 12'h004;
   localparam logic [11:0] REG_DTIME_LO    = 12'h010;
   localparam logic [11:0] REG_DTIME_HI    = 12'h014;
+  localparam logic [11:0] REG_ENABLE_TIME_LO = 12'h018;
+  localparam logic [11:0] REG_ENABLE_TIME_HI = 12'h01C;
   localparam logic [11:0] REG_OCCUPANCY   = 12'h020;
   localparam logic [11:0] REG_ERR_KIND    = 12'h040;
   localparam logic [11:0] REG_ERR_CHANNEL = 12'h044;
@@ -48,6 +50,10 @@ module tms_tb;
   localparam int          STREAM_LOOKAHEAD = 400;
   localparam int          FAR_ROUNDS       = 24;
   localparam int          FAR_LEAD         = 20000;
+  localparam int          NEWCOMER_LOOKAHEAD = 3000;
+  localparam int          AROUND_ROUNDS    = 18;
+  localparam int          FREEZE_TO_VALID  = 3;
+  localparam int          LIMIT_MESSAGES   = 1200;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_LOW    = 1;
@@ -838,6 +844,19 @@ module tms_tb;
         model.enable_channel(c, dtime_end);
     model.write_end();
     enable_writing = 1'b0;
+  endtask
+
+  // Start time of the last enable, checked against the model and pinned in it
+  task automatic read_start(output longint start, input string where);
+    logic [31:0] low;
+    logic [31:0] high;
+    string       problem;
+    reg_read(REG_ENABLE_TIME_LO, low);
+    reg_read(REG_ENABLE_TIME_HI, high);
+    start   = {high[15:0], low};
+    problem = model.take_start(start);
+    if (problem != "")
+      fail({where, ": ", problem});
   endtask
 
   // Lookahead of every channel in the mask, written while all are disabled, then enable
@@ -2201,6 +2220,8 @@ module tms_tb;
     wait_core_ready();
     wait_cycles(300);
     reg_expect(REG_DTIME_LO, 32'd0, "DTIME_LO after core reset");
+    reg_expect(REG_ENABLE_TIME_LO, 32'd1, "ENABLE_TIME_LO after core reset");
+    reg_expect(REG_ENABLE_TIME_HI, 32'd0, "ENABLE_TIME_HI after core reset");
     set_lookahead(only, 7);
     set_enables(64'd1 << only);
     check_settled_dtime("enable after core reset", 1'b0);
@@ -2410,6 +2431,334 @@ module tms_tb;
     flush("far data");
     check_counters("far data");
     check_occupancy("far data");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // First legal time of a new channel
+  // --------------------------------------------------------------------------
+  // A head released into the stalled output lifts R above D, so the new
+  // horizon lies past anything dtime_value has shown. The host reads it from
+  // ENABLE_TIME: data at ENABLE_TIME + LOOKAHEAD is legal and one below it
+  // counts in ERR_ORDER.
+  task automatic test_enable_time();
+    int        carrier;
+    int        newcomer;
+    int        limiter;
+    int        look;
+    int        waited;
+    longint    base;
+    longint    start;
+    bit [63:0] mask;
+    logic [255:0] carried;
+
+    carrier  = 0;
+    newcomer = 1;
+    limiter  = 2;
+    mask     = (64'd1 << carrier) | (64'd1 << limiter);
+    for (int round = 0; round < 4; round++) begin
+      configure(mask, 1);
+      look = 1 + 3 * round;
+      set_lookahead(newcomer, look);
+      ready_mode = (round % 2 == 0) ? READY_LOW : READY_ALWAYS;
+      base = horizon_top() + 10;
+      advance(carrier, base);
+      advance(limiter, base);
+      check_settled_dtime("enable time", 1'b1);
+      carried = make_message(base + 10, carrier, 0);
+      send(carried);
+      advance(limiter, base + 1000);
+      waited = 0;
+      while (waited < 100 && !(msg_out_valid && msg_out_data === carried)) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (waited >= 100)
+        fail("enable time: head not sent after its release");
+      wait_cycles(1);
+      if (round % 2 == 1)
+        wait_drained(100, "enable time");
+
+      set_enables(mask | (64'd1 << newcomer));
+      read_start(start, "enable time");
+      if (start != base + 11)
+        fail($sformatf("enable time: ENABLE_TIME reads %0d with %0d sent, expected %0d", start, base + 10, base + 11));
+      model.pin_horizon(newcomer, start + look);
+      // data below the bound would raise the horizon past it unless LOOKAHEAD is 1
+      if (look == 1)
+        send_expect(start + look - 1, newcomer, 0, OUTCOME_ORDER_DATA);
+      else
+        send_expect(start + look - 1, newcomer, 1, OUTCOME_ORDER_ADVANCE);
+      send_expect(start + look, newcomer, 0, OUTCOME_DATA);
+      ready_mode = READY_ALWAYS;
+      flush("enable time");
+      check_counters("enable time");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Every channel disabled with a message stored
+  // --------------------------------------------------------------------------
+  // Nothing may leave while no channel is enabled, so that the channel
+  // enabled next starts at D + 1 + LOOKAHEAD and its data there is legal.
+  task automatic test_all_disabled();
+    int     first;
+    int     second;
+    longint base;
+    longint start;
+
+    first  = 0;
+    second = 1;
+    for (int round = 0; round < 2; round++) begin
+      configure((64'd1 << first) | (64'd1 << second), 1);
+      ready_mode = READY_ALWAYS;
+      base = horizon_top() + 10;
+      advance(first, base);
+      send_expect(base + 4000, second, 0, OUTCOME_DATA);
+      check_settled_dtime("all disabled", 1'b1);
+
+      if (round == 0)
+        set_enables(64'd1 << first);
+      set_enables('0);
+      repeat (200) begin
+        @(negedge core_clk);
+        if (msg_out_valid)
+          fail("all disabled: message released while no channel is enabled");
+      end
+
+      set_lookahead(first, 2 + round);
+      set_enables(64'd1 << first);
+      read_start(start, "all disabled");
+      if (start != base + 1)
+        fail($sformatf("all disabled: ENABLE_TIME reads %0d, expected %0d", start, base + 1));
+      model.pin_horizon(first, start + 2 + round);
+      send_expect(base + 3 + round, first, 0, OUTCOME_DATA);
+
+      // the last round takes the horizon past the clamp at D + 2^22
+      if (round == 0) begin
+        advance(first, base + 4001);
+        flush("all disabled");
+      end else begin
+        advance(first, longint'(dtime_value) + FAR_DISTANCE - 1);
+        wait_drained(200, "all disabled");
+      end
+      check_counters("all disabled");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Time advances around an enable
+  // --------------------------------------------------------------------------
+  // A limiter holds one head back while D steps every cycle. A burst of time
+  // advances of the limiter, the last of which frees the head, meets a write
+  // that enables 1, 3 or 8 channels at a different place in each round. The
+  // head must be decided within the time-advance bound, or in the first
+  // cycle after the hold of the enable if that ends later.
+  task automatic test_enable_advance();
+    int        limiter;
+    int        held;
+    int        count;
+    int        burst;
+    int        offset;
+    int        hold_length;
+    int        worst_hold [3];
+    int        worst_late;
+    longint    base;
+    longint    previous;
+    longint    hold_start;
+    longint    resume;
+    longint    handshake;
+    longint    rise;
+    longint    allowed;
+    bit        seen;
+    bit        advance_done;
+    bit        enable_done;
+    bit [63:0] running;
+    bit [63:0] enabling;
+    logic [255:0] head;
+
+    limiter    = 1;
+    held       = 2;
+    running    = (64'd1 << limiter) | (64'd1 << held);
+    worst_late = -100;
+    configure(running, 1);
+    ready_mode = READY_ALWAYS;
+    for (int c = 0; c < channels; c++)
+      if (!running[c])
+        set_lookahead(c, NEWCOMER_LOOKAHEAD);
+
+    for (int size = 0; size < 3; size++) begin
+      count = (size == 0) ? 1 : (size == 1) ? 3 : 8;
+      worst_hold[size] = 0;
+      enabling = '0;
+      for (int k = 0; k < count; k++)
+        enabling[4 + k] = 1'b1;
+
+      for (int round = 0; round < AROUND_ROUNDS; round++) begin
+        // the last advance comes one cycle later in each round
+        burst  = 1 + round % 3;
+        offset = 4 + round - round % 3;
+        set_enables(running);
+        base = horizon_top() + 10;
+        head = make_message(base + 500, held, 0);
+        send(head);
+        advance(limiter, base + 400);
+
+        // D steps every cycle from here on
+        wait_cycles(8);
+        previous = longint'(dtime_value);
+        wait_cycles(8);
+        if (longint'(dtime_value) != previous + 8)
+          fail($sformatf("enable advance: design time moved %0d in 8 cycles before the enable", longint'(dtime_value) - previous));
+
+        advance_done = 1'b0;
+        enable_done  = 1'b0;
+        fork
+          begin
+            set_enables(running | enabling);
+            enable_done = 1'b1;
+          end
+          begin
+            wait_cycles(offset);
+            for (int b = 1; b < burst; b++)
+              send_expect(base + 400 + b, limiter, 1, OUTCOME_ADVANCE);
+            send_expect(base + 600, limiter, 1, OUTCOME_ADVANCE);
+            advance_done = 1'b1;
+          end
+        join_none
+
+        // hold of the enable, and the release of the head
+        hold_start = 0;
+        resume     = 0;
+        rise       = 0;
+        handshake  = 0;
+        seen       = 1'b0;
+        previous   = longint'(dtime_value);
+        while (!(enable_done && advance_done && resume != 0 && seen)) begin
+          @(negedge core_clk);
+          if (advance_done && handshake == 0)
+            handshake = last_in_cycle;
+          if (hold_start == 0 && longint'(dtime_value) == previous)
+            hold_start = cycle;
+          else if (hold_start != 0 && resume == 0 && longint'(dtime_value) != previous)
+            resume = cycle;
+          previous = longint'(dtime_value);
+          if (msg_out_valid && msg_out_data === head && !seen) begin
+            seen = 1'b1;
+            @(negedge core_clk);
+            rise = last_out_rise;
+          end
+          if (cycle > hold_start + 400 && hold_start != 0)
+            fail("enable advance: hold or release never ended");
+        end
+
+        hold_length = int'(resume - hold_start);
+        if (hold_length > worst_hold[size])
+          worst_hold[size] = hold_length;
+        if (hold_length > 7 + 2 * count)
+          fail($sformatf("enable advance: design time held %0d cycles after enabling %0d channels", hold_length, count));
+        allowed = handshake + ADVANCE_LATENCY;
+        if (resume + FREEZE_TO_VALID > allowed)
+          allowed = resume + FREEZE_TO_VALID;
+        if (rise - allowed > worst_late)
+          worst_late = int'(rise - allowed);
+        if (trace)
+          $display("trace enable of %0d, burst %0d: handshake %0d, hold %0d to %0d, head valid at %0d, allowed %0d",
+                   count, burst, handshake - hold_start, hold_start, resume, rise, allowed);
+        if (rise > allowed)
+          fail($sformatf("enable advance: head valid %0d cycles after the time advance, %0d after the hold of an enable of %0d channels",
+                         rise - handshake, rise - resume, count));
+        wait_drained(200, "enable advance");
+      end
+    end
+    $display("enable advance: longest holds %0d %0d %0d for 1, 3 and 8 channels, head valid %0d cycles inside its bound",
+             worst_hold[0], worst_hold[1], worst_hold[2], -worst_late);
+    check_counters("enable advance");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // One group at its limit
+  // --------------------------------------------------------------------------
+  // Group 2 holds 253 future entries of one channel. Data of another channel
+  // of the group is released as soon as it arrives, and is sent whenever the
+  // group has fewer than 255 undelivered, so the group reaches its limit
+  // again and again. Time advances of a channel of group 1 fill the other
+  // cycles of the input. While all 255 wait in the block the input takes
+  // at most every other cycle, and from the cycle in which one of them is
+  // offered on msg_out it takes every cycle again.
+  task automatic test_full_group();
+    int     group;
+    int     store;
+    int     streamer;
+    int     pacer;
+    int     stalls;
+    int     at_limit;
+    int     resumes;
+    int     late_resumes;
+    bit     stream_done;
+    bit     out_before;
+    longint base;
+    longint stream_time;
+    longint advance_time;
+
+    group    = 2;
+    store    = 2;
+    streamer = 6;
+    pacer    = 1;
+    configure((64'd1 << pacer) | (64'd1 << store) | (64'd1 << streamer), 1);
+    ready_mode = READY_ALWAYS;
+    base = horizon_top() + 10;
+    advance(pacer, base + 10000);
+    for (int n = 0; n < GROUP_LIMIT - 2; n++)
+      send_expect(base + 5000 + n, store, 0, OUTCOME_DATA);
+    wait_cycles(40);
+    check_occupancy("group at its limit");
+
+    stream_done  = 1'b0;
+    resumes      = 0;
+    late_resumes = 0;
+    fork
+      begin
+        out_before = msg_out_valid;
+        while (!stream_done) begin
+          @(negedge core_clk);
+          if (msg_out_valid && !out_before && msg_in_valid) begin
+            resumes++;
+            if (!msg_in_ready)
+              late_resumes++;
+          end
+          out_before = msg_out_valid;
+        end
+      end
+    join_none
+
+    stream_time  = base + 100;
+    advance_time = base + 10001;
+    stalls       = 0;
+    at_limit     = 0;
+    for (int n = 0; n < LIMIT_MESSAGES; n++) begin
+      if (model.outstanding[group] < GROUP_LIMIT) begin
+        send_expect(stream_time, streamer, 0, OUTCOME_DATA);
+        stream_time++;
+      end else begin
+        send_expect(advance_time, pacer, 1, OUTCOME_ADVANCE);
+        advance_time++;
+        at_limit++;
+      end
+      stalls += send_wait;
+    end
+    stream_done = 1'b1;
+    $display("group at its limit: %0d messages, %0d sent at the limit, %0d cycles with msg_in_ready low, %0d of %0d releases found it low",
+             LIMIT_MESSAGES, at_limit, stalls, late_resumes, resumes);
+    if (at_limit < LIMIT_MESSAGES / 4)
+      fail($sformatf("bench set-up: group at its limit for only %0d of %0d messages", at_limit, LIMIT_MESSAGES));
+    if (late_resumes != 0)
+      fail($sformatf("group at its limit: msg_in_ready low in %0d of %0d cycles in which msg_out_valid rose", late_resumes, resumes));
+
+    advance(pacer, base + 5300);
+    advance(streamer, base + 5300);
+    flush("group at its limit");
+    check_counters("group at its limit");
+    check_occupancy("group at its limit");
   endtask
 
   // --------------------------------------------------------------------------
@@ -2642,6 +2991,10 @@ module tms_tb;
       "ahb_reset":     fork test_ahb_reset(); join
       "enable_stream": fork test_enable_stream(); join
       "far_data":      fork test_far_data(); join
+      "enable_time":   fork test_enable_time(); join
+      "all_disabled":  fork test_all_disabled(); join
+      "enable_advance": fork test_enable_advance(); join
+      "full_group":    fork test_full_group(); join
       default:         fail({"unknown test ", name});
     endcase
   endtask

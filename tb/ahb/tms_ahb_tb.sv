@@ -13,7 +13,7 @@ module tms_ahb_tb #(
   localparam int          RESET_WAITS = 4;
   localparam int          RESET_EDGES = 3;
 
-  localparam bit [11:0] UNMAPPED [12] = '{12'h008, 12'h00C, 12'h018, 12'h030, 12'h054, 12'h07C, 12'h088,
+  localparam bit [11:0] UNMAPPED [12] = '{12'h008, 12'h00C, 12'h03C, 12'h030, 12'h054, 12'h07C, 12'h088,
                                           12'h0FC, 12'(12'h100 + 4 * CHANNELS), 12'h1FC, 12'h200, 12'hFFC};
 
   typedef enum int {
@@ -131,6 +131,7 @@ module tms_ahb_tb #(
   logic [CHANNELS-1:0]       chan_enable;
   logic [CHANNELS-1:0][15:0] lookahead;
   logic [47:0]               dtime = 48'h00AB_FFFF_FE00;
+  logic [47:0]               enable_time = 48'h0012_3456_789A;
   logic [3:0][8:0]           occupancy;
   logic [4:0]                count_pulse = 5'd0;
 
@@ -176,6 +177,7 @@ module tms_ahb_tb #(
     .chan_enable   (chan_enable),
     .lookahead     (lookahead),
     .dtime         (dtime),
+    .enable_time   (enable_time),
     .occupancy     (occupancy),
     .count_kind    (count_pulse[0]),
     .count_channel (count_pulse[1]),
@@ -210,7 +212,7 @@ module tms_ahb_tb #(
       if (size != 3'd2 || addr[1:0] != 2'b00) begin
         return 1'b0;
       end
-      return word == 0 || word == 1 || word == 4 || word == 5 || (word >= 8 && word <= 11) || (word >= 16 && word <= 20)
+      return word == 0 || word == 1 || (word >= 4 && word <= 7) || (word >= 8 && word <= 11) || (word >= 16 && word <= 20)
           || word == 32 || word == 33 || (word >= 64 && word < 64 + CHANNELS);
     endfunction
 
@@ -248,6 +250,10 @@ module tms_ahb_tb #(
         t.check = CHECK_DTIME_LO;
       end else if (word == 5) begin
         t.check = CHECK_DTIME_HI;
+      end else if (word == 6) begin
+        t.expect_data = enable_time[31:0];
+      end else if (word == 7) begin
+        t.expect_data = {16'd0, enable_time[47:32]};
       end else if (word >= 8 && word <= 11) begin
         t.expect_data = {23'd0, occupancy[word - 8]};
       end else if (word >= 16 && word <= 20) begin
