@@ -21,9 +21,9 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $mesh_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset 1.0
 
 # The default via arrays break the deck's cut spacing on V6 and V8, so their
 # cut pitches are set by hand. M6 and M8 run alike, so M7 straps join them.
@@ -37,13 +37,41 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 # Macro grids
 # ----------------------------------------------------------------------------
-# Every macro gets its own M5 straps over its M4 supply rails, tied into the
-# M6 straps of the core grid above it.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_names \
-    -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 1.0
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+# Masters of the macros whose instance names match a floorplan pattern
+proc macro_masters {pattern} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] && [regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+            lappend masters [$master getName]
+        }
+    }
+    if {![llength $masters]} {
+        error "grid: no macro matches $pattern"
+    }
+    return [lsort -unique $masters]
+}
+
+# Payload macros get M5 straps over their M4 supply rails, tied into the M6
+# straps of the core grid above them.
+define_pdn_grid -name payload -voltage_domains CORE -macro \
+    -cells [macro_masters $payload_pattern] -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid payload -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 1.0
+add_pdn_connect -grid payload -layers {M4 M5}
+add_pdn_connect -grid payload -layers {M5 M6}
+
+# Heap macros draw most of the block's current in a narrow strip on the south
+# edge, half a bump pitch from the nearest bump of each rail. Their own M5 to
+# M7 straps take it from their M4 rails straight up to the core M8 straps.
+define_pdn_grid -name heap -voltage_domains CORE -macro \
+    -cells [macro_masters $heap_pattern] -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid heap -layer M5 -width $heap_m5_width -spacing $heap_m5_spacing -pitch $heap_pitch -offset 0.3
+add_pdn_stripe -grid heap -layer M6 -width $heap_m6_width -spacing $heap_m6_spacing -pitch $heap_pitch -offset 0.3
+add_pdn_stripe -grid heap -layer M7 -width $m7_width -spacing $m7_spacing -pitch $heap_m7_pitch -offset 0.5
+add_pdn_connect -grid heap -layers {M4 M5}
+add_pdn_connect -grid heap -layers {M5 M6}
+add_pdn_connect -grid heap -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid heap -layers {M7 M8}
 
 pdngen
 

@@ -26,10 +26,11 @@ set tech  [ord::get_db_tech]
 set dbu   [$tech getDbUnitsPerMicron]
 
 # The platform leaves M8 and M9 without resistance, and psm stops on them
-# (PSM-0021). These are the extraction rules' values.
+# (PSM-0021). Sign-off takes 0.401 ohm a square on M7 to M9, which is this
+# figure at their 40 nm minimum width.
 source $platform/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+set_layer_rc -layer M8 -resistance 1.0e-2
+set_layer_rc -layer M9 -resistance 1.0e-2
 
 # Nominal supply of the typical corner
 set supply 0.7
@@ -39,11 +40,15 @@ set_pdnsim_net_voltage -net VSS -voltage 0
 # ----------------------------------------------------------------------------
 # Macro power
 # ----------------------------------------------------------------------------
+# Each macro carries the stated figure on top of its Liberty power on the
+# workload, as sign-off counts it. The Liberty part is that of the routed
+# design in sign-off run s1 (typical corner, func workload). In mW:
+#                        stated  Liberty
 set macro_power {
-    fakeram_256x128     3.5e-3
-    fakeregfile_32x46   1.0e-3
-    fakeregfile_64x64   1.0e-3
-    fakeregfile_128x64  1.0e-3
+    fakeram_256x128     {3.5     2.35}
+    fakeregfile_32x46   {1.0     4.47}
+    fakeregfile_64x64   {1.0     4.45}
+    fakeregfile_128x64  {1.0     4.45}
 }
 
 # Powered instances must have no Liberty view
@@ -59,7 +64,8 @@ set total(macros) 0.0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![dict exists $macro_power $master]} continue
-    set power [dict get $macro_power $master]
+    lassign [dict get $macro_power $master] stated liberty
+    set power [expr {($stated + $liberty) * 1e-3}]
     set_pdnsim_inst_power -inst [$inst getName] -power $power
     set total(macros) [expr {$total(macros) + $power}]
     if {$master ne "fakeram_256x128"} {
@@ -75,7 +81,7 @@ if {$heap_left > $heap_right} {
 # ----------------------------------------------------------------------------
 # Cell power
 # ----------------------------------------------------------------------------
-# Nothing is placed yet, so the planned cell power is hung on the tap cells,
+# Nothing is placed yet, so the cell power is hung on the tap cells,
 # which stand every 25 um in every row. Each tap carries its share of the
 # row, less the soft blockages in the macro channels where logic is kept out.
 set channels {}
@@ -133,27 +139,23 @@ foreach row [$block getRows] {
     }
 }
 
-# Densities in W/mm2. With the plan's load the block averages 1.8 over the
-# core, macros included, and the heap strip's cells take 4. The bound load
-# puts 1.8 on every other cell and the macros on top.
+# Cell power of the routed design in sign-off run s1, in mW, split between
+# the heap strip and the rest of the rows. The bound load puts 1.8 W/mm2 on
+# every cell outside the heap strip instead.
 set load          [expr {[info exists ::env(IR_LOAD)] ? $::env(IR_LOAD) : "plan"}]
-set block_density 1.8
-set heap_density  4.0
-set core_area     [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set strip_power   7.2
+set rest_power    20.5
+set heap_density  [expr {$strip_power * 1e3 / $area(strip)}]
 switch $load {
     plan {
-        set rest_density [expr {($block_density * $core_area - $heap_density * $area(strip)
-                                 - $total(macros) * 1e6) / $area(rest)}]
+        set rest_density [expr {$rest_power * 1e3 / $area(rest)}]
     }
     bound {
-        set rest_density $block_density
+        set rest_density 1.8
     }
     default {
         error "ir_grid: IR_LOAD must be plan or bound, not $load"
     }
-}
-if {$rest_density < 0} {
-    error "ir_grid: the macros and the heap strip exceed the block's planned power"
 }
 set density(strip) $heap_density
 set density(rest)  $rest_density
@@ -169,12 +171,24 @@ foreach share $shares {
 # ----------------------------------------------------------------------------
 # Bumps
 # ----------------------------------------------------------------------------
-# The bump sites form a 50 um array centred on the core, and the rails
-# alternate over it like a checkerboard, so both rails have bumps over the
-# heap strip and over the payload macros. Each bump is a 16 um square patch
-# on the M9 straps of its rail.
-set bump_pitch 50.0
-set bump_size  16.0
+# The bump sites form an array centred on the core, and the rails alternate
+# over it like a checkerboard. As in the sign-off feed, a pad feeds each M9
+# strap of its rail whose centre line crosses it, at four points spread along
+# the pad, each a square of the strap's width.
+set points_a_strap 4
+
+foreach net {VDD VSS} {
+    set straps($net) {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+            lappend straps($net) [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+                expr {$value / double($dbu)}
+            }]
+        }
+    }
+    set straps($net) [lsort -unique $straps($net)]
+}
 
 set columns [expr {int(([$core xMax] - [$core xMin]) / $dbu / $bump_pitch)}]
 set rows    [expr {int(([$core yMax] - [$core yMin]) / $dbu / $bump_pitch)}]
@@ -186,13 +200,37 @@ set sources(VDD) [open $build/ir-grid/VDD.vsrc w]
 set sources(VSS) [open $build/ir-grid/VSS.vsrc w]
 set count(VDD) 0
 set count(VSS) 0
+set points(VDD) 0
+set points(VSS) 0
 for {set i 0} {$i < $columns} {incr i} {
     for {set j 0} {$j < $rows} {incr j} {
         set x [expr {$centre_x + ($i - ($columns - 1) / 2.0) * $bump_pitch}]
         set y [expr {$centre_y + ($j - ($rows - 1) / 2.0) * $bump_pitch}]
         set net [expr {($i + $j) % 2 ? "VSS" : "VDD"}]
         set volts [expr {$net eq "VDD" ? $supply : 0}]
-        puts $sources($net) [format "%.3f,%.3f,%.1f,%g" $x $y $bump_size $volts]
+        set pad_x0 [expr {$x - $bump_size / 2}]
+        set pad_x1 [expr {$x + $bump_size / 2}]
+        set pad_y0 [expr {$y - $bump_size / 2}]
+        set pad_y1 [expr {$y + $bump_size / 2}]
+        set used 0
+        foreach strap $straps($net) {
+            lassign $strap x0 y0 x1 y1
+            set middle [expr {($x0 + $x1) / 2}]
+            set width  [expr {$x1 - $x0}]
+            set from   [expr {max($y0, $pad_y0)}]
+            set to     [expr {min($y1, $pad_y1)}]
+            if {$middle < $pad_x0 || $middle > $pad_x1 || $to <= $from} continue
+            incr used
+            set step [expr {($to - $from) / $points_a_strap}]
+            for {set k 0} {$k < $points_a_strap} {incr k} {
+                puts $sources($net) [format "%.3f,%.3f,%.3f,%g" $middle \
+                    [expr {$from + ($k + 0.5) * $step}] $width $volts]
+                incr points($net)
+            }
+        }
+        if {!$used} {
+            error "ir_grid: no $net strap on M9 under the bump at ([format %.1f $x], [format %.1f $y])"
+        }
         incr count($net)
     }
 }
@@ -212,6 +250,7 @@ puts $summary [format "%-26s %10.2f W/mm2 over %.0f um2" "heap strip cells" $den
 puts $summary [format "%-26s %10.2f W/mm2 over %.0f um2" "other cells" $density(rest) $area(rest)]
 puts $summary [format "%-26s %10.0f um2" "rows without a tap" $area(bare)]
 puts $summary [format "%-26s %10s" "bumps (VDD, VSS)" "$count(VDD), $count(VSS)"]
+puts $summary [format "%-26s %10s" "feed points (VDD, VSS)" "$points(VDD), $points(VSS)"]
 puts $summary [format "%-26s %10.3f V" "supply" $supply]
 
 foreach net {VDD VSS} {

@@ -97,6 +97,10 @@ set west_pin_floor      88.0
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
+# Bump sites of the chip over the block, as the sign-off feed points take them
+set bump_pitch          50.0
+set bump_size           16.0
+
 set rail_width          0.018
 set m5_width            0.120
 set m5_pitch            5.400
@@ -104,9 +108,23 @@ set m6_width            0.288
 set m6_pitch            5.400
 set m7_width            0.544
 set m7_spacing          0.256
-set mesh_width          1.600
-set mesh_spacing        0.800
-set mesh_pitch          10.80
+set m7_pitch            10.80
+# M8 and M9 carry no signals, so they are filled to the deck's limits: straps
+# of at most 2 um, and 1 um between straps wider than 1 um.
+set m8_width            2.000
+set m8_spacing          1.000
+set m8_pitch            6.000
+set m9_width            2.000
+set m9_spacing          1.000
+set m9_pitch            6.000
+
+# Over the heap macros
+set heap_pitch          1.080
+set heap_m5_width       0.312
+set heap_m5_spacing     0.192
+set heap_m6_width       0.288
+set heap_m6_spacing     0.252
+set heap_m7_pitch       2.160
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -101,3 +101,12 @@ The following were not checked in this run:
   chip budgets.
 - The slow corner's supply. The resistances are the platform's single
   correlation set, and sign-off uses the kit's own resistances.
+
+4. Later finding
+================
+
+Sign-off read 10.2% on this grid in run s1, five times this estimate. Its
+load is about twice the plan's, with 5.47 mW on each heap macro, and it feeds
+each bump at points on the M9 straps, not over a 16 µm patch. The record of
+run ir2 gives the cause, the new grid and the estimate that now follows
+sign-off's load and feed.

@@ -16,11 +16,9 @@ set core  [$block getCoreArea]
 # ----------------------------------------------------------------------------
 # Bump array
 # ----------------------------------------------------------------------------
-# The chip's bumps stand on a 50 um array centred on the core, and the two
-# rails alternate like a checkerboard, with VDD on the corner sites. Each bump
-# is a 16 um square pad. This is the array that the floorplan drop check uses.
-set bump_pitch     50.0
-set bump_size      16.0
+# The chip's bumps stand on an array of the grid settings' pitch centred on
+# the core, and the two rails alternate like a checkerboard, with VDD on the
+# corner sites. This is the array that the floorplan drop check uses.
 set strap_layer    M9
 set points_a_strap 4
 
