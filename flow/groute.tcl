@@ -57,7 +57,7 @@ set scan_enable [get_ports scan_en]
 unset_case_analysis $scan_enable
 
 set start [clock seconds]
-repair_design -max_utilization $max_utilization -slew_margin 10 -cap_margin 10
+repair_design -max_utilization $max_utilization -slew_margin $groute_slew_margin -cap_margin $groute_slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_design.rpt
@@ -67,20 +67,31 @@ timing_line repair_design
 
 set start [clock seconds]
 repair_timing -setup -setup_margin $groute_setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $groute_hold_margin -max_utilization $max_utilization
 if {[vt_share SL] > $slvt_budget} {
     return_slvt $slvt_budget
     set_dont_use *_ASAP7_75t_SL
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin $groute_setup_margin -max_utilization $max_utilization
-    repair_timing -hold -hold_margin $groute_hold_margin -max_utilization $max_utilization
 }
+step_time repair_setup $start
+timing_line repair_setup
+
+# Setup repair takes buffers out, among them those that design repair had
+# put in for slew, so design repair runs again before hold repair
+set start [clock seconds]
+global_route -start_incremental
+repair_design -max_utilization $max_utilization -slew_margin $groute_slew_margin \
+    -cap_margin $groute_slew_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $groute_hold_margin -max_utilization $max_utilization
 global_route -start_incremental
 detailed_placement
 tee -file $out/global_route_final.txt [list global_route -end_incremental -verbose \
     -congestion_report_file $out/congestion_final.rpt]
 estimate_parasitics -global_routing
-step_time repair_timing $start
+step_time repair_hold $start
 
 set_case_analysis 0 $scan_enable
 timing_line repaired

@@ -19,7 +19,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set route_args [list \
     -droute_end_iter      $route_iterations \
     -output_drc           $out/drc.rpt \
-    -drc_report_iter_step 10 \
+    -drc_report_iter_step 1 \
     -verbose              1]
 
 set start [clock seconds]

@@ -185,7 +185,12 @@ set cts_hold_margin     8
 # move up to M4 to M7, which the global router had filled to under 40%.
 set route_layer_adjustments {M2 0.6 M3 0.45 M4-M7 0.2}
 set groute_setup_margin 5
-set groute_hold_margin  5
+# Over the 2,389 endpoints of run f2 within 15 ps of a hold miss at global
+# route, extraction took off up to 14.6 ps, and 11.0 ps at the 99th
+# percentile. The slew of the worst pins rose by a factor of 1.23 from global
+# route to extraction, so repair aims 25% below the limit.
+set groute_hold_margin  12
+set groute_slew_margin  25
 set route_threads       8
 set route_iterations    64
 
