@@ -30,7 +30,28 @@ hierarchy -check -top $design
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------
-synth -top $design -flatten -noabc -extra-map $adder_map
+# The coarse steps of synth run one by one, without fsm and with memories
+# left at their declared width. Recoded state machines and widened stage
+# arrays lose their register names, and the equivalence checks then fall back
+# on random cycles for what those registers feed.
+synth -top $design -run begin:coarse
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+memory -nomap -nowiden
+opt_clean
+synth -top $design -noabc -extra-map $adder_map -run fine:
 chformal -remove
 delete t:\$print
 opt -purge

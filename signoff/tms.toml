@@ -91,10 +91,3 @@ reason = "request payload, held while the request is high and taken by the core 
 scheme = "qualified"
 from   = ["ahb.cross_rdata", "ahb.cross_error"]
 reason = "answer of the core, held while the acknowledge is high and taken by the slave only on its synchronized acknowledge"
-
-# ----------------------------------------------------------------------------
-# Registers that synthesis recodes
-# ----------------------------------------------------------------------------
-[[retimed]]
-registers = ["ahb.phase", "group[1].heap.stage_pair", "group[3].heap.stage_pair", "group[1].heap.stage_run"]
-reason    = "synthesis recodes the AHB slave's phase state machine and names some bits of the stage flags of heaps 1 and 3 by other indices, so these registers have no partner by name"
