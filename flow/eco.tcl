@@ -37,11 +37,10 @@ write_figures $summary $corners
 # ----------------------------------------------------------------------------
 # Hold repair by threshold voltage
 # ----------------------------------------------------------------------------
-# Buffers would need new wires, and an incremental detailed route here took up
-# the whole design again. Instead, each logic cell on a failing hold path
-# moves one Vt slower (SLVT to LVT, LVT to RVT). The three flavours share
-# their layout apart from the implant, so the wires stay as they are. A cell
-# moves only while its setup slack stays above the margin.
+# Each logic cell on a failing hold path moves one Vt slower (SLVT to LVT,
+# LVT to RVT). The three flavours share their layout apart from the implant,
+# so the wires stay as they are. A cell moves only while its setup slack stays
+# above the margin.
 proc slower_master {name} {
     foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
         if {[string match *$from $name]} {
@@ -111,6 +110,72 @@ write_figures $summary $corners
 puts $summary [format "%-28s %d" vt_swapped_cells $swapped]
 
 # ----------------------------------------------------------------------------
+# Hold buffers
+# ----------------------------------------------------------------------------
+# An endpoint still below zero gets a delay cell in front of its pin, where
+# setup at the pin keeps the swap margin. Only the nets of the new cells are
+# routed again, and the stage extracts the new wires in a session of its own.
+if {$eco_hold_buffers} {
+    source flow/eco_route.tcl
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    foreach {layer adjustment} $route_layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    eco_route_begin
+
+    # A further round puts the next cell between the last one and the pin.
+    # The new nets have no parasitics until the extraction below.
+    set buffers 0
+    for {set round 0} {$round < $eco_hold_buffer_rounds} {incr round} {
+        # The pins are taken before any other timing query, which can leave
+        # the path ends dangling
+        set ends [find_timing_paths -path_delay min -group_path_count $eco_hold_paths -endpoint_path_count 1 \
+            -slack_max 0 -sort_by_slack]
+        set pins [lmap end $ends {$end pin}]
+        set added 0
+        foreach pin $pins {
+            if {$buffers >= $eco_hold_buffer_limit} {
+                break
+            }
+            if {[get_property $pin slack_max] < $eco_swap_setup_margin} {
+                continue
+            }
+            insert_buffer -buffer_cell $eco_hold_buffer_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+                -buffer_name eco_hold_buffer_[incr buffers]
+            incr added
+        }
+        puts "eco: round $round, [llength $ends] hold endpoints below zero, $added delay cells"
+        if {!$added} {
+            break
+        }
+    }
+    set routed [eco_route_finish $out]
+    set routed_db [dict get $routed database]
+    dict unset routed database
+
+    # extract.tcl reads the routed stage's database, so it is given a build
+    # folder of its own that holds the buffered one
+    set buffered $out/buffered
+    file mkdir $buffered/route
+    file copy -force $routed_db $buffered/route/$design.odb
+    set start [clock seconds]
+    exec env BUILD=$buffered openroad -threads $route_threads -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
+    set spef_file $buffered/eco/extracted.spef
+    foreach corner $corners {
+        read_spef -corner $corner $spef_file
+    }
+    step_time extraction $start
+    timing_line hold_buffered
+
+    puts $summary "# after the hold buffers, extracted again"
+    write_figures $summary $corners
+    puts $summary [format "%-28s %d" hold_buffers $buffers]
+    dict for {key value} $routed {
+        puts $summary [format "%-28s %d" $key $value]
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
@@ -123,4 +188,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/elec
 close $summary
 puts [exec cat $out/summary.txt]
 
-write_db $out/$design.odb
+# With hold buffers, the database of this session lacks their wires, which
+# the routing session wrote
+if {$eco_hold_buffers} {
+    file copy -force $routed_db $out/$design.odb
+} else {
+    write_db $out/$design.odb
+}

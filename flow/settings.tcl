@@ -202,6 +202,13 @@ set eco_hold_rounds       6
 set eco_hold_paths        2000
 set eco_swap_setup_margin 30
 
+# Delay cells on the endpoints that the Vt swap leaves below zero, with only
+# their own nets routed again
+set eco_hold_buffers       1
+set eco_hold_buffer_cell   HB1xp67_ASAP7_75t_L
+set eco_hold_buffer_rounds 3
+set eco_hold_buffer_limit  50
+
 # ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------

@@ -1,0 +1,347 @@
+# ============================================================================
+# eco_route.tcl : placement and routing of ECO cells on a routed database
+# ============================================================================
+# Master and place of one instance, and the net on each of its pins
+proc eco_instance_state {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            lappend pins [[$iterm getMTerm] getName] [$net getName]
+        }
+    }
+    return [list [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] $pins]
+}
+
+# An edit goes between eco_route_begin and eco_route_finish
+proc eco_route_begin {} {
+    set ::eco_route_states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set ::eco_route_states [$inst getName] [eco_instance_state $inst]
+    }
+    global_route -start_incremental
+    set ::eco_route_start [clock seconds]
+}
+
+# Signal nets of a list of names, without the supplies
+proc eco_signal_nets {names} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach name [lsort -unique $names] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# Nets named by DRT-1231 (a pin without an access point) in a router log
+proc eco_pins_without_access {log_file} {
+    set handle [open $log_file]
+    set log [read $handle]
+    close $handle
+    set block [ord::get_db_block]
+    set names {}
+    foreach {line pin} [regexp -all -inline -line {DRT-1231\].*Pin (\S+) does not have access point} $log] {
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} {
+            set bterm [$block findBTerm $pin]
+            if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+                lappend names [[$bterm getNet] getName]
+            }
+            continue
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend names [[$iterm getNet] getName]
+        }
+    }
+    return [lsort -unique $names]
+}
+
+# Places the changed cells, routes their nets and returns the figures as a
+# dict. Instances named in extra are treated as changed as well.
+proc eco_route_finish {out {extra {}}} {
+    set block [ord::get_db_block]
+    file mkdir $out
+
+    # ------------------------------------------------------------------------
+    # Changed instances and touched nets
+    # ------------------------------------------------------------------------
+    # A cell that was added, resized or moved is placed again, and every net on
+    # it is touched. A cell that was only reconnected stays where it is, and
+    # only the nets that its changed pins left or joined are touched.
+    set changed [dict create]
+    set reconnected 0
+    set names {}
+    set current [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        dict set current $name 1
+        set state [eco_instance_state $inst]
+        if {![dict exists $::eco_route_states $name]} {
+            dict set changed $name $inst
+            lappend names {*}[dict values [lindex $state 1]]
+            continue
+        }
+        set before [dict get $::eco_route_states $name]
+        if {[lindex $before 0] ne [lindex $state 0] || $name in $extra} {
+            dict set changed $name $inst
+            lappend names {*}[dict values [lindex $before 1]] {*}[dict values [lindex $state 1]]
+            continue
+        }
+        if {[lindex $before 1] ne [lindex $state 1]} {
+            incr reconnected
+            set old_pins [lindex $before 1]
+            set new_pins [lindex $state 1]
+            foreach pin [lsort -unique [concat [dict keys $old_pins] [dict keys $new_pins]]] {
+                set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+                set new_net [expr {[dict exists $new_pins $pin] ? [dict get $new_pins $pin] : ""}]
+                if {$old_net ne $new_net} {
+                    lappend names $old_net $new_net
+                }
+            }
+        }
+    }
+    foreach name [dict keys $::eco_route_states] {
+        if {![dict exists $current $name]} {
+            lappend names {*}[dict values [lindex [dict get $::eco_route_states $name] 1]]
+        }
+    }
+    set summary [dict create changed_cells [dict size $changed] reconnected_cells $reconnected]
+    if {![llength $names]} {
+        global_route -end_incremental -allow_congestion
+        write_db $out/eco_routed.odb
+        return [dict merge $summary [list rerouted_nets 0 released_nets 0 unrouted_nets 0 drc_violations 0 \
+            route_seconds 0 eco_seconds 0 database $out/eco_routed.odb]]
+    }
+
+    # ------------------------------------------------------------------------
+    # Legalization of the changed cells alone
+    # ------------------------------------------------------------------------
+    # Every other cell is locked, so that the placer fits the changed ones into
+    # free sites and moves nothing that is routed
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set failed [catch {detailed_placement} message]
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    if {$failed} {
+        error "eco_route: detailed_placement failed: $message"
+    }
+    check_placement -verbose
+
+    set moved 0
+    foreach inst $locked {
+        if {[lindex [eco_instance_state $inst] 0] ne [lindex [dict get $::eco_route_states [$inst getName]] 0]} {
+            incr moved
+        }
+    }
+    if {$moved} {
+        error "eco_route: $moved locked cells moved"
+    }
+
+    # ------------------------------------------------------------------------
+    # Wires of the touched nets
+    # ------------------------------------------------------------------------
+    set touched [eco_signal_nets $names]
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco_route: [dict size $changed] cells placed, $reconnected reconnected, [llength $touched] nets to route again"
+
+    tee -file $out/eco_global_route.txt {global_route -end_incremental -allow_congestion -verbose}
+
+    # ------------------------------------------------------------------------
+    # Detailed route in a session of its own
+    # ------------------------------------------------------------------------
+    # The router gets the database without the timing data, which would add
+    # some 3 GB to its peak
+    set handle [open $out/eco_nets.txt w]
+    foreach net $touched {
+        puts $handle [$net getName]
+    }
+    close $handle
+    write_db $out/eco_placed.odb
+    set start [clock seconds]
+    exec env ECO_ROUTE_DIR=$out openroad -threads $::route_threads -no_init -exit flow/eco_route.tcl \
+        >@ stdout 2>@ stderr
+    set route_seconds [expr {[clock seconds] - $start}]
+
+    set handle [open $out/eco_route_figures.txt]
+    set summary [dict merge $summary [read $handle]]
+    close $handle
+    dict set summary route_seconds $route_seconds
+    dict set summary eco_seconds   [expr {[clock seconds] - $::eco_route_start}]
+    dict for {key value} $summary {
+        puts [format "eco_route: %-18s %d" $key $value]
+    }
+    dict set summary database $out/eco_routed.odb
+    return $summary
+}
+
+proc eco_restore_guides {net entries} {
+    foreach entry $entries {
+        lassign $entry layer via_layer box congested jumper to_term
+        set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+        $guide setIsJumper $jumper
+        $guide setIsConnectedToTerm $to_term
+    }
+}
+
+# Routes the touched nets of $dir/eco_placed.odb into $dir/eco_routed.odb
+proc eco_route_session {dir} {
+    uplevel #0 source flow/settings.tcl
+    read_lef $::tech_lef
+    foreach lef [concat $::cell_lefs $::macro_lefs] {
+        read_lef $lef
+    }
+    read_db $dir/eco_placed.odb
+    set block [ord::get_db_block]
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+
+    set handle [open $dir/eco_nets.txt]
+    set touched [dict create]
+    foreach name [split [string trim [read $handle]] \n] {
+        dict set touched $name 1
+    }
+    close $handle
+
+    # Every other routed net is held as a special net for the route. The
+    # router reads a special net's wires as fixed metal and never rips them
+    # up, so it neither sweeps the whole die nor copies its wiring into every
+    # work unit (on run f2's database that sweep passed 13.8 GB within a tenth
+    # of its first pass). It deletes those wires when it writes its result, so
+    # each held net keeps a detached copy of its wire, attached again after.
+    set held [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $touched [$net getName]]} {
+            set copy [odb::dbWire_create $block]
+            $copy append [$net getWire]
+            $net setSpecial
+            dict set held $net $copy
+        }
+    }
+    puts "eco_route: [dict size $held] nets held, [dict size $touched] to route"
+
+    # The guides of a special net stop the router (DRT-0218, a guide not
+    # connected to the design), so the held nets give theirs up for the route
+    set guides [dict create]
+    foreach net [dict keys $held] {
+        foreach guide [$net getGuides] {
+            dict lappend guides $net [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+        }
+        $net clearGuides
+    }
+
+    # The database keeps the access points of the first route, and a new cell
+    # has none. The router writes such a mixed set back with a crash (in
+    # dbITerm::setAccessPoint), so it computes every cell's access anew.
+    set masters [dict create]
+    set slots 0
+    foreach inst [$block getInsts] {
+        dict set masters [[$inst getMaster] getName] [$inst getMaster]
+        set slots [expr {max($slots, [$inst getPinAccessIdx] + 1)}]
+        $inst setPinAccessIdx -1
+    }
+    dict for {name master} $masters {
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                for {set slot 0} {$slot < $slots} {incr slot} {
+                    $mpin clearPinAccess $slot
+                }
+            }
+        }
+    }
+    foreach point [$block getAccessPoints] {
+        odb::dbAccessPoint_destroy $point
+    }
+
+    # The router stops with DRT-1231 where a pin next to the new cells has no
+    # access point left. A held net named there is released with its wires
+    # removed, and the route starts again.
+    set released 0
+    for {set attempt 1} {1} {incr attempt} {
+        set log_file $dir/eco_detailed_route_$attempt.txt
+        set failed [catch {tee -file $log_file [list detailed_route \
+            -droute_end_iter $::route_iterations \
+            -output_drc      $dir/eco_drc.rpt \
+            -verbose         1]} message]
+        if {!$failed} {
+            break
+        }
+        set blocked {}
+        foreach name [eco_pins_without_access $log_file] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                lappend blocked $net
+            }
+        }
+        if {![llength $blocked] || $attempt >= 3} {
+            error "eco_route: detailed_route failed: $message"
+        }
+        foreach net $blocked {
+            $net clearSpecial
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            odb::dbWire_destroy [dict get $held $net]
+            dict unset held $net
+            eco_restore_guides $net [dict get $guides $net]
+            dict unset guides $net
+        }
+        incr released [llength $blocked]
+        puts "eco_route: DRT-1231 on [llength $blocked] held nets, released, attempt [expr {$attempt + 1}]"
+    }
+    dict for {net copy} $held {
+        $net clearSpecial
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        $copy attach $net
+    }
+    dict for {net entries} $guides {
+        eco_restore_guides $net $entries
+    }
+
+    # The router writes one violation per marker, each opening with its rule
+    set violations 0
+    if {[file exists $dir/eco_drc.rpt]} {
+        set handle [open $dir/eco_drc.rpt]
+        set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+        close $handle
+    }
+    set unrouted 0
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+            incr unrouted
+        }
+    }
+    # As in the route stage, open nets stop the flow
+    if {$unrouted} {
+        write_db $dir/eco_failed.odb
+        error "eco_route: $unrouted touched nets left unrouted"
+    }
+    write_db $dir/eco_routed.odb
+
+    set handle [open $dir/eco_route_figures.txt w]
+    puts $handle [list rerouted_nets [expr {[dict size $touched] + $released}] released_nets $released \
+        unrouted_nets $unrouted drc_violations $violations]
+    close $handle
+}
+
+if {[info exists ::env(ECO_ROUTE_DIR)]} {
+    eco_route_session $::env(ECO_ROUTE_DIR)
+}
