@@ -61,10 +61,19 @@ foreach master [concat [dict keys $macro_power] $tap_cell] {
 set heap_left  Inf
 set heap_right -Inf
 set total(macros) 0.0
+# IR_MACRO=stated leaves the Liberty part out, which is the load that the
+# requirements state for the drop limit
+set macro_load [expr {[info exists ::env(IR_MACRO)] ? $::env(IR_MACRO) : "signoff"}]
+if {$macro_load ni {signoff stated}} {
+    error "ir_grid: IR_MACRO must be signoff or stated, not $macro_load"
+}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![dict exists $macro_power $master]} continue
     lassign [dict get $macro_power $master] stated liberty
+    if {$macro_load eq "stated"} {
+        set liberty 0.0
+    }
     set power [expr {($stated + $liberty) * 1e-3}]
     set_pdnsim_inst_power -inst [$inst getName] -power $power
     set total(macros) [expr {$total(macros) + $power}]
@@ -244,6 +253,7 @@ set limit 2.0
 set failed 0
 set summary [open $build/ir-grid/drop.txt w]
 puts $summary [format "%-26s %10s" "load" $load]
+puts $summary [format "%-26s %10s" "macro_load" $macro_load]
 puts $summary [format "%-26s %10.2f mW" "macro power" [expr {$total(macros) * 1e3}]]
 puts $summary [format "%-26s %10.2f mW" "cell power" [expr {$total(cells) * 1e3}]]
 puts $summary [format "%-26s %10.2f W/mm2 over %.0f um2" "heap strip cells" $density(strip) $area(strip)]

@@ -5,7 +5,8 @@
 
 .PHONY: check-floorplan check-floorplan-case check-figures check-figures-case \
         check-scan-flush check-scan-flush-case check-feed-points check-feed-points-case \
-        check-four-state check-four-state-case check-reset-sync check-reset-sync-case check-ahb check-cases
+        check-four-state check-four-state-case check-reset-sync check-reset-sync-case check-ahb \
+        check-mutant-equiv check-mutant-equiv-case check-ir-stated check-ir-stated-case check-cases
 
 CASES := $(BUILD)/cases
 
@@ -108,6 +109,25 @@ check-feed-points-case: $(BUILD)/grid/tms.odb
 	@echo "check-feed-points-case: the bad grid was rejected"
 
 # ----------------------------------------------------------------------------
+# Static IR drop at the stated macro power
+# ----------------------------------------------------------------------------
+# Sign-off adds the stated macro power to the macros' Liberty power, while the
+# requirements state the load as the macro power alone. The grid estimate
+# takes that load here, with the routed design's cell power and sign-off's
+# feed points. The case takes sign-off's load, which this grid does not meet.
+check-ir-stated:
+	$(MAKE) --no-print-directory ir-grid IR_MACRO=stated
+	@grep -q "^macro_load  *stated" $(BUILD)/ir-grid/drop.txt || \
+	    { echo "check-ir-stated: the estimate did not take the stated load"; exit 1; }
+
+check-ir-stated-case:
+	@if $(MAKE) --no-print-directory ir-grid IR_MACRO=signoff > $(BUILD)/ir-grid-case.log 2>&1; then \
+	    echo "check-ir-stated-case: the Liberty-inclusive load passed"; exit 1; fi
+	@grep -E "^worst drop V(DD|SS) .* FAIL" $(BUILD)/ir-grid/ir-grid.log || \
+	    { tail -n 20 $(BUILD)/ir-grid-case.log; echo "check-ir-stated-case: no failing drop reported"; exit 1; }
+	@echo "check-ir-stated-case: the drop above the limit was found"
+
+# ----------------------------------------------------------------------------
 # Four-state simulation
 # ----------------------------------------------------------------------------
 check-four-state:
@@ -146,7 +166,28 @@ check-ahb:
 	CHANNELS=$(CHANNELS) tb/ahb/run.sh $(BUILD)/ahb
 
 # ----------------------------------------------------------------------------
+# Surviving mutants said to change no output
+# ----------------------------------------------------------------------------
+# Each must be proved equal to its original module. One that is not needs a
+# test instead, and leaves this list.
+MUTANT_EQUIV := $(BUILD)/mutant-equiv
+
+check-mutant-equiv:
+	CHANNELS=$(CHANNELS) scripts/mutant_equiv.sh $(MUTANT_EQUIV)/mutant_92 \
+	    tests/cases/mutant_92_start_busy.patch
+
+check-mutant-equiv-case:
+	@mkdir -p $(CASES)
+	@if CHANNELS=$(CHANNELS) scripts/mutant_equiv.sh $(CASES)/mutant-equiv tests/cases/mutant_stale_error.patch \
+	        > $(CASES)/mutant_equiv.log 2>&1; then \
+	    echo "check-mutant-equiv-case: a stale answer without ERROR was proved equal"; exit 1; fi
+	@grep -m 1 "outputs differ .*(cross_error)" $(CASES)/mutant_equiv.log || \
+	    { tail -n 20 $(CASES)/mutant_equiv.log; echo "check-mutant-equiv-case: no difference at cross_error reported"; exit 1; }
+	@echo "check-mutant-equiv-case: the stale answer without ERROR was found"
+
+# ----------------------------------------------------------------------------
 # All faulty inputs
 # ----------------------------------------------------------------------------
 check-cases: check-floorplan-case check-figures-case check-scan-flush-case check-feed-points-case \
-             check-four-state-case check-reset-sync-case
+             check-four-state-case check-reset-sync-case check-mutant-equiv-case \
+             check-ir-stated-case
