@@ -64,7 +64,7 @@
       "+test=traffic,single +seed=3",
       "+test=full,full_group +seed=6",
       "+test=errors +seed=7",
-      "+test=latency,enable_stream,enable_advance +seed=8",
+      "+test=latency,enable_stream,enable_advance,late_queue +seed=8",
       "+test=core_reset,fabric_reset +seed=9",
       "+test=equal_time +seed=11",
       "+test=enable_late,enable_time +seed=12",

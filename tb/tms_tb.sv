@@ -48,8 +48,15 @@ module tms_tb;
   localparam int          STREAM_ROUNDS    = 30;
   localparam int          STREAM_GAPS      = 3;
   localparam int          STREAM_LOOKAHEAD = 400;
+  localparam int          QUEUE_GAPS       = 3;
+  localparam int          QUEUE_AHEAD      = 5;
+  localparam int          QUEUE_MESSAGES   = 40;
   localparam int          FAR_ROUNDS       = 24;
   localparam int          FAR_LEAD         = 20000;
+  localparam int          TIE_WARM_UP      = 2000;
+  localparam int          TIE_WINDOW       = 4000;
+  localparam int          TIE_ROTATING_LOW = 300;
+  localparam int          TIE_LOWEST_HIGH  = 850;
   localparam int          NEWCOMER_LOOKAHEAD = 3000;
   localparam int          AROUND_ROUNDS    = 18;
   localparam int          FREEZE_TO_VALID  = 3;
@@ -2367,6 +2374,89 @@ module tms_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Late data at the back of a full insert queue
+  // --------------------------------------------------------------------------
+  // The merge freeze of an enable stops the pops of a single-group stream, so
+  // the insert queue of the group fills while D holds. Late data that lands
+  // as the fourth queued entry near the end of the freeze waits there while D
+  // may step again. The bench takes the first cycle in which D holds as the
+  // start of the freeze, then sends a few stream messages at the full rate
+  // and the late message. The pace of the stream before the freeze and the
+  // number of messages ahead of the late one change from round to round, so
+  // that in some rounds the late message fills the queue.
+  task automatic test_late_queue();
+    int        newcomer;
+    int        channel;
+    int        index;
+    int        gap;
+    int        ahead;
+    longint    stream_time;
+    longint    previous;
+    bit        enable_done;
+    bit        hold_seen;
+    bit [63:0] stream_mask;
+
+    for (int group = 0; group < 4; group++) begin
+      stream_mask = group_channels(group);
+      configure(stream_mask, STREAM_STEP * group_size(group));
+      ready_mode = READY_ALWAYS;
+      index      = 0;
+
+      for (int round = 0; round < QUEUE_GAPS * QUEUE_AHEAD; round++) begin
+        gap      = 1 + round / QUEUE_AHEAD;
+        ahead    = round % QUEUE_AHEAD;
+        newcomer = (group + 1) % 4 + 4 * (round % 2);
+        set_enables(stream_mask);
+        set_lookahead(newcomer, STREAM_LOOKAHEAD + round);
+        stream_time = horizon_top() + 4;
+
+        // paced stream until D holds after the enable
+        enable_done = 1'b0;
+        hold_seen   = 1'b0;
+        for (int n = 0; !hold_seen; n++) begin
+          if (n == STREAM_WARM_UP)
+            fork
+              begin
+                set_enables(stream_mask | (64'd1 << newcomer));
+                enable_done = 1'b1;
+              end
+            join_none
+          if (n > STREAM_WARM_UP + QUEUE_MESSAGES)
+            fail("bench set-up: design time never held after the enable");
+          send_expect(stream_time, group + 4 * (index % group_size(group)), 0, OUTCOME_DATA);
+          index++;
+          stream_time += STREAM_STEP;
+          previous = longint'(dtime_value);
+          for (int w = 0; w < gap && !hold_seen; w++) begin
+            @(negedge core_clk);
+            hold_seen = (n >= STREAM_WARM_UP) && longint'(dtime_value) == previous;
+            previous  = longint'(dtime_value);
+          end
+        end
+
+        // full rate into the frozen queue, the late message last
+        for (int n = 0; n <= ahead; n++) begin
+          channel = group + 4 * (index % group_size(group));
+          index++;
+          if (n == ahead) begin
+            send_near(channel, -1, 0);
+            if (model.last_outcome != OUTCOME_LATE)
+              fail($sformatf("bench set-up: late data behind the stream classed %s", model.last_outcome.name()));
+          end else begin
+            send_expect(stream_time, channel, 0, OUTCOME_DATA);
+            stream_time += STREAM_STEP;
+          end
+        end
+        while (!enable_done)
+          @(negedge core_clk);
+        flush("late data behind a full queue");
+      end
+    end
+    check_counters("late data behind a full queue");
+    check_occupancy("late data behind a full queue");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Far data and late data behind it
   // --------------------------------------------------------------------------
   // D must step in every cycle of a burst of far data, and late data sent
@@ -2967,6 +3057,153 @@ module tms_tb;
     check_occupancy("ahb reset end");
   endtask
 
+  // --------------------------------------------------------------------------
+  // Tie priority among groups
+  // --------------------------------------------------------------------------
+  // Heads of one time in several groups, released at once by the time advance
+  // of one held-back channel, with no insert running. The model gives the
+  // exact group order of the release.
+  task automatic release_tie_burst(int count [4]);
+    int     pacer;
+    longint tie_time;
+    int     sent [4];
+    int     expected [$];
+    string  expected_text;
+    string  seen_text;
+
+    pacer    = channels - 1;
+    tie_time = horizon_top() + 2;
+    for (int g = 0; g < 4; g++)
+      sent[g] = 0;
+
+    // data of each group, then every other channel past the tie time
+    for (int c = 0; c < channels; c++) begin
+      if (c != pacer && sent[c % 4] < count[c % 4]) begin
+        send_expect(tie_time, c, 0, OUTCOME_DATA);
+        sent[c % 4]++;
+      end
+    end
+    for (int g = 0; g < 4; g++)
+      if (sent[g] != count[g])
+        fail($sformatf("bench set-up: group %0d has %0d channels for a burst of %0d", g, sent[g], count[g]));
+    for (int c = 0; c < channels; c++)
+      if (c != pacer && model.horizon[c] <= tie_time)
+        advance(c, tie_time);
+    wait_cycles(40);
+    if (model.sent_groups.size() != 0 || msg_out_valid)
+      fail("tie burst released before the held-back channel moved");
+
+    model.tie_burst(count, expected);
+    advance(pacer, tie_time);
+    wait_drained(400, "tie burst");
+
+    expected_text = "";
+    seen_text     = "";
+    foreach (expected[k])
+      expected_text = {expected_text, $sformatf("%0d", expected[k])};
+    foreach (model.sent_groups[k])
+      seen_text = {seen_text, $sformatf("%0d", model.sent_groups[k])};
+    $display("tie burst %0d %0d %0d %0d: groups %s", count[0], count[1], count[2], count[3], seen_text);
+    if (seen_text != expected_text)
+      fail($sformatf("tie burst %0d %0d %0d %0d sent groups %s, expected %s", count[0], count[1], count[2], count[3],
+                     seen_text, expected_text));
+    model.sent_groups.delete();
+  endtask
+
+  // Every channel of the mask in turn at one time, then the next time. The
+  // host keeps each group at 255 undelivered messages at most.
+  task automatic tie_stream(bit [63:0] mask, longint base);
+    int     order [$];
+    int     channel;
+    longint n;
+    for (int c = 0; c < channels; c++)
+      if (mask[c])
+        order.push_back(c);
+    n = 0;
+    while (!stream_stop) begin
+      channel = order[n % order.size()];
+      while (model.outstanding[channel % 4] >= GROUP_LIMIT && !stream_stop)
+        @(negedge core_clk);
+      if (stream_stop)
+        break;
+      send(make_message(base + n / order.size(), channel, 0));
+      n++;
+    end
+  endtask
+
+  task automatic test_tie_priority();
+    int        bursts [5][4];
+    int        count [4];
+    bit [63:0] mask;
+    int        delivered_start [4];
+    int        peak [4];
+    int        rate [4];
+    longint    in_start;
+    int        in_rate;
+    int        total;
+
+    $display("tie priority: %s", ROTATING_TIES ? "ECO revision, rotating pointer" : "base revision, lowest index");
+
+    // bursts of equal heads, each starting from another pointer value
+    bursts = '{'{6, 6, 6, 0}, '{0, 6, 6, 5}, '{6, 6, 6, 5}, '{6, 0, 6, 5}, '{3, 6, 2, 4}};
+    configure(all_channels(), 1);
+    flush("tie set-up");
+    model.sent_groups.delete();
+    for (int b = 0; b < 5; b++) begin
+      count = bursts[b];
+      release_tie_burst(count);
+    end
+    check_counters("tie bursts");
+
+    // sustained equal times in groups 0 to 2, output always ready
+    mask = group_channels(0) | group_channels(1) | group_channels(2);
+    configure(mask, 1);
+    ready_mode  = READY_ALWAYS;
+    stream_stop = 1'b0;
+    fork
+      tie_stream(mask, horizon_top() + 4);
+    join_none
+    wait_cycles(TIE_WARM_UP);
+    in_start = in_count;
+    for (int g = 0; g < 4; g++) begin
+      delivered_start[g] = model.delivered_group[g];
+      peak[g]            = 0;
+    end
+    repeat (TIE_WINDOW) begin
+      @(negedge core_clk);
+      for (int g = 0; g < 4; g++)
+        if (model.outstanding[g] > peak[g])
+          peak[g] = model.outstanding[g];
+    end
+    in_rate = int'((in_count - in_start) * 1000 / TIE_WINDOW);
+    total   = 0;
+    for (int g = 0; g < 3; g++) begin
+      rate[g] = (model.delivered_group[g] - delivered_start[g]) * 1000 / TIE_WINDOW;
+      total  += rate[g];
+      $display("FIGURE tie_group%0d_rate %0d", g, rate[g]);
+      $display("rate tie_group%0d_peak %0d", g, peak[g]);
+    end
+    $display("rate tie_in_rate %0d", in_rate);
+    stream_stop = 1'b1;
+    while (msg_in_valid)
+      @(negedge core_clk);
+    flush("tie stream");
+    check_counters("tie stream");
+    check_occupancy("tie stream");
+
+    // The base revision leaves group 2 to the end of each time, where it runs
+    // at the single-group rate, so its traffic backs up to the group limit.
+    if (ROTATING_TIES) begin
+      for (int g = 0; g < 3; g++)
+        if (rate[g] < TIE_ROTATING_LOW)
+          fail($sformatf("group %0d sent %0d per 1000 cycles of equal-time traffic with rotating ties, below %0d",
+                         g, rate[g], TIE_ROTATING_LOW));
+    end else begin
+      if (total > TIE_LOWEST_HIGH || peak[2] < GROUP_LIMIT)
+        fail($sformatf("lowest-index ties sent %0d per 1000 cycles with group 2 at most %0d undelivered", total, peak[2]));
+    end
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -2991,10 +3228,12 @@ module tms_tb;
       "ahb_reset":     fork test_ahb_reset(); join
       "enable_stream": fork test_enable_stream(); join
       "far_data":      fork test_far_data(); join
+      "tie_priority":  fork test_tie_priority(); join
       "enable_time":   fork test_enable_time(); join
       "all_disabled":  fork test_all_disabled(); join
       "enable_advance": fork test_enable_advance(); join
       "full_group":    fork test_full_group(); join
+      "late_queue":    fork test_late_queue(); join
       default:         fail({"unknown test ", name});
     endcase
   endtask
