@@ -8,6 +8,12 @@ CHANNELS  ?= 24
 THREADS   ?= 8
 RTL_FILES ?= rtl/tms_pkg.sv $(filter-out rtl/tms_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
+# The ECO revision reads a patched copy of rtl/ (rules under ECO revision)
+ECO_RTL := build/eco/rtl
+ifeq ($(VARIANT),eco)
+RTL_FILES := $(patsubst rtl/%,$(ECO_RTL)/%,$(RTL_FILES))
+endif
+
 # Yosys's abc hangs under a long TMPDIR
 export TMPDIR := /tmp
 export BUILD CHANNELS THREADS RTL_FILES
@@ -78,10 +84,12 @@ $(BUILD)/grid/tms.odb: $(BUILD)/grid/inputs.sha1
 	$(call run,grid,$(OPENROAD) flow/grid.tcl)
 
 # IR_LOAD=bound loads every cell at the block density, on top of the macros
-IR_LOAD ?= plan
-$(eval $(call stamp,ir-grid,flow/ir_grid.tcl $(BUILD)/grid/tms.odb,Floorplan,IR_LOAD=$(IR_LOAD)))
+# IR_MACRO=stated leaves the macros' Liberty power out
+IR_LOAD  ?= plan
+IR_MACRO ?= signoff
+$(eval $(call stamp,ir-grid,flow/ir_grid.tcl $(BUILD)/grid/tms.odb,Floorplan,IR_LOAD=$(IR_LOAD) IR_MACRO=$(IR_MACRO)))
 $(BUILD)/ir-grid/drop.txt: $(BUILD)/ir-grid/inputs.sha1
-	$(call run,ir-grid,IR_LOAD=$(IR_LOAD) $(OPENROAD) flow/ir_grid.tcl)
+	$(call run,ir-grid,IR_LOAD=$(IR_LOAD) IR_MACRO=$(IR_MACRO) $(OPENROAD) flow/ir_grid.tcl)
 
 $(eval $(call stamp,place,flow/place.tcl $(COMMON) $(SDC_FILES) $(BUILD)/grid/tms.odb,Synthesis|Placement))
 $(BUILD)/place/tms.odb: $(BUILD)/place/inputs.sha1
@@ -121,7 +129,7 @@ $(BUILD)/route/tms.odb: $(BUILD)/route/inputs.sha1
 	$(call run,route,$(OPENROAD) flow/route.tcl)
 
 # Timing on extracted parasitics, repaired by ECO where it misses
-$(eval $(call stamp,eco,flow/eco.tcl flow/extract.tcl flow/repair_common.tcl $(COMMON) $(SDC_FILES) $(BUILD)/route/tms.odb,Placement|Threshold voltage|Routing|ECO|Hand-off views))
+$(eval $(call stamp,eco,flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/repair_common.tcl $(COMMON) $(SDC_FILES) $(BUILD)/route/tms.odb,Placement|Threshold voltage|Routing|ECO|Hand-off views))
 $(BUILD)/eco/tms.odb: $(BUILD)/eco/inputs.sha1
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)
 
@@ -202,7 +210,7 @@ ci-flow: place check-floorplan check-floorplan-case
 # even when the command fails, so that every miss shows in one pass.
 SIGNOFF_OUT := build/signoff-run/$(VARIANT)
 OWN_CHECKS  := check-figures check-scan-flush check-four-state check-reset-sync check-ahb \
-               check-feed-points check-cases
+               check-feed-points check-mutant-equiv check-ir-stated check-cases
 
 signoff: final views
 	@mkdir -p $(SIGNOFF_OUT)
@@ -250,5 +258,75 @@ ci:
 	if [ $$function_status -ne 0 ] || [ $$coverage_status -ne 0 ] || [ $$flow_status -ne 0 ] || [ $$early_status -ne 0 ]; then verdict=FAIL; fi; \
 	echo "ci: $$verdict (function $$function_status, coverage $$coverage_status, flow $$flow_status, early $$early_status) in $$(( $$(date +%s) - start )) s"; \
 	[ $$verdict = PASS ]
+
+# ----------------------------------------------------------------------------
+# ECO revision
+# ----------------------------------------------------------------------------
+# The base RTL stays as it is, so that its netlist does not change. The copy
+# is patched in a folder of its own and moved into place only once every
+# patch of eco/ has applied. The design file for sign-off follows the base
+# one, with the patched RTL and the bench define of the revision.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN  := build/eco/design.json
+
+.PHONY: eco-rtl
+eco-rtl: $(ECO_RTL)/patched.txt $(ECO_DESIGN)
+
+$(ECO_DESIGN): design.json eco/design.py
+	@mkdir -p $(@D)
+	python3 eco/design.py design.json $(ECO_RTL) $@
+
+$(ECO_RTL)/patched.txt: $(wildcard rtl/*.sv) $(ECO_PATCHES)
+	@test -n "$(ECO_PATCHES)" || { echo "eco-rtl: no patch in eco/"; exit 1; }
+	@rm -rf $(ECO_RTL).new
+	@mkdir -p $(ECO_RTL).new/rtl
+	cp rtl/*.sv $(ECO_RTL).new/rtl/
+	@for patch in $(ECO_PATCHES); do \
+	    echo "patch $$patch"; \
+	    patch --batch --forward --fuzz=0 --no-backup-if-mismatch --quiet -p1 -d $(ECO_RTL).new < $$patch || \
+	    { echo "eco-rtl: $$patch does not apply to rtl/"; exit 1; }; \
+	done
+	@rm -rf $(ECO_RTL)
+	@mv $(ECO_RTL).new/rtl $(ECO_RTL)
+	@rm -rf $(ECO_RTL).new
+	@sha1sum $(ECO_PATCHES) > $@
+
+$(patsubst rtl/%,$(ECO_RTL)/%,$(wildcard rtl/*.sv)): $(ECO_RTL)/patched.txt ;
+
+# Macros and the power grid are frozen as well, which [frozen] of the sign-off
+# configuration does not cover. Both are listed from the base revision's
+# final database and from this one, and must match line by line.
+ECO_START := build/base/final/tms.odb
+
+.PHONY: check-eco-frozen check-eco-frozen-case
+check-eco-frozen: $(BUILD)/final/tms.odb
+	@mkdir -p $(BUILD)/frozen
+	FROZEN_DB=$(ECO_START) FROZEN_OUT=$(BUILD)/frozen/start.txt \
+	    $(OPENROAD) scripts/frozen_layout.tcl > $(BUILD)/frozen/start.log 2>&1 || \
+	    { tail -n 20 $(BUILD)/frozen/start.log; exit 1; }
+	FROZEN_DB=$< FROZEN_OUT=$(BUILD)/frozen/final.txt FROZEN_START=$(BUILD)/frozen/start.txt \
+	    $(OPENROAD) scripts/frozen_layout.tcl > $(BUILD)/frozen/final.log 2>&1 || \
+	    { grep -v "^\[INFO" $(BUILD)/frozen/final.log | tail -n 20; exit 1; }
+	@grep -E "^(PASS|FAIL)" $(BUILD)/frozen/final.log
+
+check-eco-frozen-case: build/base/grid/tms.odb
+	@mkdir -p $(CASES)
+	FROZEN_DB=$< FROZEN_OUT=$(CASES)/frozen_start.txt \
+	    $(OPENROAD) scripts/frozen_layout.tcl > $(CASES)/frozen_start.log 2>&1 || \
+	    { tail -n 20 $(CASES)/frozen_start.log; exit 1; }
+	CASE_IN=$< CASE_OUT=$(CASES)/bad_eco_frozen.odb \
+	    $(OPENROAD) tests/cases/bad_eco_frozen.tcl > $(CASES)/bad_eco_frozen.log 2>&1
+	@if FROZEN_DB=$(CASES)/bad_eco_frozen.odb FROZEN_OUT=$(CASES)/frozen_bad.txt FROZEN_START=$(CASES)/frozen_start.txt \
+	        $(OPENROAD) scripts/frozen_layout.tcl > $(CASES)/frozen_layout.log 2>&1; then \
+	    echo "check-eco-frozen-case: a moved macro and a cut strap passed"; exit 1; fi
+	@for class in macro grid; do \
+	    grep "^FAIL $$class" $(CASES)/frozen_layout.log || \
+	    { echo "check-eco-frozen-case: no $$class failure reported"; exit 1; }; done
+	@echo "check-eco-frozen-case: the moved macro and the cut strap were found"
+
+ifeq ($(VARIANT),eco)
+OWN_CHECKS += check-eco-frozen check-eco-frozen-case
+signoff: eco-rtl
+endif
 
 FORCE:

@@ -1,9 +1,8 @@
 # ============================================================================
 # tms.toml : sign-off configuration of both revisions
 # ============================================================================
-include = ["signoff/tms.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/tms.limits.toml", "signoff/power_sources.toml", "signoff/variants/$variant.toml"]
 name    = "tms-$variant"
-design  = "design.json"
 # The flat layout has about 90,000 cells, so every tool gets four times its usual time
 patience = 4
 

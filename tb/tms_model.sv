@@ -13,6 +13,13 @@ package tms_model_pkg;
   localparam int     NEAR_LIMIT   = 3;
   localparam int     NEAR_HOLD    = 3;
 
+  // The ECO revision rotates the tie priority of the merge tree
+`ifdef TMS_ECO
+  localparam bit ROTATING_TIES = 1'b1;
+`else
+  localparam bit ROTATING_TIES = 1'b0;
+`endif
+
   localparam int ERR_KIND    = 0;
   localparam int ERR_CHANNEL = 1;
   localparam int ERR_ORDER   = 2;
@@ -94,6 +101,9 @@ package tms_model_pkg;
     bit      write_enables;
     int      writes_open;
     int      delivered;
+    int      delivered_group [4];
+    int      sent_groups     [$];
+    int      first_heap;
     outcome_t last_outcome;
 
     function new(int channel_count);
@@ -126,6 +136,10 @@ package tms_model_pkg;
       write_sent    = 0;
       write_enables = 0;
       delivered     = 0;
+      first_heap    = 0;
+      for (int g = 0; g < 4; g++)
+        delivered_group[g] = 0;
+      sent_groups.delete();
       start_low     = 1;
       start_high    = 1;
     endfunction
@@ -384,7 +398,65 @@ package tms_model_pkg;
         bound_count.delete(entry.key);
       outstanding[entry.group]--;
       delivered++;
+      delivered_group[entry.group]++;
+      sent_groups.push_back(entry.group);
+      note_decision();
       return "";
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Tie priority of the merge tree
+    // ------------------------------------------------------------------------
+    // Each message at the output comes from one issued decision, in decision
+    // order, so the count of messages delivered since the core reset gives the
+    // rotation pointer of the ECO revision. The base revision keeps heap 0
+    // first.
+    function void note_decision();
+      if (ROTATING_TIES)
+        first_heap = (first_heap + 1) % 4;
+    endfunction
+
+    // Heap sent by a decision among heads of the oldest time, or -1 when
+    // none of their heaps can pop and the decision waits
+    function int tie_winner(bit [3:0] oldest, bit [3:0] can_pop, int first);
+      for (int k = 0; k < 4; k++) begin
+        int heap;
+        heap = (first + k) % 4;
+        if (oldest[heap] && can_pop[heap])
+          return heap;
+      end
+      return -1;
+    endfunction
+
+    // Group order of a burst in which every group's next messages share one
+    // time and no insert runs. The heap popped by one decision cannot pop in
+    // the next, and a decision that finds only that heap waits one cycle.
+    function void tie_burst(int count [4], ref int order [$]);
+      int        left [4];
+      int        first;
+      int        winner;
+      bit [3:0]  oldest;
+      bit [3:0]  can_pop;
+      order.delete();
+      first   = first_heap;
+      can_pop = '1;
+      for (int g = 0; g < 4; g++)
+        left[g] = count[g];
+      forever begin
+        for (int g = 0; g < 4; g++)
+          oldest[g] = left[g] > 0;
+        if (oldest == '0)
+          break;
+        winner = tie_winner(oldest, can_pop, first);
+        can_pop = '1;
+        if (winner >= 0) begin
+          order.push_back(winner);
+          left[winner]--;
+          can_pop[winner] = 1'b0;
+          if (ROTATING_TIES)
+            first = (first + 1) % 4;
+        end
+      end
     endfunction
 
     function int unsure_pending();

@@ -3142,7 +3142,10 @@ module tms_tb;
     int        in_rate;
     int        total;
 
-    $display("tie priority: %s", ROTATING_TIES ? "ECO revision, rotating pointer" : "base revision, lowest index");
+    if (ROTATING_TIES)
+      $display("tie priority: ECO revision, rotating pointer");
+    else
+      $display("tie priority: base revision, lowest index");
 
     // bursts of equal heads, each starting from another pointer value
     bursts = '{'{6, 6, 6, 0}, '{0, 6, 6, 5}, '{6, 6, 6, 5}, '{6, 0, 6, 5}, '{3, 6, 2, 4}};

@@ -1,0 +1,4 @@
+# ============================================================================
+# base.toml : sources of the base revision
+# ============================================================================
+design = "design.json"
