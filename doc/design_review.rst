@@ -132,13 +132,16 @@ plusargs, and a layout run by its record under ``runs/``.
        about 2.7% drop at 1.6 W/mm² in ASAP7, and the heap strip reaches
        about 4 W/mm².
      - serious
-     - The straps are sized for the heap strip, each bump is modelled as a
-       pad-sized patch, bumps of both rails lie over the heap strip and the
-       payload macros, and the drop is checked on the floorplan grid before
-       placement.
-     - IR-drop run ir1 on the floorplan grid (``make ir-grid``), and the
-       sign-off IR check, which is not yet run. The feed points are stated in the integration
-       notes.
+     - The heap macros get their own M5 and M6 straps at a 1.08 µm pitch and
+       M7 straps at 2.16 µm, tied to the core M8 straps. The M8 and M9 mesh
+       has 2 µm straps at a 6 µm pitch. Each bump feeds its rail at four
+       points on every M9 strap under its pad, 96 points for each rail, and
+       the drop is checked at the grid stage with sign-off's load and feed
+       points.
+     - IR-drop runs ir1 and ir2 (``make ir-grid``) and the sign-off IR
+       check. On this grid sign-off reads 2.54% on VDD and 2.72% on VSS
+       (run ir2), so the limit is not yet met. The feed points are stated in
+       the integration notes.
    * - 11
      - Heap 1 holds 3 and 5, heap 0 holds 10. The merge tree sends 3 and marks
        heap 1 busy, then sends 10 from heap 0 in the next cycle, and 5 follows

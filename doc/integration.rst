@@ -96,17 +96,18 @@ controller.
 
 The block has one supply, VDD, and its ground, VSS. Signals use M1 to M7. The
 supply pins are the M9 straps of the M8 and M9 mesh, which lies over the whole
-core at a planned pitch of 10.8 µm. The chip's bumps connect to these straps.
+core with a 2 µm strap of each rail every 6 µm on both layers. The chip's
+bumps connect to these straps.
 
-The plan places bumps of both rails over the heap strip, which is the densest
-region at about 4 W/mm², and over the payload macros, at a pitch of 50 µm.
-Sign-off models each bump as a pad-sized patch on the M9 straps and feeds the
-rail there. The floorplan check of the drop uses a 50 µm array of 6 x 3 sites
-centred on the core, with the two rails alternating as on a checkerboard, so
-each rail has 9 bumps, and each bump is a 16 µm square patch on the M9 straps. The static drop inside the block is limited to 2% on VDD and on
-VSS, with 3.5 mW per payload macro and 1.0 mW per heap macro. This 2% is the
-block's share only. The drop in the chip's bumps, package and upper grid adds
-to it and must be budgeted at chip level.
+The bumps stand on a 50 µm array of 6 x 3 sites centred on the core, with the
+two rails alternating as on a checkerboard, so each rail has 9 bumps. Each
+column of heap macros on the south edge therefore lies 50 µm or more from the
+nearest bump of one rail. Sign-off and the grid-stage check of the drop feed
+each rail at four points on every M9 strap of that rail under each of its
+16 µm pads, which gives 96 feed points for each rail. The static drop inside the block is
+limited to 2% on VDD and on VSS, with 3.5 mW per payload macro and 1.0 mW per
+heap macro. This 2% is the block's share only. The drop in the chip's bumps,
+package and upper grid adds to it and must be budgeted at chip level.
 
 5. Scan
 =======

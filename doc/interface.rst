@@ -309,6 +309,16 @@ discarded by the reset. An AHB access that is crossing when the core reset
 arrives ends with OKAY or ERROR. Either way the register holds its reset value
 afterwards.
 
+For the core, the four cycles are counted as rising edges of ``core_clk`` with
+``core_rst_n`` low, which at 800 and 200 MHz is one ``fabric_clk`` period. The
+core stops being ready at the first edge of its domain reset and answers a
+request that the reset cut at the first edge after the reset ends, and both
+reach the AHB slave through synchronizers of equal length. With this length
+the slave sees the core not ready first, and ends the transfer with ERROR
+without taking that answer. If ``fabric_clk`` is slower than a quarter of
+``core_clk``, ``core_rst_n`` must be held low for at least one ``fabric_clk``
+period.
+
 The core is ready 16 ``core_clk`` cycles after its reset ends.
 ``msg_in_ready`` and ``dtime_valid`` then rise, and the AHB slave serves core
 registers again once it has seen the ready state through its synchronizer. A
@@ -424,7 +434,7 @@ Case                                               Outcome
 equal times from channels of different groups      Order free. When both heads meet in one decision,
                                                    the base revision sends the lower heap index first
                                                    among heaps that can take a pop, and the ECO
-                                                   revision rotates that priority.
+                                                   revision rotates that priority (section 13).
 equal times from channels of one group             Order free.
 two messages of one channel with equal times       A rule break. The second counts in ``ERR_ORDER``.
                                                    Two data messages are both delivered, in either
@@ -458,3 +468,37 @@ stored                                             Messages already released lea
 message time within two of a check limit while     Either outcome of that check (section 7).
 ``D`` steps
 =================================================  ====================================================
+
+13. Revisions
+=============
+
+The block is built in a base revision and an ECO revision. Both have the same
+ports, registers, message checks, latencies and throughput goals, and the rule
+for ``D`` of section 4 holds in both. The ID register reads the same in both,
+so software cannot tell them apart. They differ only in the order of messages
+with equal times from different groups, which is free in both (section 12), so
+a hub and an emulator that keep to this interface work with either. The
+differences that can be seen at the ports are listed in the following table.
+
+=============================================  =========================  ===============================
+Case                                           Base revision              ECO revision
+=============================================  =========================  ===============================
+equal times of different groups whose heads    lowest group first among   among those whose heaps can
+meet in one decision                           those whose heaps can pop  pop, the first counted upward
+                                                                          from group ``k mod 4``, for the
+                                                                          ``k``-th message sent after a
+                                                                          core reset, counting from 0
+first decision after a core reset              group 0 first              group 0 first
+group whose head is of the oldest time and     may wait as long as lower  sent within four messages
+whose heap can pop in each decision            groups offer that time
+sustained equal times in groups 0 to 2, six    260 or 261 per group per   333 per group per 1,000
+channels each, host within the flow-control    1,000 cycles, group 2      cycles, at most 11
+rule (``+test=tie_priority``)                  reaches 255 undelivered    undelivered in a group
+=============================================  =========================  ===============================
+
+A heap cannot pop while it is busy with the pop of the previous decision or
+starts an insert. This depends on traffic inside the block, so the hub cannot
+predict the order of equal times in general. It can for a release of equal
+heads while no message arrives, in which each decision after a pop passes over
+the heap just popped. The emulator receives every message of one design cycle
+before ``dtime_value`` passes that cycle, in either revision.

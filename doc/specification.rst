@@ -329,8 +329,8 @@ decision, a busy one with its registered after-operation head, but it holds
 back the decision only when its head is strictly older than the head of every
 heap that can pop. Equal times go to the lowest heap index among the heaps
 that can pop, and the ECO revision rotates this priority among them with a
-two-bit pointer. With every group offering heads of one time and the output
-ready, messages therefore leave at one per cycle.
+two-bit pointer (section 18). With every group offering heads of one time
+and the output ready, messages therefore leave at one per cycle.
 
 The insert hold of section 7 looks ahead to the next decision, in which every
 heap but the one just popped can pop. It therefore ranks equal heads by the
@@ -575,8 +575,12 @@ average. Their order is given in the Tutuila-TMS integration notes, section 2.
 
 Signals use M1 to M7, and M8 and M9 are kept for power. The grid has rails on
 M1 and M2, straps on M5, M6 and M7, and a mesh on M8 and M9 whose M9 straps are
-the supply pins of the block. Each macro gets M5 straps over its supply rails,
-tied into the M6 straps above it.
+the supply pins of the block. M8 and M9 carry 2 µm straps of each rail at a
+6 µm pitch, with 1 µm between straps, which is the widest strap and the
+closest spacing that the deck allows. Each payload macro gets M5 straps over
+its supply rails, tied into the M6 straps above it. The heap macros get a
+grid of their own, with M5 and M6 straps at a 1.08 µm pitch and M7 straps at
+2.16 µm, tied down to the macro's M4 rails and up to the core M8 straps.
 
 The power estimate used to size the grid is planned from the architecture and
 listed in the following table.
@@ -593,16 +597,24 @@ Heap strip                            about 4 W/mm²
 ====================================  ==============
 
 Static IR drop must stay at or below 2% on VDD and on VSS. The heap strip is
-the densest region, so the M8 and M9 straps are sized for it. Sign-off feeds
-each rail at the chip's bumps. Each bump is modelled as a pad-sized patch on
-the M9 straps, and bumps of both rails lie over the heap strip and over the
-payload macros. At the bump pitch that the integration notes state (section 4),
-18 bump sites lie over the 305.0 x 152.8 µm core, 9 for each rail. The drop
-is checked on the floorplan grid before placement (``make ir-grid``), and again
-at sign-off. On the grid with the planned load of 83.9 mW it is 1.87% on VDD
-and 1.99% on VSS (run ir1, an estimate), so VSS has almost no margin. The
-2% is the block's share. The drop in the chip's bump and package network comes
-on top of it and belongs to the chip's budget.
+the densest region, so the heap macro grid and the M8 and M9 straps are sized
+for it. Sign-off feeds each rail at the chip's bumps. At the bump pitch that
+the integration notes state (section 4), 18 bump sites lie over the
+305.0 x 152.8 µm core, 9 for each rail, and each bump feeds its rail at four
+points on every M9 strap of that rail under its 16 µm pad. That gives 96 feed
+points for each rail. The two rails alternate on the bump array, so each heap
+column lies 50 µm or more from the nearest bump of one rail.
+
+Sign-off loads each macro with its stated figure plus its Liberty power on
+the workload, which is 5.47 mW for a heap macro and 5.85 mW for a payload
+macro, so the block draws 161.9 mW in sign-off run s1 against the 83.9 mW
+of run ir1. The drop is checked at the grid stage (``make ir-grid``) with that
+load and those feed points, and again at sign-off. On this grid the estimate
+reads 2.52% on VDD and 2.70% on VSS, and sign-off reads 2.54% and 2.72%
+(run ir2), so the limit is not met. With the macros at the stated figures
+alone, the estimate reads 0.63% and 0.65%. The 2% is the block's share. The
+drop in the chip's bump and package network comes on top of it and belongs to
+the chip's budget.
 
 13. Clock tree and scan
 =======================
@@ -842,3 +854,94 @@ The models leave out the following, which the testbench covers instead.
   serial wrap of keys, the channel and slot fields, and the reset
   synchronizer. The merge and the insert queue are free choices of the
   environment there.
+
+17. Base revision
+=================
+
+The base revision is built from the RTL as it stands (``VARIANT`` ``base``).
+Its merge tree ranks heads with equal keys first by whether their heaps can
+pop and then by the lower heap index, in the decision and in the insert hold
+alike (sections 7 and 8). Equal times spread over all four groups leave at one
+message per cycle (section 10).
+
+Equal times in three groups do not. Heaps 0 and 1 take the decisions in turn
+until their heads of a time are gone, and heap 2 then sends its heads of that
+time alone, one every second cycle. With six channels of each of groups 0 to 2
+sending in turn at one time and then the next, the block delivers 260 or 261
+messages per 1,000 cycles for each group over a window of 4,000 cycles after
+2,000 cycles of warm-up, and the host, which keeps to the
+flow-control rule of section 6, holds back its traffic once a group reaches
+255 undelivered messages (``+test=tie_priority``, seed 11).
+
+18. ECO revision
+================
+
+The ECO revision rotates the priority of equal heads among the four heaps, so
+that traffic of one group does not back up behind ties that lower heap indices
+win. It is built from a copy of the RTL to which make applies the patch under
+``eco/`` (``VARIANT`` ``eco``), so the base RTL and its netlist stay as they
+are. The patch adds the two-bit register ``first_heap`` to ``tms_merge`` and,
+to each compare-select node, an input that gives its right head priority on a
+tie. Everything else, including the targets of section 14, is the same as in
+the base revision.
+
+The rules of the pointer are listed in the following table.
+
+===========  ==================================================================
+Item         Rule
+===========  ==================================================================
+Reset        0 on a core reset, so heap 0 is first in the first decision
+Advance      by one, modulo 4, after each cycle with an issued decision,
+             whichever heap wins and whether or not the decision met a tie
+Hold         in each cycle in which nothing is sent
+Order        ``first_heap``, then the following heaps upward, modulo 4
+===========  ==================================================================
+
+Heads with equal keys are ranked as the following table shows, beside the
+base revision.
+
+====================================  ====================  =====================
+Heads with equal keys                 Base revision         ECO revision
+====================================  ====================  =====================
+one heap can pop, the other cannot    the one that can pop  the one that can pop
+both heaps can pop                    lower index           first in pointer order
+neither heap can pop                  lower index           lower index
+insert hold (section 7)               lower index           first in pointer order
+====================================  ====================  =====================
+
+The first row is the tie rule of the design review, row 21, which both
+revisions keep. A heap that cannot start a pop in the next cycle wins a
+compare only when its head is strictly older. The third row has no effect
+that can be observed, because a decision whose oldest head cannot pop sends
+nothing, and the insert hold that it sets falls on a heap that starts an
+operation in that cycle. It keeps the base rank so that the compares of a
+busy heap need no change.
+
+The insert hold uses the same pointer value as the decision of its cycle. It
+falls on the heap ranked second. After an issued decision the pointer moves
+one step on, so the next decision ranks that heap first among the heaps that
+can pop whenever the winner was ranked first.
+
+The pointer follows the issued decisions and not the winner, for two reasons.
+It needs only the issue signal, which already drives the pop flops, and no
+encoding of the winner at the end of the compare. Every issued decision also
+leaves exactly one message at the output, in the order of the decisions, so
+the pointer is known at the ports. The decision of the ``k``-th message sent
+after a core reset, counting from 0, had heap ``k mod 4`` first.
+
+A heap that can pop in every decision and holds one of the oldest heads is
+sent within four issued decisions, because the pointer reaches it within four.
+With the sustained traffic of section 17, the ECO revision delivers 333
+messages per 1,000 cycles for each group, the full rate, and no group holds
+more than 11 undelivered messages (``+test=tie_priority``, seed 11). A single
+release of equal heads can still end with one heap alone. Six heads of one
+time in each of groups 0 to 2, released with the pointer at 0, leave in the
+group order 0, 1, 2, 0, 1, 2, 0, 1, 0, 1, 2, 0, 1, 2, 0, 1, 2, 2, against six
+pairs of 0 and 1 followed by six of group 2 in the base revision.
+
+The reference model of the testbench holds the pointer as the count of
+messages sent since the core reset, modulo 4, and gives the exact group order
+of a release in which every group's next heads share one time and no insert
+runs. ``+test=tie_priority`` compares five such releases with the order seen
+at the output, in each revision. The Murphi models leave the rotation out
+(section 16).

@@ -49,3 +49,11 @@ records below give the cause and fix of each run.
   tree and global routing.
 - ``f2_route.rst``: the scan path fix, the first finished detailed route, the
   hold ECO by Vt and the first whole sign-off run.
+- ``ir2_grid.rst``: run ir2, the cause of the static IR drop of s1 at the heap
+  strip, and the grid that followed.
+- ``t1_eco_room.rst``: timing room for the rotation ECO at the merge tree, and
+  the spread of the clock tree, on the databases of run f2.
+- ``d1_route_markers.rst``: the markers of the first detailed routing pass of
+  run f2 and the time of the route.
+- ``v1_verification.rst``: the verification gaps of sign-off run s1, register
+  names through synthesis and the surviving mutants.
