@@ -433,3 +433,93 @@ failed on the frozen RTL, and was then fixed in the RTL.
        valid at most 12 cycles after the last advance, or 3 cycles after the
        hold ends if that is later. It failed on the frozen RTL for three
        channels (14 cycles).
+
+6. Review of the ECO revision
+=============================
+
+The ECO revision of the specification, sections 17 and 18, was reviewed in the
+same way before its layout. The review was given only the requirements and the
+specification. It found the pointer's reset, advance and hold sound, as well
+as its fairness, the rates of section 17's traffic and the bank traffic of the
+new read order, and it found the four faults of rows 28 to 31. Row 28 changes
+how the revision is built. Rows 29 and 30 are faults of the text, which the
+RTL already handled as the specification now states. Row 31 is a fault of
+both revisions, and it stays open. The rows follow in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 28
+     - The ECO revision is built as the specification described it, from the
+       patched RTL through the whole flow. Synthesis, placement, the clock
+       tree and the scan chains are all made again, against frozen macros,
+       clock tree and power grid and a limit of 300 standard cells added or
+       moved.
+     - serious
+     - Fixed in the specification, section 18.1. The revision is a flow stage
+       on the base revision's final database that patches the merge decision
+       netlist, places the new cells beside the merge cells, puts the two
+       pointer flops on an existing ``core_clk`` leaf and scan chain and
+       routes only the nets it touches. The stage itself is still to be
+       written.
+     - The sign-off of the ECO revision, with its frozen table against the
+       base database, the goal of at most 300 cells added or moved,
+       ``make check-eco-frozen`` for macros and grid, and the equivalence and
+       RTL checks. None has run, because there is no ECO database yet.
+       ``make check-eco-frozen-case`` rejects a moved heap macro and a cut
+       strap.
+   * - 29
+     - With the pointer at 1, heap 2 must win a tie against heap 0 and lose
+       one against heap 1. No tie input of the root compare that depends on
+       the pointer alone gives both, and the specification named only an
+       input that gives the right head priority.
+     - minor
+     - Fixed in the specification, section 18, which lists the tie input of
+       each compare. The RTL was already right, because the root compares
+       each pairing of heap 0 or 1 with heap 2 or 3, with its own tie input,
+       and the choices of the lower nodes select one.
+     - ``+test=tie_priority``, seed 11, in both revisions. Its bursts, which
+       are checked in exact group order, decide 2 ties of heaps 0 and 2 and
+       9 of heaps 1 and 2 at the root with the pointer at 1, and every other
+       pairing and pointer value as well (counted at the merge decision in
+       that run). A root tie input taken from the pointer alone fails the
+       first burst.
+   * - 30
+     - The specification said that the insert hold falls on the heap ranked
+       second, while its table ranks the hold by pointer order. A hold built
+       on the second of the equal oldest heads of its own cycle holds a heap
+       that the decision passes over, and section 17's traffic then falls
+       below the full rate. Two more sentences disagreed with the table.
+     - minor
+     - Fixed in the specification, section 18. The hold is set one cycle
+       ahead, from the heads and pointer of the decision before, so the heap
+       ranked second there is the first in pointer order when the hold acts.
+       The RTL already worked this way.
+     - ``+test=tie_priority``, seed 11: 333 messages per 1,000 cycles for
+       each of groups 0 to 2 in the ECO revision, with at most 11
+       undelivered in a group.
+   * - 31
+     - Groups 0 and 1 alternate at one message per cycle with eligible heads
+       and the output ready, and one write enables the 12 channels of groups
+       2 and 3. The insert hold stays on the heap with the oldest head
+       although no decision is issued during the freeze, so that heap's queue
+       fills and ``msg_in_ready`` stays low for 25 cycles of the 31-cycle
+       freeze, in both revisions. The interface, section 3, allows a cycle
+       or two.
+     - minor as reported, a miss of the interface
+     - None yet, and the case stays open. Setting the hold only in a cycle
+       without the freeze would remove it, at the cost of one gate on a
+       registered input, but the change touches the frozen base RTL and so
+       both revisions.
+     - ``+test=freeze_hold``, which fails in both revisions and is therefore
+       not in the sign-off run list. The testbench's own input-stall check
+       ends the run at 17 cycles, and with that check lifted the stall
+       measures 25. With the output stalled before the enable, so that no
+       credit is free, the same case keeps ``msg_in_ready`` low for at most
+       one cycle.

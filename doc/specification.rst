@@ -878,12 +878,11 @@ flow-control rule of section 6, holds back its traffic once a group reaches
 
 The ECO revision rotates the priority of equal heads among the four heaps, so
 that traffic of one group does not back up behind ties that lower heap indices
-win. It is built from a copy of the RTL to which make applies the patch under
+win. Its RTL is a copy of the base RTL to which make applies the patch under
 ``eco/`` (``VARIANT`` ``eco``), so the base RTL and its netlist stay as they
-are. The patch adds the two-bit register ``first_heap`` to ``tms_merge`` and,
-to each compare-select node, an input that gives its right head priority on a
-tie. Everything else, including the targets of section 14, is the same as in
-the base revision.
+are. The patch adds the two-bit register ``first_heap`` to ``tms_merge`` and a
+tie input to each compare-select node. The targets of section 14 are the same
+in both revisions, and section 18.1 gives how the revision is laid out.
 
 The rules of the pointer are listed in the following table.
 
@@ -910,17 +909,40 @@ insert hold (section 7)               lower index           first in pointer ord
 ====================================  ====================  =====================
 
 The first row is the tie rule of the design review, row 21, which both
-revisions keep. A heap that cannot start a pop in the next cycle wins a
-compare only when its head is strictly older. The third row has no effect
-that can be observed, because a decision whose oldest head cannot pop sends
-nothing, and the insert hold that it sets falls on a heap that starts an
-operation in that cycle. It keeps the base rank so that the compares of a
-busy heap need no change.
+revisions keep. Against a heap that can pop, a heap that cannot start a pop in
+the next cycle wins a compare only when its head is strictly older. The third
+row has no effect that can be observed. A decision whose oldest head cannot
+pop sends nothing, and the insert hold that follows it falls on the heap of
+that head, which starts an operation in that cycle and so cannot start an
+insert in the next. Keeping the base rank there leaves the compares of a busy
+heap unchanged.
 
-The insert hold uses the same pointer value as the decision of its cycle. It
-falls on the heap ranked second. After an issued decision the pointer moves
-one step on, so the next decision ranks that heap first among the heaps that
-can pop whenever the winner was ranked first.
+The tie input of a node is set when its right head comes first in pointer
+order. The root compares each pairing of heap 0 or 1 with heap 2 or 3
+alongside the two lower nodes, and the results of the lower nodes select one
+pairing, as in the base revision. The tie input of the root therefore depends
+on the heaps that the lower nodes chose as well as on the pointer. With the
+pointer at 1, for example, heap 2 wins a tie against heap 0 and loses one
+against heap 1. The inputs are listed in the following table.
+
+===============================================  ============================
+Compare                                          Tie input (right head first)
+===============================================  ============================
+heap 0 against heap 1                            ``first_heap == 1``
+heap 2 against heap 3                            ``first_heap == 3``
+heap ``l`` (0 or 1) against heap ``r`` (2 or 3)  ``l < first_heap <= r``
+===============================================  ============================
+
+The insert hold ranks the four heads with the same six compares, with equal
+heads ranked by the tie input alone. The hold that acts in a cycle is set in
+the cycle before, from the heads and the pointer value of that cycle's
+decision. After an issued decision it falls on the heap ranked second,
+because the heap ranked first was just popped whenever it could pop. When the
+winner was ranked first, the pointer then moves one step on, so the decision
+in which the hold acts ranks the held heap first among the heaps that can pop.
+This is the first of the equal oldest heads in the pointer order of that
+decision, as the table gives. After a decision that sends nothing the hold
+falls on that decision's winner, as in the base revision.
 
 The pointer follows the issued decisions and not the winner, for two reasons.
 It needs only the issue signal, which already drives the pop flops, and no
@@ -945,3 +967,29 @@ of a release in which every group's next heads share one time and no insert
 runs. ``+test=tie_priority`` compares five such releases with the order seen
 at the output, in each revision. The Murphi models leave the rotation out
 (section 16).
+
+18.1 Implementation
+-------------------
+
+The ECO revision is made on the final database of the base revision by a flow
+stage of its own, and the flow is not run again. The stage patches the netlist
+of the merge decision for the new tie logic, adds the two ``first_heap``
+flops, and places the new cells in free sites beside the merge cells. Run t1
+found the rows within 10 µm of the merge cells at 40% utilization, so the
+change can be placed without moving a cell. It also found +74.3 ps of setup
+slack at SS from the tie input, of which the one gate level that the pointer
+adds is estimated to take 25 to 45 ps. The two flops join the ``core_clk``
+leaf of a merge flop, with no new clock gate, and follow that flop in its scan
+chain. The chain grows by two flops, so the polarity of its shifted bit at
+``scan_out`` stays as it was (section 13). Only the nets that the patch
+touches are routed. The macros, the clock tree and the power grid stay frozen,
+and at most 300 standard cells may be added or moved.
+
+The sign-off of the ECO revision uses the targets of section 14 and adds a
+frozen table against the base revision's final database. The table holds the
+ports, the clock tree, the pins, their order and the outline, with the two
+pointer flops as the only new clock sinks, and a goal counts the cells added
+or moved against the limit of 300. ``make check-eco-frozen`` compares the
+macros and the power grid with the same database. The equivalence check
+compares the ECO netlist with the ECO RTL synthesized again, and the RTL check
+compares it with the patched RTL.

@@ -61,6 +61,10 @@ module tms_tb;
   localparam int          AROUND_ROUNDS    = 18;
   localparam int          FREEZE_TO_VALID  = 3;
   localparam int          LIMIT_MESSAGES   = 1200;
+  localparam int          FREEZE_LOOKAHEAD = 2000;
+  localparam int          FREEZE_WARM_UP   = 300;
+  localparam int          FREEZE_AFTER     = 60;
+  localparam int          FREEZE_STALL     = 2;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_LOW    = 1;
@@ -3207,6 +3211,123 @@ module tms_tb;
     end
   endtask
 
+  // --------------------------------------------------------------------------
+  // Insert hold during the freeze of an enable
+  // --------------------------------------------------------------------------
+  // Two groups alternate at one message per cycle, each channel in turn at a
+  // time one above the last, so that every head is eligible at once. The
+  // channels of the other two groups are then enabled, and no decision is
+  // issued during the freeze. msg_in_ready may fall only for a cycle or two
+  // when a queue fills and for single cycles while the horizons are written.
+  // The first round stalls the output before the enable, so that no credit
+  // is free, and the second keeps it ready.
+  task automatic rising_stream(bit [63:0] mask, longint base);
+    int     order [$];
+    longint n;
+    for (int c = 0; c < channels; c++)
+      if (mask[c])
+        order.push_back(c);
+    n = 0;
+    while (!stream_stop) begin
+      send(make_message(base + n, order[n % order.size()], 0));
+      n++;
+    end
+  endtask
+
+  task automatic freeze_round(bit [63:0] running, bit [63:0] enabling, bit output_ready,
+                              output int longest, output int longest_start, output int dtime_hold);
+    longint start_cycle;
+    longint previous;
+    int     low_run;
+    int     hold_run;
+    int     after;
+    bit     enable_done;
+
+    ready_mode  = READY_ALWAYS;
+    stream_stop = 1'b0;
+    fork
+      rising_stream(running, horizon_top() + 4);
+    join_none
+    wait_cycles(FREEZE_WARM_UP);
+    if (!output_ready) begin
+      ready_mode = READY_LOW;
+      wait_cycles(10);
+    end
+
+    enable_done = 1'b0;
+    fork
+      begin
+        set_enables(running | enabling);
+        enable_done = 1'b1;
+      end
+    join_none
+
+    // longest run of msg_in_ready low, and of design time held
+    start_cycle   = cycle;
+    longest       = 0;
+    longest_start = 0;
+    dtime_hold    = 0;
+    low_run       = 0;
+    hold_run      = 0;
+    after         = 0;
+    previous      = longint'(dtime_value);
+    while (after < FREEZE_AFTER) begin
+      @(negedge core_clk);
+      if (!msg_in_ready) begin
+        low_run++;
+        if (low_run > longest) begin
+          longest       = low_run;
+          longest_start = int'(cycle - start_cycle) - low_run + 1;
+        end
+      end else begin
+        low_run = 0;
+      end
+      hold_run = (longint'(dtime_value) == previous) ? hold_run + 1 : 0;
+      if (hold_run > dtime_hold)
+        dtime_hold = hold_run;
+      previous = longint'(dtime_value);
+      if (enable_done)
+        after++;
+    end
+
+    stream_stop = 1'b1;
+    while (msg_in_valid)
+      @(negedge core_clk);
+    ready_mode = READY_ALWAYS;
+    flush("freeze hold");
+    set_enables(running);
+    wait_cycles(20);
+  endtask
+
+  task automatic test_freeze_hold();
+    bit [63:0] running;
+    bit [63:0] enabling;
+    int        longest;
+    int        longest_start;
+    int        dtime_hold;
+    string     output_state;
+
+    running  = group_channels(0) | group_channels(1);
+    enabling = group_channels(2) | group_channels(3);
+    configure(running, $countones(running));
+    for (int c = 0; c < channels; c++)
+      if (enabling[c])
+        set_lookahead(c, FREEZE_LOOKAHEAD);
+
+    for (int round = 0; round < 2; round++) begin
+      output_state = (round == 1) ? "ready" : "stalled";
+      freeze_round(running, enabling, round == 1, longest, longest_start, dtime_hold);
+      $display("freeze hold: output %s, %0d channels enabled, msg_in_ready low for %0d cycles from cycle %0d, D held for %0d cycles",
+               output_state, $countones(enabling), longest, longest_start, dtime_hold);
+      if (longest > FREEZE_STALL)
+        fail($sformatf("msg_in_ready low for %0d cycles during the freeze of an enable of %0d channels, output %s",
+                       longest, $countones(enabling), output_state));
+    end
+    $display("FIGURE freeze_input_stall %0d", longest);
+    check_counters("freeze hold");
+    check_occupancy("freeze hold");
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -3237,6 +3358,7 @@ module tms_tb;
       "enable_advance": fork test_enable_advance(); join
       "full_group":    fork test_full_group(); join
       "late_queue":    fork test_late_queue(); join
+      "freeze_hold":   fork test_freeze_hold(); join
       default:         fail({"unknown test ", name});
     endcase
   endtask
