@@ -300,11 +300,46 @@ $(ECO_RTL)/patched.txt: $(wildcard rtl/*.sv) $(ECO_PATCHES)
 
 $(patsubst rtl/%,$(ECO_RTL)/%,$(wildcard rtl/*.sv)): $(ECO_RTL)/patched.txt ;
 
+# The revision is made on the base revision's final database. The patch is
+# computed from the synthesis of the patched RTL against the base synthesis,
+# and the revision stage places, routes, extracts, fills and streams it.
+ECO_START         ?= build/base/final/tms.odb
+ECO_START_NETLIST ?= $(ECO_START:.odb=.v)
+ECO_REFERENCE     ?= build/base/synth/tms.v
+ECO_LIBERTY       := $(foreach vt,LVT SLVT RVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_*)) \
+                     $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/fake*.lib)
+
+ifeq ($(VARIANT),eco)
+$(BUILD)/revision/patch.tcl: eco/functional_patch.py eco/patch_care.txt $(BUILD)/synth/tms.v $(ECO_REFERENCE) \
+                             $(ECO_START_NETLIST)
+	@mkdir -p $(@D)
+	python3 eco/functional_patch.py --liberty $(ECO_LIBERTY) --care eco/patch_care.txt \
+	    --target $(ECO_START_NETLIST) --reference $(ECO_REFERENCE) --revised $(BUILD)/synth/tms.v \
+	    --out $@ --report $(BUILD)/revision/patch.txt
+
+# Three sessions: the netlist change with its placement, routing and
+# extraction; timing with the repair of the new gates; fill and GDS, by the
+# final stage's script in a folder whose eco and final entries point here.
+$(BUILD)/final/tms.odb: $(BUILD)/revision/patch.tcl flow/revision.tcl flow/revision_timing.tcl flow/eco_route.tcl \
+                        flow/extract.tcl flow/final.tcl flow/stream.py flow/repair_common.tcl $(COMMON) \
+                        $(SDC_FILES) $(ECO_START)
+	$(call run,revision,ECO_START=$(ECO_START) $(OPENROAD) flow/revision.tcl)
+	$(call run,revision-timing,$(OPENROAD) flow/revision_timing.tcl)
+	@mkdir -p $(BUILD)/revision/fill $(BUILD)/final
+	@ln -sfn $(abspath $(BUILD)/revision) $(BUILD)/revision/fill/eco
+	@ln -sfn $(abspath $(BUILD)/final) $(BUILD)/revision/fill/final
+	$(call run,revision-final,BUILD=$(BUILD)/revision/fill $(OPENROAD) flow/final.tcl)
+	@cat $(BUILD)/revision/runtime.txt $(BUILD)/revision-timing/runtime.txt $(BUILD)/revision-final/runtime.txt \
+	    >> $(BUILD)/revision/summary.txt
+
+.PHONY: revision
+revision: $(BUILD)/final/tms.odb
+	@cat $(BUILD)/revision/summary.txt
+endif
+
 # Macros and the power grid are frozen as well, which [frozen] of the sign-off
 # configuration does not cover. Both are listed from the base revision's
 # final database and from this one, and must match line by line.
-ECO_START := build/base/final/tms.odb
-
 .PHONY: check-eco-frozen check-eco-frozen-case
 check-eco-frozen: $(BUILD)/final/tms.odb
 	@mkdir -p $(BUILD)/frozen

@@ -1,0 +1,90 @@
+# ============================================================================
+# revision_timing.tcl : extracted timing and repair of the ECO cells
+# ============================================================================
+set corners {slow fast}
+source flow/views.tcl
+
+set out $build/revision
+read_db $out/$design.odb
+set block [ord::get_db_block]
+
+set stage revision
+source flow/repair_common.tcl
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $platform/setRC.tcl
+
+proc read_parasitics {} {
+    foreach corner $::corners {
+        read_spef -corner $corner $::out/extract/eco/extracted.spef
+    }
+}
+read_parasitics
+timing_line extracted
+
+# ----------------------------------------------------------------------------
+# Repair of the new cells
+# ----------------------------------------------------------------------------
+# A new gate with negative setup slack at SS moves to a faster Vt. The three
+# flavours share their layout, so the wires stay as they are.
+proc faster_master {name} {
+    foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+        if {[string match *$from $name]} {
+            return [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+        }
+    }
+    return NULL
+}
+
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {[string match eco_patch_* [$inst getName]]} {
+        lappend new_cells $inst
+    }
+}
+
+set resized 0
+for {set round 0} {$round < 2} {incr round} {
+    set swaps 0
+    foreach inst $new_cells {
+        set slack 1e30
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+            set slack [expr {min($slack, [get_property $pin slack_max])}]
+        }
+        set faster [faster_master [[$inst getMaster] getName]]
+        if {$slack < 0 && $faster ne "NULL"} {
+            $inst swapMaster $faster
+            incr swaps
+        }
+    }
+    incr resized $swaps
+    if {!$swaps} {
+        break
+    }
+    read_parasitics
+}
+timing_line repaired
+if {$resized} {
+    write_db $out/$design.odb
+}
+
+# ----------------------------------------------------------------------------
+# Figures and reports
+# ----------------------------------------------------------------------------
+set summary [open $out/summary.txt a]
+puts $summary [format "%-28s %d" cells_resized $resized]
+puts $summary "# extracted timing"
+write_figures $summary $corners
+close $summary
+
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -format summary -digits 1 > $out/setup_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -format summary -digits 1 > $out/hold_paths.txt
+report_checks -path_delay max -scenes slow -through [get_pins -of_objects [get_cells eco_patch_*]] \
+    -group_path_count 10 -endpoint_path_count 1 -format summary -digits 1 > $out/patch_setup_paths.txt
+report_checks -path_delay min -scenes fast -through [get_pins -of_objects [get_cells eco_patch_*]] \
+    -group_path_count 10 -endpoint_path_count 1 -format summary -digits 1 > $out/patch_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
+puts [exec cat $out/summary.txt]
