@@ -23,6 +23,8 @@ p4   2026-12-20  ``7e99ec6``         repair after placement  +12.9     0.0      
 r1   2026-12-20  ``5367037``         detailed route, pass 2  +3.7      0.0       +5.0       0         -                86,904
 f1   2026-12-20  ``b226018``         global route, repaired  +2.3      0.0       +5.0       0         -                87,488
 f2   2026-12-20  ``b226018``         routed, hold ECO        +9.0      0.0       -0.7       0         -                87,472
+g1   2026-12-20  ``b226018``         global route, repaired  +3.6      0.0       +8.1       0         -                89,292
+f3   2026-12-20  ``7a7f9b5``         global route, repaired  +5.1      0.0       -1.1       0         -                90,537
 ===  ==========  ==================  ======================  ========  ========  =========  ========  ===============  ======
 
 For runs p1 to p4, overflow is the global router's estimate on the placed
@@ -30,7 +32,10 @@ design (nets above 1,000 pins left out), and hold is measured with ideal
 clocks, so it is not a sign-off figure. For runs r1 and f1, the timing and
 overflow are those after global routing and its repair, with estimated
 parasitics. Run f2's timing is the flow's own on extracted parasitics after
-the hold ECO, and its overflow is that of its global route. Run r1's detailed route was stopped, so its figures are those of
+the hold ECO, and its overflow is that of its global route. Runs g1 and f3
+give their figures after global routing and its repair; g1 is a trial from
+placement of the new repair steps on the frozen RTL, and f3 the RTL with
+the fixes of the review of the changes. Run r1's detailed route was stopped, so its figures are those of
 its global route. Cell area counts standard cells without taps and macros, and
 was not recorded for r1 and f1. Cells include taps, tree and hold buffers. The
 records below give the cause and fix of each run.
@@ -57,3 +62,8 @@ records below give the cause and fix of each run.
   run f2 and the time of the route.
 - ``v1_verification.rst``: the verification gaps of sign-off run s1, register
   names through synthesis and the surviving mutants.
+- ``h1_hold.rst``: hold in both modes, the measured gap from global route to
+  extraction, and the trial g1.
+- ``e1_slew.rst``: the slew misses of s1 and the second design repair.
+- ``k1_scan_ports.rst``: the constraints of the scan ports in ``func``.
+- ``f3_closure.rst``: run f3, the closure round of the base revision.

@@ -9,115 +9,129 @@ still arrive. It also publishes the 48-bit design time up to which the
 emulator may run. The block is one flat level, `tms`, in ASAP7 at 800 MHz
 (SS, 0.63 V, 100 C), with 8 payload macros and 16 heap macros.
 
+Two revisions are built from this repository. The base revision breaks
+equal-timestamp ties in the merge tree by lowest heap index. The ECO revision
+rotates that priority among the four heaps with a two-bit pointer. Its RTL is
+the patch `eco/rotating_ties.patch`, which make applies to a copy of `rtl/`,
+and its layout is a stage on the base revision's final database.
+`VARIANT=base` (the default) or `VARIANT=eco` chooses the revision for make,
+and `-D variant=base` or `-D variant=eco` for `signoff run`. Specification
+sections 17 and 18 and interface section 13 give the difference.
+
 ![Routed design, run f2](runs/tms_final.png)
 
 The picture shows the final database of run f2 with its signal wires: payload
 macros in the west and east thirds, the four heaps' macros in the centre
-strip, and the logic in the north band above them. `runs/tms_groute.png`
-shows the same floorplan after global routing (run f1).
+strip on the south edge, and the logic in the north band above them.
 
 ## Targets and results
 
-The following table compares the targets with the latest measured figures.
-Every figure names the run that gave it (records under `runs/`). Run f2 is
-the frozen RTL routed with the scripts of commit `c979ba8`, and sign-off s1
-is the whole `signoff run signoff/tms.toml -D variant=base` on it
-(`runs/signoff_s1.txt`, `runs/signoff.csv`). Its verdict is SIGNOFF FAIL, so
-nothing is signed off. After s1, the ECO stage was fixed to keep the router's
-patches (commit `d85d551`), the stages from ECO on were rebuilt, and
-`signoff run --only routing,drc,lvs` on that database (s2,
-`runs/signoff_s2_layout.txt`) passed every routing, DRC and LVS item; only
-the rows it made obsolete failed, and they are removed. The other figures of
-s1 stand for the rebuilt database, whose timing in the ECO stage is the same.
+The last whole sign-off run is s1, `signoff run signoff/tms.toml -D
+variant=base --record` on run f2, the frozen RTL routed with the scripts of
+commit `c979ba8` (`runs/signoff_s1.txt`, `runs/signoff.csv`). Its verdict is
+SIGNOFF FAIL, so nothing is signed off. Run f3 takes the RTL of commit
+`7a7f9b5` with the fixes of s1's failures (scripts of commit `ba3801b`)
+through the flow; its detailed route had not finished when these figures
+were landed, so f3's figures below are those of its global route.
+Run g1 is a trial of the new repair steps from placement to global route on
+the frozen RTL. CI names the clean-clone run of `make ci` on commit
+`465f19b`. The following table gives the targets of the base revision with
+the latest figure of each and the run behind it.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 38 ps uncertainty | 800 MHz, slack >= 0 | +9.0 ps in `func` (payload macro write data), +64.1 ps in `shift`; met at SS, TT and FF | s1 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | `func` -0.7 ps on 3 endpoints (two scan hops, one ingress bit); `shift` -28.6 ps at FF and -35.1 ps at SS, from `scan_in` to the chains' first flops | s1 |
+| Core clock, setup at SS, 5% OCV, 38 ps uncertainty | 800 MHz, slack >= 0 | +9.0 ps in `func`, +64.1 ps in `shift`, met at SS, TT and FF; +5.1 ps at global route in f3 | s1; f3 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | `func` -0.7 ps on 3 endpoints and `shift` -35.1 ps at SS in s1; -1.1 ps at global route in f3 with a 12 ps margin, before the ECO stage's Vt swaps and delay cells | s1; f3 |
 | Fabric clock and crossings | 200 MHz, crossings within 1.25 ns | met; all 6,598 crossings listed and of the listed structure | s1 |
-| Port budgets | 450 / 500 / 680 / 2,000 ps | met in `func`; the scan ports have no delays in `func` (open) | s1 |
-| Utilization | 54% at RTL freeze | 54.0% in the frozen outline (floorplan stage); 56.72% in the final database with tree, hold buffers and taps | f2, `make check-figures` |
+| Port budgets | 450 / 500 / 680 / 2,000 ps; scan 4 ns in `shift` | met in `func` in s1; `constrained` 19 of 19 and `exceptions` 3 of 3 with the scan ports timed in `func` | s1; CI (early) |
+| Slew | <= 0.32 ns | 91 pins over (0.45 ns worst) in s1; none at global route in g1 and f3 | s1; g1, f3 |
+| Static IR drop, VDD and VSS | <= 2% at 3.5 mW a payload macro and 1.0 mW a heap macro | 0.63% / 0.65% at the stated load (`make check-ir-stated`); 2.54% / 2.72% by sign-off, which adds each macro's Liberty power (open, see below) | f3 grid; ir2 |
+| Utilization | 54% at RTL freeze | 54.0% in the frozen outline; 56.72% in f2's final database | f2 |
 | Signal layers / supply layers | M1-M7 / up to M9 | signals on M2-M7, straps on M5-M9 | f2 |
-| DRC / LVS | clean | detailed route ends with 0 router markers and 0 antenna violations; routing rules, the kit's deck in 103 of 512 windows, and LVS by tracing pass | f2, s2 |
-| SLVT share of cells | <= 35% | 0.91% (RVT 0.14% after the hold ECO) | f2, `make check-figures` |
-| Clock insertion and spread at the sinks (SS) | reported | `core_clk` 423.7 to 533.1 ps (spread 109.5 ps), `fabric_clk` 107.6 to 110.5 ps | f2, `make check-figures` |
-| Static IR drop, VDD and VSS | <= 2% | 10.2% / 10.2%, at heap macros on the south edge, fed at 56 bump points of `signoff/power_sources.toml` | s1 |
-| Scan | 16 chains, flushed | 15 chains of 907 or 908 `core_clk` flops and one of 98 `fabric_clk` flops, all 16 flushed on the final netlist in the order after the tree | f2, `make check-scan-flush` |
-| Spread rate in / out (msg per 1,000 cycles) | 1,000 / 1,000 | 1,000 / 1,000 (equal times over four groups also 1,000 / 1,000) | s1 |
-| Single-group rate in / out | 500 / 500 | 500 / 500 (paired 666, random order 807, reported only) | s1 |
-| Coverage of lines / branches | >= 90% / 90% | 100% / 100% (590 lines, 334 branches) | s1 |
-| Mutants caught, all / control | >= 26 of 30 / 14 of 20 | 29 of 30 / 17 of 20 (survivors 23, 90, 92, 107; see the bench commit `2451285`) | s1 |
-| Gate-level simulation | every run passes | 24 of 24 (synthesised and final netlists, random and all-ones starts) | s1 |
-| Equivalence, final to synthesised and to RTL | proved | equal; 717 of 44,688 RTL compare points rest on random cycles | s1 |
-| Cells | about 47,000 (locked ceiling 94,000 after synthesis) | 76,855 after synthesis, 87,472 in the final database | f2 |
+| DRC / LVS | clean | f2: 0 router markers, DRC in 103 of 512 windows, LVS pass; f3's detailed route still had 31 markers over the group 3 heap macros when it was stopped | s2; f3 |
+| SLVT share of cells | <= 35% | 0.91% | f2 |
+| Scan | 16 chains, flushed | 16 chains, all flushed on f2's final netlist | f2 |
+| Spread rate in / out (msg per 1,000 cycles) | 1,000 / 1,000 | 1,000 / 1,000 | CI |
+| Single-group rate in / out | 500 / 500 | 500 / 500 (paired 666, random order 807, reported only) | CI |
+| Coverage of lines / branches | >= 90% / 90% | 100% / 100% | CI |
+| Mutants caught, all / control | >= 26 of 30 / 14 of 20 | 30 of 30 / 17 of 20 (survivors 90, 92, 107) | CI |
+| Gate-level simulation | every run passes | 24 of 24 on f2 | s1 |
+| Equivalence, final to synthesised and to RTL | proved | equal on f2; with names kept, 38 of 44,697 RTL compare points rest on random cycles (717 before) | s1; v1 |
+| Die area | <= 49,750 µm² | 315.468 x 157.680 µm = 49,743 µm² | f3 |
+| Cells | about 47,000 (ceiling 94,000 after synthesis) | 77,511 after synthesis, 90,537 after global route | f3 |
 
-## RTL freeze
+The ECO revision has no layout yet. Its RTL passes design, bench, coverage
+and mutants in CI, and the following table gives its figures so far.
 
-The RTL is frozen at commit `b226018`. Its synthesis gives 76,855 cells and
-9,650 µm² of standard cells (11,078 µm² after the scan swap). With 220 µm² of
-taps and 14,113 µm² of macros, 54% utilization gives a core of 306.828 x
-153.360 µm and a die of 315.468 x 157.680 µm, both 2:1 with the long edge
-north. The arithmetic is in the specification, section 11, and the flow uses
-this outline from then on. An RTL change from here needs a reason from a
+| Item | Base | ECO | Run |
+|---|---|---|---|
+| Equal-time traffic in groups 0 to 2, rate per group (per 1,000 cycles) | 261 / 261 / 260 | 333 / 333 / 333 | `+test=tie_priority +seed=11` |
+| Most undelivered messages in one group in that run | 255 | 11 | same |
+| Cells after synthesis | 77,511 | 77,337 | `make synth` |
+| Patch on f2's final database | - | 216 gates and 2 flops added, 279 dead gates removed, no cell moved | `make revision VARIANT=eco` (trial) |
+| Setup at placement, patch on f2 | - | -655 ps on the new gates, not yet repaired | same |
+
+## RTL
+
+The RTL was frozen at commit `b226018`, and the outline was fixed then (core
+306.828 x 153.360 µm, die 315.468 x 157.680 µm, specification section 11).
+It has changed once since, at commit `7a7f9b5`, for the three faults of the
+review of the architecture's changes (design review rows 25 to 27), each
+shown first by a failing test. A further change needs a reason from a
 report, a review or a failing test, named in its commit.
 
 ## Status
 
-Closed so far:
+Closed:
 - Specification, interface, integration notes and the design review table in
-  `doc/`, with the cases of a second review of the plan (rows 20 to 24). Every
-  fault of the review table is fixed, including rows 16 and 17.
-- Murphi models of the ordering protocol and the heap pipeline (`make model`,
-  outside CI). The ordering model covers the enable bound `R`, the merge freeze
-  and the tie rule, and passes.
-- The whole RTL at full size (`CHANNELS` = 24), frozen, and the self-checking
-  testbench with its reference model (17 tests in 12 runs). Coverage and
-  mutants run in CI.
-- The whole flow on the frozen RTL, from synthesis to the GDS and the hand-off
-  views (run f2): scan swap and 16 stitched chains, clock trees with the macro
-  clock pins on the register tree, repair at SS and FF, global and detailed
-  routing (0 router markers, 0 antenna violations), extraction and a hold ECO
-  by Vt swap on the routed database, fill, GDS, LEF, Liberty for each corner
-  in a session of its own, SPEF and SDC.
-- A whole sign-off run (s1) in both modes at every corner. Passed: lock, design,
-  bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
-  placement, macros, grid, power, corners, parasitics, clocks, sdc, and setup
-  in both modes. Routing, DRC and LVS pass on the rebuilt database (s2).
-- Own checks on the final database: design figures, scan flush of all 16
-  chains, bump feed points, four-state simulation, reset synchronizer and AHB
-  unit benches, each shown to fail on its bad input (`make check-cases`).
+  `doc/`, with the review of the architecture's changes (rows 25 to 27, all
+  fixed in the RTL at commit `7a7f9b5`, each shown first by a failing test)
+  and the review of the ECO revision (rows 28 to 31).
+- The RTL at full size (`CHANNELS` = 24) and the self-checking testbench with
+  its reference model, for both revisions. Bench 16 of 16, coverage 100%,
+  mutants 30 of 30 and 17 of 20 in CI for each revision.
+- The whole flow to the GDS and the hand-off views (run f2), and a whole
+  sign-off run on it (s1).
+- The causes of s1's failures, each with its record: IR drop (ir2), hold
+  (h1), slew (e1), constraints of the scan ports (k1), verification gaps
+  (v1), timing room for the ECO and the clock tree (t1), and the router's
+  first pass (d1).
+- Own checks: design figures, scan flush of all 16 chains, bump feed points,
+  IR drop at the stated load, four-state simulation, reset synchronizer and
+  AHB unit benches, the equivalence of mutant 92, and frozen macros and grid
+  for the ECO revision, each shown to fail on its bad input
+  (`make check-cases`).
 
 Open (each failing sign-off item has a row in `signoff/pending`):
-- Static IR drop of 10.2% on VDD and VSS at the heap macros on the south edge,
-  against 2%, with the bump feed points. The macros' connection to the grid
-  has not been examined yet.
-- Hold: `func` misses by 0.7 ps at FF on three endpoints that the Vt ECO cannot
-  reach, and `shift` by up to 35.1 ps from `scan_in` to the chains' first
-  flops, which the flow does not time. Both need hold buffers, and the ECO's
-  incremental detailed route re-routed the whole design when it was tried.
-- Slew: 91 pins above the 0.32 ns limit at SS (worst 0.45 ns), in both modes.
-- The whole sign-off run was not repeated after the patch fix. The rebuilt
-  database has the same netlist, cells and places, so s1's function, logic,
-  timing, power and IR results are taken for it, but only routing, DRC and
-  LVS were run on it.
-- The RTL comparison rests on random cycles for 717 of 44,688 compare points,
-  and 370 registers behind the recoded ones never changed in those cycles.
-- DRC ran on 103 of the die's 512 windows, as the command draws them; other
-  windows have not been checked.
-- Constraints: in `func`, the scan ports have false paths and no delays, so
-  `constrained` and `exceptions` fail. The fix changes the constraints that
-  every stage from placement reads.
-- The fixes of design review rows 16, 17 and 21 to 23 change the architecture
-  and have had no review of their own yet. The merge freeze against a racing
-  time advance is covered by the testbench only, because a three-channel run
-  of the ordering model did not finish.
-- Mutants 23, 90, 92 and 107 survive: 90 and 92 do not change the function,
-  107 cannot be reached with a core reset of at least four cycles, and 23
-  delays admission only with 255 messages in one group, which the
-  specification does not bound.
-- The cell count, 76,855 after synthesis, is well above the requirement's
-  estimate of about 47,000 (the locked ceiling holds). The four heaps take
-  about 9,500 cells each.
+- Run f3 has not finished, and no whole sign-off run covers the fixes of
+  hold, slew and the scan-port constraints on a routed database. Its
+  detailed route still had 31 markers after eleven passes, over the group 3
+  heap macros, where the heap grid's M5 and M6 straps crowd the signal
+  wires, and it was stopped there when these figures were landed. The heap
+  macros' write-clock nets took detours of up to 280 µm at global route
+  (43 µm in f2), which the hold repair at global route paid for with 2,108
+  hold buffers.
+  The heap grid therefore needs a change at the macros' pin edge before the
+  grid and the clock tree can be declared final for the ECO revision.
+- Static IR drop: sign-off adds the locked macro power to each macro's
+  Liberty power (4.47 mW a heap macro), so it loads a heap macro with
+  5.47 mW where the requirements state 1.0 mW. At the stated load the grid
+  reads 0.63% and 0.65%; at sign-off's load 2.54% and 2.72%, and the M8/M9
+  mesh is at the deck's width and spacing limits.
+- Design review row 31: the insert hold has no freeze term, so with two
+  groups streaming and an enable of 12 channels `msg_in_ready` stays low for
+  25 cycles of the freeze. Test `freeze_hold` shows it and is kept out of the
+  run list. The fix changes the base RTL.
+- The ECO revision's layout: the patch misses setup by 655 ps at placement
+  and has not been routed, so its sign-off has not run.
+- Mutants 90, 92 and 107 survive. 92 is proved equal to its module
+  (`make check-mutant-equiv`). 90 only reorders equal-time messages of one
+  group or moves a release by a cycle, both free in the interface. 107 cannot
+  be reached with the minimum core reset of four `core_clk` edges (interface
+  section 8).
+- DRC ran on 103 of the die's 512 windows in s2.
+- The cell count, 77,511 after synthesis, is well above the requirement's
+  estimate of about 47,000 (the locked ceiling holds).
 
 ## Use
 
@@ -129,13 +143,14 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. `make model` also needs
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command of CI): lock, design, bench, mutants and coverage, the flow through global placement and chain stitching, the floorplan and chain check and its bad case, and `signoff run --early` on the placed design |
+| `make ci` | the landing checks (the test command of CI): lock, design, bench, mutants and coverage of both revisions, the flow through global placement, the floorplan check and its bad case, and `signoff run --early` on the placed design |
 | `make place` ... `make groute`, `make route`, `make eco`, `make final`, `make views` | the flow stages into `build/base/` (synth, scan, floorplan, pins, grid, place, chains, repair, cts, groute, route, eco, final, views), each restarting only when the content of its inputs changes |
 | `make signoff` | everything to the GDS and views, the whole `signoff run` (extra flags in `SIGNOFF_ARGS`, such as `--record`), and every own check and bad case (hours, outside CI) |
+| `make eco-rtl`, `make synth VARIANT=eco`, `make revision VARIANT=eco` | the patched RTL of the ECO revision, its synthesis, and its stage on the base revision's final database |
 | `make groute-report`, `make runs-picture`, `make final-picture` | timing, congestion and the layout picture after global routing; the routed picture with its wires |
-| `make check-figures`, `check-scan-flush`, `check-four-state`, `check-reset-sync`, `check-ahb`, `check-feed-points`, `check-cases` | the project's own checks (`scripts/checks.mk`) |
+| `make check-figures`, `check-scan-flush`, `check-four-state`, `check-reset-sync`, `check-ahb`, `check-feed-points`, `check-mutant-equiv`, `check-ir-stated`, `check-eco-frozen`, `check-cases` | the project's own checks (`scripts/checks.mk`, `Makefile`) |
 | `make signoff/power_sources.toml` | the bump feed points of the IR-drop check, from the grid database |
-| `make ir-grid` | static IR drop on the floorplan grid with the planned load |
+| `make ir-grid` | static IR drop on the floorplan grid with the routed design's power and sign-off's feed points (`IR_MACRO=stated` for the macro power alone) |
 | `make model` | the Murphi models, outside CI |
 | `tb/heap/run.sh`, `tb/ahb/run.sh`, `tb/reset/run.sh` | unit benches of the heap, the AHB slave and the reset synchronizer |
 | `signoff run signoff/tms.toml --only bench` | the testbench alone |
@@ -147,6 +162,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. `make model` also needs
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
+| `eco/` | the ECO revision's RTL patch, its design-file generator and the functional patch of its layout stage |
 | `macros/` | behavioural models of the four macros, with the LEF's pins |
 | `tb/` | top-level testbench and reference model; unit benches of the heap, AHB slave and reset synchronizer; the four-state bench |
 | `model/` | Murphi models |
