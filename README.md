@@ -60,13 +60,15 @@ the latest figure of each and the run behind it.
 | Die area | <= 49,750 µm² | 315.468 x 157.680 µm = 49,743 µm² | f3 |
 | Cells | about 47,000 (ceiling 94,000 after synthesis) | 77,511 after synthesis, 90,537 after global route | f3 |
 
-The ECO revision has no layout yet. Its RTL passes design, bench, coverage
-and mutants in CI, and the following table gives its figures so far.
+The ECO revision has no routed layout yet. Its RTL passes design, bench,
+coverage and mutants in CI, and the following table gives its figures so
+far. The trial of its layout stage ran on run f2's final database, before
+the RTL fixes of commit `7a7f9b5`.
 
 | Item | Base | ECO | Run |
 |---|---|---|---|
-| Equal-time traffic in groups 0 to 2, rate per group (per 1,000 cycles) | 261 / 261 / 260 | 333 / 333 / 333 | `+test=tie_priority +seed=11` |
-| Most undelivered messages in one group in that run | 255 | 11 | same |
+| Equal-time traffic in groups 0 to 2, rate per group (per 1,000 cycles) | 261 / 261 / 260 | 333 / 333 / 333 | CI (`+test=equal_time,tie_priority +seed=11`) |
+| Most undelivered messages in one group in that run | 255 | 11 | the same run, outside sign-off |
 | Cells after synthesis | 77,511 | 77,337 | `make synth` |
 | Patch on f2's final database | - | 216 gates and 2 flops added, 279 dead gates removed, no cell moved | `make revision VARIANT=eco` (trial) |
 | Setup at placement, patch on f2 | - | -655 ps on the new gates, not yet repaired | same |
