@@ -123,7 +123,8 @@ Open (each failing sign-off item has a row in `signoff/pending`):
 - Design review row 31: the insert hold has no freeze term, so with two
   groups streaming and an enable of 12 channels `msg_in_ready` stays low for
   25 cycles of the freeze. Test `freeze_hold` shows it and is kept out of the
-  run list. The fix changes the base RTL.
+  run list. The fix changes the base RTL. It is no sign-off item, so it has no row in
+  `signoff/pending`.
 - The ECO revision's layout: the patch misses setup by 655 ps at placement
   and has not been routed, so its sign-off has not run.
 - Mutants 90, 92 and 107 survive. 92 is proved equal to its module
