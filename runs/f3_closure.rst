@@ -60,9 +60,15 @@ M5 and M6 straps leave little room for the signal wires.
    [INFO DRT-0199]   Number of violations = 95.
    [INFO DRT-0199]   Number of violations = 86.
    [INFO DRT-0199]   Number of violations = 31.
+   ...
+   [INFO DRT-0199]   Number of violations = 16.
+   [INFO DRT-0199]   Number of violations = 89.
+   ...
+   [INFO DRT-0199]   Number of violations = 81.
 
-The route was stopped after its eleventh pass with 31 markers, so run f3 has
-no routed database, extraction, ECO stage or GDS. The next round has to give
+From the eleventh pass on the count swung between 16 and 89 markers, in the
+same places, and the route was stopped in its 27th pass, so run f3 has no
+routed database, extraction, ECO stage or GDS. The next round has to give
 the heap macros' pin edge and the signal wires over the group 3 heap macros
 room in the heap grid before routing again.
 

@@ -24,7 +24,7 @@ r1   2026-12-20  ``5367037``         detailed route, pass 2  +3.7      0.0      
 f1   2026-12-20  ``b226018``         global route, repaired  +2.3      0.0       +5.0       0         -                87,488
 f2   2026-12-20  ``b226018``         routed, hold ECO        +9.0      0.0       -0.7       0         -                87,472
 g1   2026-12-20  ``b226018``         global route, repaired  +3.6      0.0       +8.1       0         -                89,292
-f3   2026-12-20  ``7a7f9b5``         global route, repaired  +5.1      0.0       -1.1       0         -                90,537
+f3   2026-12-20  ``7a7f9b5``         detailed route stopped  +5.1      0.0       -1.1       0         -                90,537
 ===  ==========  ==================  ======================  ========  ========  =========  ========  ===============  ======
 
 For runs p1 to p4, overflow is the global router's estimate on the placed

@@ -48,7 +48,7 @@ the latest figure of each and the run behind it.
 | Static IR drop, VDD and VSS | <= 2% at 3.5 mW a payload macro and 1.0 mW a heap macro | 0.63% / 0.65% at the stated load (`make check-ir-stated`); 2.54% / 2.72% by sign-off, which adds each macro's Liberty power (open, see below) | f3 grid; ir2 |
 | Utilization | 54% at RTL freeze | 54.0% in the frozen outline; 56.72% in f2's final database | f2 |
 | Signal layers / supply layers | M1-M7 / up to M9 | signals on M2-M7, straps on M5-M9 | f2 |
-| DRC / LVS | clean | f2: 0 router markers, DRC in 103 of 512 windows, LVS pass; f3's detailed route still had 31 markers over the group 3 heap macros when it was stopped | s2; f3 |
+| DRC / LVS | clean | f2: 0 router markers, DRC in 103 of 512 windows, LVS pass; f3's detailed route did not converge (16 to 89 markers over the group 3 heap macros) and was stopped | s2; f3 |
 | SLVT share of cells | <= 35% | 0.91% | f2 |
 | Scan | 16 chains, flushed | 16 chains, all flushed on f2's final netlist | f2 |
 | Spread rate in / out (msg per 1,000 cycles) | 1,000 / 1,000 | 1,000 / 1,000 | CI |
@@ -107,9 +107,9 @@ Closed:
 Open (each failing sign-off item has a row in `signoff/pending`):
 - Run f3 has not finished, and no whole sign-off run covers the fixes of
   hold, slew and the scan-port constraints on a routed database. Its
-  detailed route still had 31 markers after eleven passes, over the group 3
-  heap macros, where the heap grid's M5 and M6 straps crowd the signal
-  wires, and it was stopped there when these figures were landed. The heap
+  detailed route swung between 16 and 89 markers from its eleventh pass to
+  its 26th, over the group 3 heap macros, where the heap grid's M5 and M6
+  straps crowd the signal wires, and it was stopped there. The heap
   macros' write-clock nets took detours of up to 280 µm at global route
   (43 µm in f2), which the hold repair at global route paid for with 2,108
   hold buffers.
@@ -123,7 +123,7 @@ Open (each failing sign-off item has a row in `signoff/pending`):
 - Design review row 31: the insert hold has no freeze term, so with two
   groups streaming and an enable of 12 channels `msg_in_ready` stays low for
   25 cycles of the freeze. Test `freeze_hold` shows it and is kept out of the
-  run list. The fix changes the base RTL. It is no sign-off item, so it has no row in
+  run list. The fix changes the base RTL. It is not a sign-off item, so it has no row in
   `signoff/pending`.
 - The ECO revision's layout: the patch misses setup by 655 ps at placement
   and has not been routed, so its sign-off has not run.
