@@ -69,7 +69,7 @@
       "+test=equal_time,tie_priority +seed=11",
       "+test=enable_late,enable_time,freeze_hold +seed=12",
       "+test=no_enable,all_disabled +seed=13",
-      "+test=late_order,far_data,crowded_queue +seed=14",
+      "+test=late_order,far_data,crowded_queue,held_queue +seed=14",
       "+test=ahb_reset +seed=15"
     ]
   },

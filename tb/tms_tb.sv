@@ -55,6 +55,8 @@ module tms_tb;
   localparam int          CROWD_PERCENT    = 50;
   localparam int          CROWD_LATE       = 12;
   localparam int          CROWD_BACKLOG    = 240;
+  localparam int          HELD_BACKLOG     = 200;
+  localparam int          HELD_STREAM      = 240;
   localparam int          FAR_ROUNDS       = 24;
   localparam int          FAR_LEAD         = 20000;
   localparam int          TIE_WARM_UP      = 2000;
@@ -3391,6 +3393,71 @@ module tms_tb;
     check_occupancy("late data in a crowded queue");
   endtask
 
+  // --------------------------------------------------------------------------
+  // Stream into a group whose inserts are held
+  // --------------------------------------------------------------------------
+  // The held group has one eligible head, second only to a backlog of older
+  // messages in another group. Each pop of the backlog sets the insert hold
+  // of the held heap for the next cycle, while a stream at the full input rate
+  // keeps the insert queue of the held group at the admission limit. When
+  // the hold lands on a cycle in which the held heap would insert, the next
+  // message of the stream waits in the input register with four messages of
+  // its group in flight. The time advances of the limiter and the backlog
+  // channel stop just past the head, so the stream stays ineligible until
+  // the flush.
+  task automatic test_held_queue();
+    int        held;
+    int        backlog;
+    int        limiter;
+    longint    base;
+    longint    head_time;
+    bit        stream_done;
+    bit [63:0] mask;
+
+    for (int group = 0; group < 4; group++) begin
+      held    = group;
+      backlog = 4 + (group + 1) % 4;
+      limiter = (group + 2) % 4;
+      mask    = (64'd1 << held) | (64'd1 << backlog) | (64'd1 << limiter);
+      configure(mask, 1);
+      ready_mode = READY_LOW;
+
+      // backlog and held head, eligible behind the stalled output
+      base = horizon_top() + 4;
+      for (int n = 0; n < HELD_BACKLOG; n++)
+        send_expect(base + n, backlog, 0, OUTCOME_DATA);
+      head_time = base + HELD_BACKLOG;
+      advance(backlog, head_time + 1);
+      send_expect(head_time, held, 0, OUTCOME_DATA);
+      advance(limiter, head_time + 1);
+
+      stream_done = 1'b0;
+      fork
+        begin
+          for (int n = 0; n < HELD_STREAM; n++)
+            send_expect(head_time + 2 + n, held, 0, OUTCOME_DATA);
+          stream_done = 1'b1;
+        end
+      join_none
+
+      // Pulses of msg_out_ready stop and restart the pops of the backlog.
+      // The pulse lengths vary, so that the pops start again at either phase
+      // of the held heap.
+      wait_cycles(20);
+      for (int pulse = 0; !stream_done; pulse++) begin
+        ready_mode = READY_ALWAYS;
+        wait_cycles(1 + pulse % 5);
+        ready_mode = READY_LOW;
+        wait_cycles(6 + pulse % 3);
+      end
+
+      ready_mode = READY_ALWAYS;
+      flush("stream into a held queue");
+    end
+    check_counters("stream into a held queue");
+    check_occupancy("stream into a held queue");
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -3423,6 +3490,7 @@ module tms_tb;
       "late_queue":    fork test_late_queue(); join
       "freeze_hold":   fork test_freeze_hold(); join
       "crowded_queue": fork test_crowded_queue(); join
+      "held_queue":    fork test_held_queue(); join
       default:         fail({"unknown test ", name});
     endcase
   endtask
