@@ -199,6 +199,55 @@ proc eco_restore_guides {net entries} {
     }
 }
 
+# Copies the shapes of a net's wire into one special wire of the net, and
+# returns their number. The router takes a special segment's width from its
+# narrow side, which must be even, so a box odd on both sides grows by one
+# database unit.
+proc eco_special_copy {net} {
+    # One iterator serves every net: deleting these objects from Tcl freed
+    # them twice
+    if {![info exists ::eco_path_itr]} {
+        set ::eco_path_itr   [odb::dbWirePathItr]
+        set ::eco_path       [odb::dbWirePath]
+        set ::eco_path_shape [odb::dbWirePathShape]
+    }
+    set paths  $::eco_path_itr
+    set path   $::eco_path
+    set pshape $::eco_path_shape
+    set swire [odb::dbSWire_create $net ROUTED]
+    set count 0
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $pshape]} {
+            set shape [odb::dbWirePathShape_shape_get $pshape]
+            incr count
+            if {[$shape isVia]} {
+                lassign [$shape getViaXY] x y
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                odb::dbSBox_create $swire $via $x $y STRIPE
+                continue
+            }
+            set x1 [$shape xMin]
+            set x2 [$shape xMax]
+            if {($x2 - $x1) % 2 && ([$shape yMax] - [$shape yMin]) % 2} {
+                incr x2
+            }
+            odb::dbSBox_create $swire [$shape getTechLayer] $x1 [$shape yMin] $x2 [$shape yMax] STRIPE
+        }
+    }
+    return $count
+}
+
+# Removes the special wires that eco_special_copy made
+proc eco_special_clear {net} {
+    foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
+    }
+}
+
 # Routes the touched nets of $dir/eco_placed.odb into $dir/eco_routed.odb
 proc eco_route_session {dir} {
     uplevel #0 source flow/settings.tcl
@@ -218,21 +267,28 @@ proc eco_route_session {dir} {
     close $handle
 
     # Every other routed net is held as a special net for the route. The
-    # router reads a special net's wires as fixed metal and never rips them
-    # up, so it neither sweeps the whole die nor copies its wiring into every
-    # work unit (on run f2's database that sweep passed 13.8 GB within a tenth
-    # of its first pass). It deletes those wires when it writes its result, so
-    # each held net keeps a detached copy of its wire, attached again after.
+    # router reads a special net's special wires as fixed metal and never rips
+    # them up, so it neither sweeps the whole die nor copies its wiring into
+    # every work unit (on run f2's database that sweep passed 13.8 GB within a
+    # tenth of its first pass). It reads no ordinary wire of a special net, so
+    # each held net's shapes are copied into a special wire for the route;
+    # held as special nets with their ordinary wires alone, they were not seen
+    # at all, and the routed nets crossed them (11 shorts in sign-off run s5's
+    # GDS, none marked by the router). The router deletes the ordinary wires
+    # when it writes its result, so each held net also keeps a detached copy
+    # of its wire, attached again after.
     set held [dict create]
+    set held_shapes 0
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $touched [$net getName]]} {
             set copy [odb::dbWire_create $block]
             $copy append [$net getWire]
+            incr held_shapes [eco_special_copy $net]
             $net setSpecial
             dict set held $net $copy
         }
     }
-    puts "eco_route: [dict size $held] nets held, [dict size $touched] to route"
+    puts "eco_route: [dict size $held] nets held with $held_shapes shapes, [dict size $touched] to route"
 
     # The guides of a special net stop the router (DRT-0218, a guide not
     # connected to the design), so the held nets give theirs up for the route
@@ -292,6 +348,7 @@ proc eco_route_session {dir} {
             error "eco_route: detailed_route failed: $message"
         }
         foreach net $blocked {
+            eco_special_clear $net
             $net clearSpecial
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
@@ -305,6 +362,7 @@ proc eco_route_session {dir} {
         puts "eco_route: DRT-1231 on [llength $blocked] held nets, released, attempt [expr {$attempt + 1}]"
     }
     dict for {net copy} $held {
+        eco_special_clear $net
         $net clearSpecial
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
