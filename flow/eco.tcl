@@ -53,7 +53,7 @@ proc slower_master {name} {
 set swapped 0
 for {set round 0} {$round < $eco_hold_rounds} {incr round} {
     set ends [find_timing_paths -path_delay min -group_path_count $eco_hold_paths -endpoint_path_count 1 \
-        -slack_max 0 -sort_by_slack]
+        -slack_max $eco_hold_margin -sort_by_slack]
 
     # The paths are read in full before any swap, which renews the timing.
     # A path's pins run back from its endpoint, and past the launching
@@ -99,7 +99,7 @@ for {set round 0} {$round < $eco_hold_rounds} {incr round} {
     foreach corner $corners {
         read_spef -corner $corner $spef_file
     }
-    puts "eco: round $round, [llength $ends] hold endpoints below zero, $moved cells moved to a slower Vt"
+    puts "eco: round $round, [llength $ends] hold endpoints below the margin, $moved cells moved to a slower Vt"
     if {!$moved} {
         break
     }
@@ -112,7 +112,7 @@ puts $summary [format "%-28s %d" vt_swapped_cells $swapped]
 # ----------------------------------------------------------------------------
 # Hold buffers
 # ----------------------------------------------------------------------------
-# An endpoint still below zero gets a delay cell in front of its pin, where
+# An endpoint still below the margin gets a delay cell in front of its pin, where
 # setup at the pin keeps the swap margin. Only the nets of the new cells are
 # routed again, and the stage extracts the new wires in a session of its own.
 if {$eco_hold_buffers} {
@@ -130,7 +130,7 @@ if {$eco_hold_buffers} {
         # The pins are taken before any other timing query, which can leave
         # the path ends dangling
         set ends [find_timing_paths -path_delay min -group_path_count $eco_hold_paths -endpoint_path_count 1 \
-            -slack_max 0 -sort_by_slack]
+            -slack_max $eco_hold_margin -sort_by_slack]
         set pins [lmap end $ends {$end pin}]
         set added 0
         foreach pin $pins {
@@ -144,11 +144,18 @@ if {$eco_hold_buffers} {
                 -buffer_name eco_hold_buffer_[incr buffers]
             incr added
         }
-        puts "eco: round $round, [llength $ends] hold endpoints below zero, $added delay cells"
+        puts "eco: round $round, [llength $ends] hold endpoints below the margin, $added delay cells"
         if {!$added} {
             break
         }
     }
+
+    # Slew and capacitance on extracted parasitics. Global route's estimate
+    # missed a few long nets, so design repair runs again here, and the nets
+    # it buffers or whose drivers it sizes are routed with the delay cells.
+    # Without the barred cells, repair buffered a long net with a delay cell
+    set_dont_use [concat $dont_use *_ASAP7_75t_R *_ASAP7_75t_SL]
+    repair_design -max_utilization 66 -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
     set routed [eco_route_finish $out]
     set routed_db [dict get $routed database]
     dict unset routed database

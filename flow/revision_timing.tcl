@@ -64,6 +64,54 @@ for {set round 0} {$round < 2} {incr round} {
     }
     read_parasitics
 }
+
+# An endpoint that still misses setup has the logic cells of its worst path
+# moved to a faster Vt, old cells too, as long as hold through each cell keeps
+# the margin of the ECO stage. A swap changes no wire and no placement.
+set path_swaps 0
+for {set round 0} {$round < 3 && $path_swaps < $revision_path_swap_limit} {incr round} {
+    set ends [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+        -slack_max 0 -sort_by_slack]
+    set candidates [dict create]
+    foreach end $ends {
+        foreach pin [lrange [[$end path] pins] 1 end] {
+            set cell [$pin instance]
+            if {$cell eq "NULL"} {
+                break
+            }
+            set inst [sta::sta_to_db_inst $cell]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} {
+                break
+            }
+            if {[get_property $pin direction] eq "output"} {
+                dict set candidates [$inst getName] [list $inst $pin]
+            }
+        }
+    }
+    set swaps 0
+    dict for {name entry} $candidates {
+        lassign $entry inst pin
+        set faster [faster_master [[$inst getMaster] getName]]
+        if {$faster eq "NULL" || $path_swaps >= $revision_path_swap_limit} {
+            continue
+        }
+        set master [$inst getMaster]
+        $inst swapMaster $faster
+        if {[get_property $pin slack_min] < $eco_hold_margin} {
+            $inst swapMaster $master
+            continue
+        }
+        incr swaps
+        incr path_swaps
+    }
+    puts "revision: round $round, [llength $ends] setup endpoints below zero, $swaps cells moved to a faster Vt"
+    if {!$swaps} {
+        break
+    }
+    read_parasitics
+}
+incr resized $path_swaps
 timing_line repaired
 if {$resized} {
     write_db $out/$design.odb
@@ -74,6 +122,7 @@ if {$resized} {
 # ----------------------------------------------------------------------------
 set summary [open $out/summary.txt a]
 puts $summary [format "%-28s %d" cells_resized $resized]
+puts $summary [format "%-28s %d" path_cells_resized $path_swaps]
 puts $summary "# extracted timing"
 write_figures $summary $corners
 close $summary

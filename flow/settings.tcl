@@ -205,6 +205,9 @@ set route_iterations    64
 # ----------------------------------------------------------------------------
 # Hold repair on extracted parasitics by slower Vt, with no new wires
 set eco_hold_rounds       6
+# Sign-off run s3 read +0.06 ps of hold at FF where this stage had ended on
+# +0.1 ps, so the repair aims above zero by a few picoseconds
+set eco_hold_margin       3
 set eco_hold_paths        2000
 set eco_swap_setup_margin 30
 
@@ -214,6 +217,15 @@ set eco_hold_buffers       1
 set eco_hold_buffer_cell   HB1xp67_ASAP7_75t_L
 set eco_hold_buffer_rounds 3
 set eco_hold_buffer_limit  50
+
+# Run f4 ended global route with no slew pin over the limit and extraction
+# found four, up to 0.361 ns on a 100 um bank-data net, so design repair runs
+# once more on the extracted wires
+set eco_slew_margin        10
+
+# The ECO revision moves the cells of a path that still misses setup to a
+# faster Vt, at most this many, old cells among them
+set revision_path_swap_limit 20
 
 # ----------------------------------------------------------------------------
 # Final
