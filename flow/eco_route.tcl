@@ -173,14 +173,39 @@ proc eco_route_finish {out {extra {}}} {
     }
     close $handle
     write_db $out/eco_placed.odb
+
+    # The router misses corner spacing against held metal (sign-off run s7),
+    # so a session of its own checks the rules round the routed nets with
+    # every wire as it is. The next round leaves the nets beside each marker
+    # free, as ordinary routed nets that the router checks and may move.
     set start [clock seconds]
-    exec env ECO_ROUTE_DIR=$out openroad -threads $::route_threads -no_init -exit flow/eco_route.tcl \
-        >@ stdout 2>@ stderr
+    file delete $out/eco_free.txt
+    set input $out/eco_placed.odb
+    for {set round 1} {1} {incr round} {
+        exec env ECO_ROUTE_DIR=$out ECO_ROUTE_INPUT=$input openroad -threads $::route_threads -no_init -exit \
+            flow/eco_route.tcl >@ stdout 2>@ stderr
+        exec env ECO_CHECK_DIR=$out openroad -threads $::route_threads -no_init -exit flow/eco_route.tcl \
+            >@ stdout 2>@ stderr
+        set handle [open $out/eco_check.txt]
+        set check [split [string trim [read $handle]] \n]
+        close $handle
+        puts "eco_route: round $round, [llength $check] markers after the route"
+        if {![llength $check] || $round >= $::eco_route_rounds} {
+            break
+        }
+        set handle [open $out/eco_free.txt a]
+        puts $handle [join $check \n]
+        close $handle
+        file rename -force $out/eco_routed.odb $out/eco_round_$round.odb
+        set input $out/eco_round_$round.odb
+    }
     set route_seconds [expr {[clock seconds] - $start}]
 
     set handle [open $out/eco_route_figures.txt]
     set summary [dict merge $summary [read $handle]]
     close $handle
+    dict set summary route_rounds    $round
+    dict set summary checked_markers [llength $check]
     dict set summary route_seconds $route_seconds
     dict set summary eco_seconds   [expr {[clock seconds] - $::eco_route_start}]
     dict for {key value} $summary {
@@ -199,18 +224,53 @@ proc eco_restore_guides {net entries} {
     }
 }
 
+# The router writes one violation per marker, each opening with its rule.
+# With no marker it may write no file.
+proc eco_marker_count {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set handle [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+    return $count
+}
+
+# Nets named as sources of the markers in a router report. The database
+# keeps the escapes of a name, and the unescaped form is tried as well.
+proc eco_marker_nets {report} {
+    if {![file exists $report]} {
+        return {}
+    }
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set names {}
+    foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+        foreach source [regexp -all -inline {net:\S+} $sources] {
+            set name [string range $source 4 end]
+            lappend names $name [string map {\\ {}} $name]
+        }
+    }
+    return [lsort -unique $names]
+}
+
 # Copies the shapes of a net's wire into one special wire of the net, and
 # returns their number. The router takes a special segment's width from its
 # narrow side, which must be even, so a box odd on both sides grows by one
 # database unit.
-proc eco_special_copy {net} {
-    # One iterator serves every net: deleting these objects from Tcl freed
-    # them twice
+# One iterator serves every net: deleting these objects from Tcl freed them
+# twice
+proc eco_path_iterator {} {
     if {![info exists ::eco_path_itr]} {
         set ::eco_path_itr   [odb::dbWirePathItr]
         set ::eco_path       [odb::dbWirePath]
         set ::eco_path_shape [odb::dbWirePathShape]
     }
+}
+
+proc eco_special_copy {net} {
+    eco_path_iterator
     set paths  $::eco_path_itr
     set path   $::eco_path
     set pshape $::eco_path_shape
@@ -241,6 +301,29 @@ proc eco_special_copy {net} {
     return $count
 }
 
+# Whether a shape of a net's wire lies in one of the tiles, a dict keyed by
+# column,row with tiles of the given size
+proc eco_wire_in_tiles {net tiles tile} {
+    eco_path_iterator
+    set paths  $::eco_path_itr
+    set path   $::eco_path
+    set pshape $::eco_path_shape
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $pshape]} {
+            set shape [odb::dbWirePathShape_shape_get $pshape]
+            for {set row [expr {[$shape yMin] / $tile}]} {$row <= [$shape yMax] / $tile} {incr row} {
+                for {set column [expr {[$shape xMin] / $tile}]} {$column <= [$shape xMax] / $tile} {incr column} {
+                    if {[dict exists $tiles $column,$row]} {
+                        return 1
+                    }
+                }
+            }
+        }
+    }
+    return 0
+}
+
 # Removes the special wires that eco_special_copy made
 proc eco_special_clear {net} {
     foreach swire [$net getSWires] {
@@ -255,7 +338,7 @@ proc eco_route_session {dir} {
     foreach lef [concat $::cell_lefs $::macro_lefs] {
         read_lef $lef
     }
-    read_db $dir/eco_placed.odb
+    read_db $::env(ECO_ROUTE_INPUT)
     set block [ord::get_db_block]
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 
@@ -277,10 +360,45 @@ proc eco_route_session {dir} {
     # GDS, none marked by the router). The router deletes the ordinary wires
     # when it writes its result, so each held net also keeps a detached copy
     # of its wire, attached again after.
+    #
+    # After an earlier round's rule check, the nets of each marker lose their
+    # wires and are routed again, and a net with metal in the 2 um tiles
+    # within 2 um of the marker stays an ordinary routed net. The router
+    # checks corner spacing only between ordinary nets, and not between two
+    # wires that it keeps as they are.
+    set units [$block getDbUnitsPerMicron]
+    set tile  [expr {2 * $units}]
+    set tiles [dict create]
+    if {[file exists $dir/eco_free.txt]} {
+        set handle [open $dir/eco_free.txt]
+        foreach marker [split [string trim [read $handle]] \n] {
+            lassign $marker x1 y1 x2 y2 names
+            foreach name $names {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set touched $name 1
+                }
+            }
+            for {set row [expr {($y1 - $tile) / $tile}]} {$row <= ($y2 + $tile) / $tile} {incr row} {
+                for {set column [expr {($x1 - $tile) / $tile}]} {$column <= ($x2 + $tile) / $tile} {incr column} {
+                    dict set tiles $column,$row 1
+                }
+            }
+        }
+        close $handle
+    }
     set held [dict create]
     set held_shapes 0
+    set beside 0
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $touched [$net getName]]} {
+            if {[dict size $tiles] && [eco_wire_in_tiles $net $tiles $tile]} {
+                incr beside
+                continue
+            }
             set copy [odb::dbWire_create $block]
             $copy append [$net getWire]
             incr held_shapes [eco_special_copy $net]
@@ -288,7 +406,8 @@ proc eco_route_session {dir} {
             dict set held $net $copy
         }
     }
-    puts "eco_route: [dict size $held] nets held with $held_shapes shapes, [dict size $touched] to route"
+    puts "eco_route: [dict size $held] nets held with $held_shapes shapes, [dict size $touched] to route,\
+        $beside beside the markers left free"
 
     # The guides of a special net stop the router (DRT-0218, a guide not
     # connected to the design), so the held nets give theirs up for the route
@@ -325,27 +444,43 @@ proc eco_route_session {dir} {
     }
 
     # The router stops with DRT-1231 where a pin next to the new cells has no
-    # access point left. A held net named there is released with its wires
-    # removed, and the route starts again.
+    # access point left, and it cannot clear a marker against held metal. The
+    # held nets named in either are released with their wires removed, and
+    # the route starts again from the wires it has so far. Each attempt stops
+    # early, because markers against held metal never clear and the router's
+    # later passes over them took 7 minutes each on the ECO revision.
     set released 0
+    set attempts 4
+    set iterations [expr {min($::route_iterations, $::eco_route_iterations)}]
     for {set attempt 1} {1} {incr attempt} {
         set log_file $dir/eco_detailed_route_$attempt.txt
+        file delete $dir/eco_drc.rpt
         set failed [catch {tee -file $log_file [list detailed_route \
-            -droute_end_iter $::route_iterations \
+            -droute_end_iter $iterations \
             -output_drc      $dir/eco_drc.rpt \
             -verbose         1]} message]
-        if {!$failed} {
-            break
+        if {$failed} {
+            set names [eco_pins_without_access $log_file]
+            set reason DRT-1231
+        } else {
+            set names [eco_marker_nets $dir/eco_drc.rpt]
+            set reason markers
+            if {![eco_marker_count $dir/eco_drc.rpt]} {
+                break
+            }
         }
         set blocked {}
-        foreach name [eco_pins_without_access $log_file] {
+        foreach name $names {
             set net [$block findNet $name]
-            if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            if {$net ne "NULL" && [dict exists $held $net]} {
                 lappend blocked $net
             }
         }
-        if {![llength $blocked] || $attempt >= 3} {
-            error "eco_route: detailed_route failed: $message"
+        if {![llength $blocked] || $attempt >= $attempts} {
+            if {$failed} {
+                error "eco_route: detailed_route failed: $message"
+            }
+            break
         }
         foreach net $blocked {
             eco_special_clear $net
@@ -359,7 +494,7 @@ proc eco_route_session {dir} {
             dict unset guides $net
         }
         incr released [llength $blocked]
-        puts "eco_route: DRT-1231 on [llength $blocked] held nets, released, attempt [expr {$attempt + 1}]"
+        puts "eco_route: $reason on [llength $blocked] held nets, released, attempt [expr {$attempt + 1}]"
     }
     dict for {net copy} $held {
         eco_special_clear $net
@@ -373,13 +508,7 @@ proc eco_route_session {dir} {
         eco_restore_guides $net $entries
     }
 
-    # The router writes one violation per marker, each opening with its rule
-    set violations 0
-    if {[file exists $dir/eco_drc.rpt]} {
-        set handle [open $dir/eco_drc.rpt]
-        set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-        close $handle
-    }
+    set violations [eco_marker_count $dir/eco_drc.rpt]
     set unrouted 0
     foreach name [dict keys $touched] {
         set net [$block findNet $name]
@@ -398,6 +527,110 @@ proc eco_route_session {dir} {
     puts $handle [list rerouted_nets [expr {[dict size $touched] + $released}] released_nets $released \
         unrouted_nets $unrouted drc_violations $violations]
     close $handle
+}
+
+# Checks the routing rules round the touched nets of $dir/eco_routed.odb and
+# writes the boxes of the markers that count to $dir/eco_check.txt
+proc eco_check_session {dir} {
+    uplevel #0 source flow/settings.tcl
+    read_db $dir/eco_routed.odb
+    set block [ord::get_db_block]
+    set routed [dict create]
+    set handle [open $dir/eco_nets.txt]
+    foreach name [split [string trim [read $handle]] \n] {
+        dict set routed $name 1
+    }
+    close $handle
+    if {[file exists $dir/eco_free.txt]} {
+        set handle [open $dir/eco_free.txt]
+        foreach marker [split [string trim [read $handle]] \n] {
+            foreach name [lindex $marker 4] {
+                dict set routed $name 1
+            }
+        }
+        close $handle
+    }
+
+    # A box for each routed net, its guides' extent and a micrometre round
+    # it, with overlapping boxes merged
+    set margin [$block getDbUnitsPerMicron]
+    set boxes {}
+    foreach name [dict keys $routed] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL" || ![llength [$net getGuides]]} {
+            continue
+        }
+        set guides [lmap guide [$net getGuides] {$guide getBox}]
+        lappend boxes [list [expr {[tcl::mathfunc::min {*}[lmap box $guides {$box xMin}]] - $margin}] \
+            [expr {[tcl::mathfunc::min {*}[lmap box $guides {$box yMin}]] - $margin}] \
+            [expr {[tcl::mathfunc::max {*}[lmap box $guides {$box xMax}]] + $margin}] \
+            [expr {[tcl::mathfunc::max {*}[lmap box $guides {$box yMax}]] + $margin}]]
+    }
+    set merged 1
+    while {$merged} {
+        set merged 0
+        set result {}
+        foreach box $boxes {
+            lassign $box x1 y1 x2 y2
+            set kept {}
+            foreach other $result {
+                lassign $other u1 v1 u2 v2
+                if {$u1 <= $x2 && $x1 <= $u2 && $v1 <= $y2 && $y1 <= $v2} {
+                    lassign [list [expr {min($x1, $u1)}] [expr {min($y1, $v1)}] [expr {max($x2, $u2)}] \
+                        [expr {max($y2, $v2)}]] x1 y1 x2 y2
+                    set merged 1
+                } else {
+                    lappend kept $other
+                }
+            }
+            set result [concat $kept [list [list $x1 $y1 $x2 $y2]]]
+        }
+        set boxes $result
+    }
+
+    set text ""
+    set index 0
+    foreach box $boxes {
+        set report $dir/eco_check_[incr index].rpt
+        drt::check_drc -box $box -output_file $report
+        set handle [open $report]
+        append text [read $handle]
+        close $handle
+        file delete $report
+    }
+    puts "eco_route: rules checked in [llength $boxes] boxes round [dict size $routed] nets"
+
+    # A marker counts where it is between two nets and names a routed one.
+    # Its box goes out in database units, with its nets.
+    set boxes {}
+    set seen [dict create]
+    foreach {marker rule sources box} [regexp -all -inline -line \
+        {^\s*violation type:\s*(.*)\n\s*srcs:(.*)\n\s*bbox = (.*)$} $text] {
+        if {[dict exists $seen $marker]} {
+            continue
+        }
+        dict set seen $marker 1
+        set nets [lsort -unique [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]]
+        set named 0
+        foreach net $nets {
+            if {[dict exists $routed $net]} {
+                set named 1
+            }
+        }
+        if {[llength $nets] < 2 || !$named} {
+            continue
+        }
+        puts "eco_route: marker $rule between [join $nets {, }] at $box"
+        lassign [regexp -all -inline -- {-?[0-9]+\.[0-9]+} $box] x1 y1 x2 y2
+        lappend boxes [list {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $margin)}}] $nets]
+    }
+    set handle [open $dir/eco_check.txt w]
+    puts -nonewline $handle [join $boxes \n]
+    close $handle
+}
+
+if {[info exists ::env(ECO_CHECK_DIR)]} {
+    eco_check_session $::env(ECO_CHECK_DIR)
 }
 
 if {[info exists ::env(ECO_ROUTE_DIR)]} {

@@ -223,6 +223,11 @@ set eco_hold_buffer_limit  50
 # once more on the extracted wires
 set eco_slew_margin        10
 
+# An ECO route attempt stops after this many passes when markers stay, and
+# the held nets beside them are released for the next
+set eco_route_iterations   8
+set eco_route_rounds       3
+
 # The ECO revision moves the cells of a path that still misses setup to a
 # faster Vt, at most this many, old cells among them
 set revision_path_swap_limit 20
