@@ -177,6 +177,7 @@ checkout for each revision. They are listed in the following table.
 ===========  =========================================================
 View         Content
 ===========  =========================================================
+Database     routed OpenROAD database of the block
 GDS          routed layout of the block
 LEF          abstract with pins, obstructions on M1 to M7 and the M8 and
              M9 supply straps
@@ -184,10 +185,14 @@ Liberty      timing model at the SS corner and at the FF corner
 Netlist      final Verilog netlist with scan
 SPEF         extracted parasitics at the SS corner and at the FF corner
 SDC          constraints of ``func`` and ``shift``
+Pin order    edge and order of every pin, as in section 2
 ===========  =========================================================
 
 ``make views`` writes them to ``build/<variant>/views/``, where ``VARIANT`` is
-``base`` or ``eco``. Figures in the Liberty that rest on the abstract fakeram
+``base`` or ``eco``. Each corner's Liberty and SPEF come from an OpenROAD
+session of their own, with the SDC read without ``set_driving_cell``, so
+that the fast model carries only fast delays and no arc counts the clock
+port's driver. Figures in the Liberty that rest on the abstract fakeram
 and fakeregfile models are estimates. None of these files is committed.
 
 8. Revisions
