@@ -12,16 +12,16 @@ tms-base,bench_spread_out_rate,1000
 tms-base,bench_tie_group0_rate,261
 tms-base,bench_tie_group1_rate,261
 tms-base,bench_tie_group2_rate,260
-tms-base,cell_area_um2,12473
+tms-base,cell_area_um2,12473.8
 tms-base,core_area_um2,47055.1
 tms-base,die_area_um2,49743
 tms-base,excepted_endpoints,9296
 tms-base,exceptions,14
-tms-base,hold_slack_ns,5.9e-05
+tms-base,hold_slack_ns,0.00319
 tms-base,max_delays_ns,1.25
 tms-base,period_ns,1.25
-tms-base,power_mw,161.936
-tms-base,setup_slack_ns,0.018588
+tms-base,power_mw,161.929
+tms-base,setup_slack_ns,0.018629
 tms-base,synth_cells,77581
 tms-base,timed_endpoints,60276
-tms-base,wire_length_um,812685
+tms-base,wire_length_um,812686
