@@ -181,9 +181,30 @@ proc eco_route_finish {out {extra {}}} {
     set start [clock seconds]
     file delete $out/eco_free.txt
     set input $out/eco_placed.odb
+    set failed_rounds 0
     for {set round 1} {1} {incr round} {
-        exec env ECO_ROUTE_DIR=$out ECO_ROUTE_INPUT=$input openroad -threads $::route_threads -no_init -exit \
-            flow/eco_route.tcl >@ stdout 2>@ stderr
+        set failed [catch {exec env ECO_ROUTE_DIR=$out ECO_ROUTE_INPUT=$input openroad -threads $::route_threads \
+            -no_init -exit flow/eco_route.tcl >@ stdout 2>@ stderr} message]
+        if {$failed && $round == 1} {
+            error "eco_route: $message"
+        }
+        # A held net routed again from its stored guides can stop the router
+        # with DRT-0218 (a guide not connected to the design, seen on the ECO
+        # revision), so the round is tried once more with only the touched
+        # nets of the markers routed again
+        if {$failed} {
+            puts "eco_route: round $round failed, tried again with the touched nets of its markers alone"
+            set failed [catch {exec env ECO_ROUTE_DIR=$out ECO_ROUTE_INPUT=$input ECO_ROUTE_TOUCHED_ONLY=1 \
+                openroad -threads $::route_threads -no_init -exit flow/eco_route.tcl >@ stdout 2>@ stderr} message]
+        }
+        if {$failed} {
+            puts "eco_route: round $round failed, the route of round [expr {$round - 1}] stays: $message"
+            file copy -force $input $out/eco_routed.odb
+            file copy -force $out/eco_route_figures_[expr {$round - 1}].txt $out/eco_route_figures.txt
+            incr failed_rounds
+            break
+        }
+        file copy -force $out/eco_route_figures.txt $out/eco_route_figures_$round.txt
         exec env ECO_CHECK_DIR=$out openroad -threads $::route_threads -no_init -exit flow/eco_route.tcl \
             >@ stdout 2>@ stderr
         set handle [open $out/eco_check.txt]
@@ -205,6 +226,7 @@ proc eco_route_finish {out {extra {}}} {
     set summary [dict merge $summary [read $handle]]
     close $handle
     dict set summary route_rounds    $round
+    dict set summary failed_rounds   $failed_rounds
     dict set summary checked_markers [llength $check]
     dict set summary route_seconds $route_seconds
     dict set summary eco_seconds   [expr {[clock seconds] - $::eco_route_start}]
@@ -236,29 +258,6 @@ proc eco_marker_count {report} {
     return $count
 }
 
-# Nets named as sources of the markers in a router report. The database
-# keeps the escapes of a name, and the unescaped form is tried as well.
-proc eco_marker_nets {report} {
-    if {![file exists $report]} {
-        return {}
-    }
-    set handle [open $report]
-    set text [read $handle]
-    close $handle
-    set names {}
-    foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
-        foreach source [regexp -all -inline {net:\S+} $sources] {
-            set name [string range $source 4 end]
-            lappend names $name [string map {\\ {}} $name]
-        }
-    }
-    return [lsort -unique $names]
-}
-
-# Copies the shapes of a net's wire into one special wire of the net, and
-# returns their number. The router takes a special segment's width from its
-# narrow side, which must be even, so a box odd on both sides grows by one
-# database unit.
 # One iterator serves every net: deleting these objects from Tcl freed them
 # twice
 proc eco_path_iterator {} {
@@ -375,12 +374,16 @@ proc eco_route_session {dir} {
             lassign $marker x1 y1 x2 y2 names
             foreach name $names {
                 set net [$block findNet $name]
-                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                if {$net eq "NULL" || [$net isSpecial]} {
+                    continue
+                }
+                if {[info exists ::env(ECO_ROUTE_TOUCHED_ONLY)] && ![dict exists $touched $name]} {
+                    continue
+                }
+                if {[$net getWire] ne "NULL"} {
                     odb::dbWire_destroy [$net getWire]
                 }
-                if {$net ne "NULL" && ![$net isSpecial]} {
-                    dict set touched $name 1
-                }
+                dict set touched $name 1
             }
             for {set row [expr {($y1 - $tile) / $tile}]} {$row <= ($y2 + $tile) / $tile} {incr row} {
                 for {set column [expr {($x1 - $tile) / $tile}]} {$column <= ($x2 + $tile) / $tile} {incr column} {
@@ -444,13 +447,15 @@ proc eco_route_session {dir} {
     }
 
     # The router stops with DRT-1231 where a pin next to the new cells has no
-    # access point left, and it cannot clear a marker against held metal. The
-    # held nets named in either are released with their wires removed, and
-    # the route starts again from the wires it has so far. Each attempt stops
-    # early, because markers against held metal never clear and the router's
-    # later passes over them took 7 minutes each on the ECO revision.
+    # access point left. The held nets named there are released with their
+    # wires removed, and the route starts again. Each attempt stops after a
+    # few passes, because markers against held metal never clear and the
+    # router's later passes over them took 7 minutes each on the ECO
+    # revision. Releasing the held nets of such markers the same way stopped
+    # the next attempt with DRT-0218 (a guide not connected to the design), so
+    # the rounds of the rule check below deal with them.
     set released 0
-    set attempts 4
+    set attempts 3
     set iterations [expr {min($::route_iterations, $::eco_route_iterations)}]
     for {set attempt 1} {1} {incr attempt} {
         set log_file $dir/eco_detailed_route_$attempt.txt
@@ -459,16 +464,11 @@ proc eco_route_session {dir} {
             -droute_end_iter $iterations \
             -output_drc      $dir/eco_drc.rpt \
             -verbose         1]} message]
-        if {$failed} {
-            set names [eco_pins_without_access $log_file]
-            set reason DRT-1231
-        } else {
-            set names [eco_marker_nets $dir/eco_drc.rpt]
-            set reason markers
-            if {![eco_marker_count $dir/eco_drc.rpt]} {
-                break
-            }
+        if {!$failed} {
+            break
         }
+        set names [eco_pins_without_access $log_file]
+        set reason DRT-1231
         set blocked {}
         foreach name $names {
             set net [$block findNet $name]
@@ -477,10 +477,7 @@ proc eco_route_session {dir} {
             }
         }
         if {![llength $blocked] || $attempt >= $attempts} {
-            if {$failed} {
-                error "eco_route: detailed_route failed: $message"
-            }
-            break
+            error "eco_route: detailed_route failed: $message"
         }
         foreach net $blocked {
             eco_special_clear $net
