@@ -55,6 +55,16 @@ ordinary net from the start (10,244 nets). Its first pass ran at a tenth
 every minute and a half, so it was stopped, and only the nets beside a marker
 are left free now.
 
+On the ECO revision, the router's own markers after its first attempt were
+11 shorts on M2 against held metal over the new cells. Releasing the held
+nets of those markers within the route session, with their wires removed and
+their stored guides given back, stopped the next attempt with DRT-0218 (a
+guide not connected to the design, net ``net7714``). The session now releases
+held nets only for DRT-1231, and the rounds of the rule check deal with the
+markers. A round whose route stops is tried once more with only the touched
+nets of its markers routed again, and if that stops as well, the previous
+round's route stays and its markers are counted.
+
 The repair in the stage now also bars the flow's barred cells and Vt
 flavours. In trial t1, design repair buffered a long net with HB1xp67 (a
 delay cell), and extraction then read two pins over the slew limit.
