@@ -27,6 +27,7 @@ g1   2026-12-20  ``b226018``         global route, repaired  +3.6      0.0      
 f3   2026-12-20  ``7a7f9b5``         detailed route stopped  +5.1      0.0       -1.1       0         -                90,537
 f4   2026-12-21  ``982c290``         routed, hold ECO        +18.6     0.0       +0.1       0         -                88,161
 f4b  2026-12-21  ``982c290``         routed, ECO stage       +18.6     0.0       +3.2       0         12,474           88,171
+f5   2026-12-21  ``982c290``         routed, ECO stage       +18.6     0.0       +3.2       0         -                88,171
 ===  ==========  ==================  ======================  ========  ========  =========  ========  ===============  ======
 
 For runs p1 to p4, overflow is the global router's estimate on the placed
@@ -39,9 +40,10 @@ give their figures after global routing and its repair; g1 is a trial from
 placement of the new repair steps on the frozen RTL, and f3 the RTL with
 the fixes of the review of the changes. Run f4's timing is its ECO stage's on
 extracted parasitics, and so is run f4b's, whose cells and cell area are those
-of its final database. Run r1's detailed route was stopped, so its figures are those of
+of its final database, and so are run f5's, which built the same flow again
+from an empty build folder. Run r1's detailed route was stopped, so its figures are those of
 its global route. Cell area counts standard cells without taps and macros, and
-was not recorded for r1 and f1. Cells include taps, tree and hold buffers. The
+was not recorded for r1, f1 and f5. Cells include taps, tree and hold buffers. The
 records below give the cause and fix of each run.
 
 2. Records
@@ -76,3 +78,5 @@ records below give the cause and fix of each run.
 - ``e2_eco_route.rst``: the shorts and the corner spacing miss of the ECO
   route, and run f4b, run f4's route with the ECO stage of commit
   ``8b80d9c``, judged by sign-off run s8.
+- ``f5_rebuild.rst``: run f5, the base revision built again from the
+  committed files.
