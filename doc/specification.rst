@@ -705,8 +705,10 @@ comes near that (see the trial below), and the block is now planned at 77,605
 cells, 13,759 flops and 10,175 µm² of standard cells with ``CHANNELS`` at 24,
 the figures of the synthesis of run f4. The cell count includes the 24
 macros, which the Liberty models count as 13,685 µm². The clock tree and the
-repair and hold buffers bring the final database of run f4 to 88,185 cells
-with the macros, 10,580 more than synthesis, and 7,549 taps come on top.
+repair and hold buffers bring the final database of run f4b, the base
+revision's, to 88,171 cells with the macros, 10,566 more than synthesis, and
+7,549 taps come on top. Sign-off's count of the same synthesis, 77,581, leaves the
+24 macros out.
 
 The size of each unit is taken from run u1 (``flow/size_units.tcl``), a
 synthesis of the same RTL with the same libraries and mapping settings in

@@ -18,63 +18,72 @@ and its layout is a stage on the base revision's final database.
 and `-D variant=base` or `-D variant=eco` for `signoff run`. Specification
 sections 17 and 18 and interface section 13 give the difference.
 
-![Routed design, run f4](runs/tms_final.png)
+![Routed design, run f5](runs/tms_final.png)
 
-The picture shows run f4's final database with its signal wires, drawn from
-the rebuild with the withdrawn slew repair, which differs by 7 buffers: payload
-macros in the west and east thirds, the four heaps' macros in the centre
-strip on the south edge, and the logic in the north band above them.
+The picture shows the base revision's final database of run f5 with its
+signal wires: payload macros in the west and east thirds, the four heaps'
+macros in the centre strip on the south edge, and the logic in the north
+band above them.
 
 ## Targets and results
 
-Run f4 takes the RTL of commit `982c290` with the scripts of commit
-`8253952` through the whole flow (`runs/f4_closure.rst`). Sign-off run s6,
-`signoff run signoff/tms.toml -D variant=base --record` on its final
-database with the configuration of commit `3e04fab` (`runs/signoff_s6.txt`,
-`runs/signoff.csv`), ended in SIGNOFF OPEN: 26 checks passed, and `ir` and
-`electrical` failed only on their `signoff/pending` rows. So the base
-revision is not signed off. Run s3 on the same database had failed on `sdc`
-alone, for want of the scan ports' `func` budgets, which `signoff/tms.toml`
-now states. A slew repair in the ECO stage (commit `65c2560`) cleared the
-four slew pins but left 11 shorts in the GDS, which run s5 found in `lvs`,
-so it was withdrawn (commit `3e04fab`).
-CI names the clean-clone run of `make ci` on commit `88453a3`. The following
-table gives the targets of the base revision with the latest figure of each
-and the run behind it.
+The base revision's signed-off database is run f4b: the RTL of commit
+`982c290` through placement, clock tree, global and detailed route with the
+scripts of commit `8253952` (run f4, `runs/f4_closure.rst`), and the ECO stage
+of commit `8b80d9c`, which repairs slew on the extracted wires and routes only
+the nets that it changes (`runs/e2_eco_route.rst`). Its clock tree, power
+grid and macro placement are final and frozen for the ECO revision. Sign-off
+run s8, `signoff run signoff/tms.toml -D variant=base --record` on f4b's final
+database (`runs/signoff_s8.txt`, `runs/signoff.csv`), ended in SIGNOFF OPEN:
+27 checks passed, and `ir` failed only on the two rows of `signoff/pending`,
+which state that the locked macro power is added to each macro's Liberty
+power, so sign-off loads a heap macro with 5.47 mW where the requirements
+state 1.0 mW. So the base revision is not signed off with SIGNOFF PASS.
 
-| Target | Goal | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 38 ps uncertainty | 800 MHz, slack >= 0 | +18.6 ps in `func`, +427.6 ps in `shift`; met at SS, TT and FF | s6 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +0.06 ps in both modes (+12.2 ps at SS) | s6 |
-| Fabric clock and crossings | 200 MHz, crossings within 1.25 ns | met; 6,597 crossings, all of the listed structure | s6 |
-| Port budgets | 450 / 500 / 680 / 2,000 ps; scan 4 ns in `shift` | met; `constrained` 19 of 19, `exceptions` 3 of 3, `sdc` 23 of 23 | s6 |
-| Slew | <= 0.32 ns | 4 pins over at SS (0.361 ns worst); a repair in the ECO stage cleared them but left shorts, and was withdrawn | s3; s5 |
-| Static IR drop, VDD and VSS | <= 2% at 3.5 mW a payload macro and 1.0 mW a heap macro | 0.63% / 0.67% at the stated load (`make check-ir-stated`); 3.27% / 3.33% by sign-off, which adds each macro's Liberty power (open, see below) | f4 grid; s6 |
-| Utilization | 54% at RTL freeze | 54.0% in the frozen outline; 56.97% in f4's final database | s6 |
-| Signal layers / supply layers | M1-M7 / up to M9 | signals on M2-M7, straps on M5-M9 | s3 |
-| DRC / LVS / routing | clean | 0 router markers, DRC clean in 103 of 512 windows, LVS and routing pass | s6 |
-| SLVT share of cells | <= 35% | 0.4% | f4 |
-| Scan | 16 chains, flushed | 16 chains, all flushed on f4's rebuilt final netlist (`make check-scan-flush`) | f4 |
-| Spread rate in / out (msg per 1,000 cycles) | 1,000 / 1,000 | 1,000 / 1,000 | s3 |
-| Single-group rate in / out | 500 / 500 | 500 / 500 (paired 666, random order 807, reported only) | s3 |
-| Coverage of lines / branches | >= 90% / 90% | 100% / 100% | s3 |
-| Mutants caught, all / control | >= 26 of 30 / 14 of 20 | 30 of 30 / 17 of 20 (survivors 90, 92, 107) with `crowded_queue`; 28 of 30 without it | CI; s3 |
-| Gate-level simulation | every run passes | 24 of 24 | s3 |
-| Equivalence, final to synthesised and to RTL | proved | equal | s3 |
-| Die area | <= 49,750 µm² | 315.468 x 157.680 µm = 49,743 µm² | s3 |
-| Cells | about 47,000 (ceiling 94,000 after synthesis) | 77,605 after synthesis with the macros, 88,185 in the final database | f4 |
+Run f5 (`runs/f5_rebuild.rst`) built the base revision again from an empty
+build folder with `make final` at commit `0642a71`. It repeated run f4's figures at every
+stage up to the detailed route, and in the ECO stage those of f4b: 88,171
+cells, setup +18.6 ps at SS and hold +3.2 ps at FF on extracted wires, and 0
+router markers. No sign-off
+run has judged f5's database.
 
-The ECO revision has no signed-off layout yet. Its RTL passes design, bench,
-coverage and mutants in CI, and the following table gives its figures so
-far.
+The ECO revision has no layout on f4b's or f5's database and no whole
+sign-off run. Its RTL passes design, bench, coverage and mutants, as CI runs
+them. CI names the clean-clone run of `make ci` on commit `0642a71` (PASS in
+1,317 s, all five parts 0), whose code is that of the figures.
 
-| Item | Base | ECO | Run |
-|---|---|---|---|
-| Equal-time traffic in groups 0 to 2, rate per group (per 1,000 cycles) | 261 / 261 / 260 | 333 / 333 / 333 | s3; CI (`+test=equal_time,tie_priority +seed=11`) |
-| Most undelivered messages in one group in that run | 255 | 11 | the same run, outside sign-off |
-| Cells after synthesis, with the macros | 77,605 | 77,372 | `make synth` |
-| Patch on f4's final database with the withdrawn slew repair | - | 181 gates and 2 flops, 43 isolation buffers and 8 repair cells added, 39 dead gates removed, 503 nets routed again with 0 markers | `make revision VARIANT=eco` |
-| Setup / hold through the patch, extracted | - | -5.3 ps at SS on one endpoint / +0.1 ps at FF | same |
+The following table gives the targets with the figure of each revision and
+the run behind it.
+
+| Target | Goal | Base revision (run f4b) | Run | ECO revision | Run |
+|---|---|---|---|---|---|
+| Core clock, setup at SS, 5% OCV, 38 ps uncertainty | 800 MHz, slack >= 0 | +18.6 ps in `func`, +427.6 ps in `shift`; met at SS, TT and FF | s8 | no layout | - |
+| Hold, 8 ps uncertainty | slack >= 0 | +3.2 ps at FF in both modes (+12.0 ps at SS) | s8 | no layout | - |
+| Fabric clock and crossings | 200 MHz, crossings within 1.25 ns | met; 6,597 crossings, all of the listed structure | s8 | no layout | - |
+| Port budgets | 450 / 500 / 680 / 2,000 ps; scan 4 ns in `shift` | met; `constrained` 19 of 19, `exceptions` 3 of 3, `sdc` 23 of 23 | s8 | no layout | - |
+| Slew | <= 0.32 ns | no pin over (`electrical` 13 of 13) | s8 | no layout | - |
+| Static IR drop, VDD and VSS | <= 2% at 3.5 mW a payload macro and 1.0 mW a heap macro | 0.63% / 0.67% at the stated load (`make check-ir-stated`); 3.27% / 3.33% by sign-off, which adds each macro's Liberty power (open) | f4 grid; s8 | the base grid, frozen | - |
+| Utilization | 54% at RTL freeze | 54.0% in the frozen outline; 56.97% in the final database | s8 | no layout | - |
+| Signal layers / supply layers | M1-M7 / up to M9 | signals on M2-M7, straps on M5-M9 | s8 | no layout | - |
+| DRC / LVS / routing | clean | DRC clean in 103 of 512 windows, LVS and routing pass, 0 router markers | s8 | no layout | - |
+| SLVT share of cells | <= 35% | 0.42% | `make check-figures` on f4b | no layout | - |
+| Scan | 16 chains, flushed | 16 chains, all flushed on the final netlist (`make check-scan-flush`) | own check on f4b | no layout | - |
+| Spread rate in / out (msg per 1,000 cycles) | 1,000 / 1,000 | 1,000 / 1,000 | s8 | 1,000 / 1,000 | CI |
+| Single-group rate in / out | 500 / 500 | 500 / 500 (paired 666, random order 807, reported only) | s8 | 500 / 500 (paired 666, random order 807) | CI |
+| Equal-time traffic in groups 0 to 2, rate per group | reported | 261 / 261 / 260 | s8 | 333 / 333 / 333 | CI |
+| Coverage of lines / branches | >= 90% / 90% | 100% / 100% | s8 | 100% / 100% (607 lines, 346 branches) | CI |
+| Mutants caught, all / control | >= 26 of 30 / 14 of 20 | 30 of 30 / 17 of 20 (survivors 90, 92, 107) | s8 | 30 of 30 / 17 of 20 (survivors 90, 92, 107) | CI |
+| Gate-level simulation | every run passes | 24 of 24 | s8 | not run | - |
+| Equivalence, final to synthesised and to RTL | proved | equal | s8 | not run | - |
+| Die area | <= 49,750 µm² | 315.468 x 157.680 µm = 49,743 µm² | s8 | the base outline, frozen | - |
+| Cells | about 47,000 (ceiling 94,000 after synthesis) | 77,581 after synthesis (77,605 with the 24 macros), 88,171 in the final database | s8 | 77,372 after synthesis with the macros | `make synth VARIANT=eco` |
+| ECO cells added and moved | <= 300 | - | - | no layout | - |
+
+## Release
+
+Release 1.0 has not been made. It needs both revisions signed off, and the
+ECO revision has no routed layout and no sign-off run yet. No tag names a
+release.
 
 ## RTL
 
@@ -96,56 +105,64 @@ Closed:
   RTL of both revisions and covered by `freeze_hold` in the run list).
 - The RTL at full size (`CHANNELS` = 24) and the self-checking testbench with
   its reference model, for both revisions. Bench 16 of 16 and coverage 100%
-  for each revision in CI.
-- The whole flow to the GDS and the hand-off views on the RTL with every
-  fix (run f4), and a whole sign-off run on it (s6, SIGNOFF OPEN) in which
-  every check passes but `ir` and `electrical`, among them setup, hold in
-  both modes, routing, DRC, LVS, equivalence and gate-level simulation.
+  for each revision.
+- The base revision's layout (run f4b) and its whole sign-off run s8, SIGNOFF
+  OPEN with every check passed but `ir`: setup and hold in both modes at
+  every corner, slew, routing, DRC, LVS, equivalence, gate-level simulation,
+  crossings, constraints and mutants. The clock tree, power grid and macro
+  placement of f4b are final, and the ECO revision keeps them.
+- The ECO stage adds and routes cells on a routed database without shorts or
+  rule misses: held nets are given to the router as special wires, and a rule
+  check after each route sends the nets of a marker into another round
+  (`runs/e2_eco_route.rst`).
 - The causes of s1's failures, each with its record: IR drop (ir2), hold
-  (h1), slew (e1, f4), constraints of the scan ports (k1), verification gaps
-  (v1), timing room for the ECO and the clock tree (t1), the router's first
-  pass (d1), and the heap grid that blocked the route of run f3 (f4).
-- Own checks: design figures, scan flush of all 16 chains, bump feed points,
-  IR drop at the stated load, four-state simulation, reset synchronizer and
-  AHB unit benches, the equivalence of mutant 92, and frozen macros and grid
-  for the ECO revision, each shown to fail on its bad input
-  (`make check-cases`).
+  (h1), slew (e1, f4, e2), constraints of the scan ports (k1), verification
+  gaps (v1), timing room for the ECO and the clock tree (t1), the router's
+  first pass (d1), and the heap grid that blocked the route of run f3 (f4).
+- Own checks, each shown to fail on its bad input (`make check-cases`):
+  design figures, scan flush of all 16 chains, bump feed points, IR drop at
+  the stated load, four-state simulation, reset synchronizer and AHB unit
+  benches, the equivalence of mutant 92, and frozen macros and grid for the
+  ECO revision. All of them passed on f4b's final database.
+- Mutant 1 (admission at a flight count of 4 or 5) is caught by `held_queue`
+  at every seed tried (14, 21 to 25) in both revisions, no longer by one
+  random sequence of `crowded_queue` alone.
+- Hand-off views: `make views` built the base revision's from f4b's final
+  database, one OpenROAD session a corner. `make views VARIANT=eco` builds
+  the ECO revision's once its final database exists.
+- Run f5 built the base revision again from an empty build folder with the
+  committed files and repeated f4's figures at every stage
+  (`runs/f5_rebuild.rst`).
 
 Open (each failing sign-off item has a row in `signoff/pending`):
-- No whole sign-off run has passed. s6 ends in SIGNOFF OPEN with `ir` and
-  `electrical` open on their `signoff/pending` rows.
-- Slew: four pins over at SS (0.361 ns worst) on three 100 µm bank-data
-  nets. The ECO stage's incremental routing, which a repair of them used,
-  left 11 shorts in the GDS (s5), and its cause is not found. The hold delay
-  cells and the ECO revision route the same way.
+- No sign-off run has passed, so `signoff run --release` fails on the open
+  items, and it was not run. s8 ends in SIGNOFF OPEN with `ir` open on its
+  two rows.
 - Static IR drop: sign-off adds the locked macro power to each macro's
   Liberty power (4.47 mW a heap macro), so it loads a heap macro with
   5.47 mW where the requirements state 1.0 mW, and reads 3.27% and 3.33%
-  (s3). At the stated load the grid reads 0.63% and 0.67% (f4). The heap
-  grid of run f3, at twice the density, read 2.54% and 2.72% at sign-off's
-  load but blocked the detailed route.
-- Hold at FF has only +0.06 ps in s3, on a heap macro's write-data input.
-- Mutants 90, 92 and 107 survive. Mutants 1 and 5 survived the insert-hold
-  change of row 31 (s3, s6) until `crowded_queue` joined the run with seed
-  14; CI on commit `88453a3` catches 30 of 30 again in both revisions, but
-  mutant 1 is caught at seeds 14 and 24 of that test and not at 21 to 23
-  or 25. 92 is proved equal to its module
+  (s8). At the stated load the grid reads 0.63% and 0.67% (`make
+  check-ir-stated` on f4b). The heap grid of run f3, at twice the density,
+  read 2.54% and 2.72% at sign-off's load but blocked the detailed route.
+- The ECO revision's layout. `make revision VARIANT=eco` has not finished on
+  f4b's or f5's final database with the scripts of commit `0642a71`: a try
+  on f4b was cut off in its first route round, and the try before it, with
+  the scripts before that commit, stopped in its route with DRT-0218
+  (`runs/e2_eco_route.rst`). So the ECO revision has no
+  final database, views, `make check-eco-frozen` result or sign-off run,
+  and the count of cells added and moved is not known.
+- Release 1.0 and its tag wait for both revisions' sign-off.
+- Run f5's final database has not been judged by sign-off; s8 judged f4b's.
+- Mutants 90, 92 and 107 survive. 92 is proved equal to its module
   (`make check-mutant-equiv`). 90 only reorders equal-time messages of one
   group or moves a release by a cycle, both free in the interface. 107 cannot
   be reached with the minimum core reset of four `core_clk` edges (interface
-  section 8).
-- The ECO revision's layout: its stage ran on f4's final database with the
-  withdrawn slew repair (234 cells added, 503 nets routed again with no
-  router marker, setup -5.3 ps through the patch). `--only lvs` on its GDS
-  found 47 shorts, the 11 of the base database and more at patch nets, so
-  the ECO stage's incremental routing is the common cause, and the revision
-  has no sign-off. The base grid, tree and macros of
-  run f4 are the ones it is to freeze, once the base revision passes
-  sign-off.
-- The scan flush passed on all 16 chains of f4's rebuilt final database;
-  the other own checks have not run on f4's final databases.
-- DRC ran on 103 of the die's 512 windows in s3 and s6, and no further seeds.
-- Release 1.0 is not made.
+  section 8). Mutant 5 is caught by `crowded_queue` at seed 14 and at 5 of 6
+  seeds tried, and `held_queue` does not aim at it.
+- DRC ran on 103 of the die's 512 windows in each whole run. `--only drc --seed 2` on f4b's GDS passed 3 of 3 in another draw of 103
+  windows; a run with seed 3 did not finish. Which windows each draw covered
+  was not recorded.
+- Hold at FF has +3.2 ps in s8, after a repair that aims at +3 ps.
 
 ## Use
 
