@@ -298,6 +298,52 @@ if {$step eq "route"} {
     if {[llength $pending]} {
         error "revision: [llength $pending] new cells have no placed neighbour"
     }
+
+    # The first places see only the neighbours placed before them, so a gate
+    # with one far input and its other neighbours still unplaced lands at the
+    # far input, and its near inputs and its load then cross the die twice.
+    # With every new cell placed, each one moves to the connected cell nearest
+    # to the median of all its neighbours, the point of least Manhattan wire
+    # for a single cell, which one far pin does not pull away.
+    proc median {values} {
+        set values [lsort -integer $values]
+        set count  [llength $values]
+        return [expr {([lindex $values [expr {($count - 1) / 2}]] + [lindex $values [expr {$count / 2}]]) / 2}]
+    }
+    for {set sweep 1} {$sweep <= 6} {incr sweep} {
+        set moved 0
+        foreach inst $added {
+            set points {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || $net eq $clock_net || $net eq $enable_net} {
+                    continue
+                }
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    if {[$iterm isInputSignal] ? ![$other isOutputSignal] : ![$other isInputSignal]} {
+                        continue
+                    }
+                    if {$neighbour ne $inst && ![[$neighbour getMaster] isBlock]} {
+                        lappend points [center $neighbour]
+                    }
+                }
+            }
+            set x [median [lmap point $points {lindex $point 0}]]
+            set y [median [lmap point $points {lindex $point 1}]]
+            set nearest [lindex [lsort -integer -index 0 [lmap point $points {
+                list [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}] {*}$point
+            }]] 0]
+            if {[lrange $nearest 1 2] ne [$inst getLocation]} {
+                incr moved
+            }
+            $inst setLocation [lindex $nearest 1] [lindex $nearest 2]
+        }
+        puts "revision: placement sweep $sweep moved $moved new cells"
+        if {!$moved} {
+            break
+        }
+    }
 }
 
 # ----------------------------------------------------------------------------
