@@ -459,8 +459,15 @@ if {$step eq "place"} {
     # A start net that now also drives new cells carries their wires, which
     # slows its own paths. Where its driver has less setup slack than the
     # margin and a new cell stands more than the reach below away from it,
-    # the new cells get a buffer of their own beside the driver.
-    set isolation_reach 15.0
+    # the new cells get a buffer of their own beside the driver. A start net
+    # is held in the repair below, so one whose new loads stand further than
+    # the long reach gets the buffer whatever its slack: its driver was sized
+    # for its old loads, and in the revision of commit d699639 an AOI21x1 in
+    # the west band drove a new gate 166 um away at 443 ps of slew and 35 fF,
+    # over the limits of 320 ps and 23 fF. The buffer's own net is new, so
+    # the repair may buffer it along the way.
+    set isolation_reach      15.0
+    set isolation_long_reach 50.0
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set isolated 0
     foreach net [$block getNets] {
@@ -491,7 +498,8 @@ if {$step eq "place"} {
             continue
         }
         set driver_pin [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-        if {[get_property $driver_pin slack_max] >= $patch_setup_margin} {
+        if {[get_property $driver_pin slack_max] >= $patch_setup_margin
+                && $distance <= $isolation_long_reach * $dbu} {
             continue
         }
         incr isolated
