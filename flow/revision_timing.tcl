@@ -112,6 +112,48 @@ for {set round 0} {$round < 3 && $path_swaps < $revision_path_swap_limit} {incr 
     read_parasitics
 }
 incr resized $path_swaps
+
+# A new cell whose net has a pin over the slew limit on the extracted wires
+# moves to a faster Vt, which drives the same wire harder. In the revision of
+# commit 3e9e3e4, an isolation buffer (BUFx4f) drove 166 um of wire to a new
+# gate at 345.5 ps against the limit of 320 ps, where placement parasitics
+# had read no pin over it.
+set slew_swaps 0
+for {set round 0} {$round < 2} {incr round} {
+    report_check_types -max_slew -violators > $out/slew_check.txt
+    set handle [open $out/slew_check.txt]
+    set drivers [dict create]
+    foreach line [split [read $handle] \n] {
+        if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> cell_name pin_name]} {
+            continue
+        }
+        set pin [get_pins $cell_name/$pin_name]
+        foreach net [get_nets -quiet -of_objects $pin] {
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                set inst [sta::sta_to_db_inst [$driver instance]]
+                if {[string match eco_patch_* [$inst getName]]} {
+                    dict set drivers [$inst getName] $inst
+                }
+            }
+        }
+    }
+    close $handle
+    set swaps 0
+    dict for {name inst} $drivers {
+        set faster [faster_master [[$inst getMaster] getName]]
+        if {$faster ne "NULL"} {
+            $inst swapMaster $faster
+            incr swaps
+        }
+    }
+    puts "revision: slew round $round, [dict size $drivers] new drivers of pins over the limit, $swaps moved to a faster Vt"
+    incr slew_swaps $swaps
+    if {!$swaps} {
+        break
+    }
+    read_parasitics
+}
+incr resized $slew_swaps
 timing_line repaired
 if {$resized} {
     write_db $out/$design.odb
