@@ -214,7 +214,8 @@ Views                      ``build/base/views/``             ``build/eco/views/`
 =========================  ================================  ==================================
 
 The ECO revision adds the two-bit pointer ``first_heap`` and at most 300
-standard cells to the base layout. The Tutuila-TMS interface, section 13,
+standard cells to the base layout. Run e3 added 189 cells, removed 39 and
+moved no base cell. The Tutuila-TMS interface, section 13,
 gives what the hub and the emulator can observe of the rotation. Timing
 views of the two revisions differ only on paths through the merge tree's
 decision, and a chip that was timed with one revision is timed again with the

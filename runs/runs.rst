@@ -28,6 +28,7 @@ f3   2026-12-20  ``7a7f9b5``         detailed route stopped  +5.1      0.0      
 f4   2026-12-21  ``982c290``         routed, hold ECO        +18.6     0.0       +0.1       0         -                88,161
 f4b  2026-12-21  ``982c290``         routed, ECO stage       +18.6     0.0       +3.2       0         12,474           88,171
 f5   2026-12-21  ``982c290``         routed, ECO stage       +18.6     0.0       +3.2       0         -                88,171
+e3   2026-12-21  ECO of ``982c290``  ECO revision, routed    +3.9      0.0       +3.2       0         -                88,321
 ===  ==========  ==================  ======================  ========  ========  =========  ========  ===============  ======
 
 For runs p1 to p4, overflow is the global router's estimate on the placed
@@ -41,9 +42,11 @@ placement of the new repair steps on the frozen RTL, and f3 the RTL with
 the fixes of the review of the changes. Run f4's timing is its ECO stage's on
 extracted parasitics, and so is run f4b's, whose cells and cell area are those
 of its final database, and so are run f5's, which built the same flow again
-from an empty build folder. Run r1's detailed route was stopped, so its figures are those of
+from an empty build folder. Run e3 is the ECO revision on run f5's final
+database, with timing on extracted parasitics after its repair; its cells are
+f5's with the 189 added and the 39 removed, counted without fillers. Run r1's detailed route was stopped, so its figures are those of
 its global route. Cell area counts standard cells without taps and macros, and
-was not recorded for r1, f1 and f5. Cells include taps, tree and hold buffers. The
+was not recorded for r1, f1, f5 and e3. Cells include taps, tree and hold buffers. The
 records below give the cause and fix of each run.
 
 2. Records
@@ -80,3 +83,8 @@ records below give the cause and fix of each run.
   ``8b80d9c``, judged by sign-off run s8.
 - ``f5_rebuild.rst``: run f5, the base revision built again from the
   committed files.
+- ``e3_eco_revision.rst``: run e3, the ECO revision on run f5's final
+  database, its three tries, and sign-off run s10.
+- ``signoff_s9.txt``: sign-off run s9 on run f5, and its ``rtl`` item run
+  alone; ``drc_windows.txt``: the DRC windows of s9's draw and of seeds 2
+  and 3 on the same GDS.
