@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Run e3: the ECO revision on the base revision's layout
-=====================================================
+======================================================
 
 Run e3 makes the ECO revision (rotating tie priority, specification section
 18) with ``make revision VARIANT=eco`` on 8 threads on run f5's final
