@@ -466,10 +466,20 @@ if {$step eq "place"} {
     # the west band drove a new gate 166 um away at 443 ps of slew and 35 fF,
     # over the limits of 320 ps and 23 fF. The buffer's own net is new, so
     # the repair may buffer it along the way.
-    set isolation_reach      15.0
-    set isolation_long_reach 50.0
+    #
+    # The repair reads that net on placement parasitics and left it whole in
+    # the revision of commit 756c18f: a BUFx4f drove 166 um from the west
+    # band, and the routed and extracted net had 336 ps of slew at its far
+    # pin against the limit of 320 ps. A net whose new loads stand further
+    # than the repeat reach therefore gets a repeater half way between the
+    # buffer and the loads' median, so that each half carries about a
+    # quarter of the wire delay.
+    set isolation_reach        15.0
+    set isolation_long_reach   50.0
+    set isolation_repeat_reach 100.0
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set isolated 0
+    set repeated 0
     foreach net [$block getNets] {
         if {[$net isSpecial]} {
             continue
@@ -503,12 +513,29 @@ if {$step eq "place"} {
             continue
         }
         incr isolated
-        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L \
-            -load_pins [lmap iterm $loads {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+        set load_pins [lmap iterm $loads {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $load_pins \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name eco_patch_buffer_$isolated -net_name eco_patch_buffer_${isolated}_net
+        if {$distance > $isolation_repeat_reach * $dbu} {
+            incr repeated
+            set load_xs {}
+            set load_ys {}
+            foreach iterm $loads {
+                lassign [center [$iterm getInst]] load_x load_y
+                lappend load_xs $load_x
+                lappend load_ys $load_y
+            }
+            set mid_x [expr {($x + [median $load_xs]) / 2.0 / $dbu}]
+            set mid_y [expr {($y + [median $load_ys]) / 2.0 / $dbu}]
+            insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $load_pins \
+                -location [list $mid_x $mid_y] \
+                -buffer_name eco_patch_repeater_$repeated -net_name eco_patch_repeater_${repeated}_net
+            puts [format "revision: repeater %d at (%.1f, %.1f) um, loads up to %.1f um from the driver" \
+                $repeated $mid_x $mid_y [expr {double($distance) / $dbu}]]
+        }
     }
-    puts "revision: $isolated start nets buffered towards new cells"
+    puts "revision: $isolated start nets buffered towards new cells, $repeated with a repeater"
     legalize_new_cells
     estimate_parasitics -placement
     timing_line buffered
@@ -611,6 +638,7 @@ if {$step eq "place"} {
     puts $summary "# ECO revision on $::env(ECO_START), placement parasitics"
     puts $summary [format "%-28s %d" cells_added [llength $new_cells]]
     puts $summary [format "%-28s %d" isolation_buffers $isolated]
+    puts $summary [format "%-28s %d" isolation_repeaters $repeated]
     puts $summary [format "%-28s %d" repair_cells [llength [lsearch -all [dict values $renamed] {*_repair_*[0-9]}]]]
     foreach {side scene check} {max slow setup min fast hold} {
         set path [lindex [find_timing_paths -path_delay $side -scenes $scene -through $through \
