@@ -7,10 +7,11 @@ Tutuila-TMS integration notes
 
 Tutuila-TMS is one flat hard block, ``tms``, placed in a corner of the chip
 whose only neighbour is the host transaction hub. Its outline is a 2:1
-rectangle with the long edge north. The core is planned at about 285 x 142 µm
-and is set from the measured cell area at RTL freeze. The die adds a margin of
-2.16 µm on each side. The pins are placed on two edges as listed in the
-following table.
+rectangle with the long edge north. The core is 306.828 x 153.360 µm, set
+from the measured cell area at RTL freeze (Tutuila-TMS specification,
+section 11). The die adds 4.32 µm on the west and east sides and 2.16 µm on
+the north and south sides, for 315.468 x 157.680 µm. The pins are placed on
+two edges as listed in the following table.
 
 =====  =====  ======  ===================================================
 Edge   Pins   Layer   Ports
@@ -214,7 +215,7 @@ Views                      ``build/base/views/``             ``build/eco/views/`
 =========================  ================================  ==================================
 
 The ECO revision adds the two-bit pointer ``first_heap`` and at most 300
-standard cells to the base layout. Run e3 added 189 cells, removed 39 and
+standard cells to the base layout. Run e4 added 191 cells, removed 39 and
 moved no base cell. The Tutuila-TMS interface, section 13,
 gives what the hub and the emulator can observe of the rotation. Timing
 views of the two revisions differ only on paths through the merge tree's

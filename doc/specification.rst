@@ -1034,14 +1034,15 @@ macros and the power grid with the same database. The equivalence check
 compares the ECO netlist with the ECO RTL synthesized again, and the RTL check
 compares it with the patched RTL.
 
-Run e3 made the ECO revision on run f5's final database. The patch adds 181
+Run e4 made the ECO revision on run f5's final database. The patch adds 181
 gates and the two flops and removes 39 gates. A synthesis that keeps each unit
 a module of its own counts the change in the RTL as 38 gates and the two flops
 in the merge unit, under the budget of 100 gates. The layout patch is larger
 because it copies the parts of the changed cones that old nets share with
-endpoints that do not change. With 6 isolation buffers on start nets, the
-revision adds 189 cells and removes 39, moves none of the base cells, and
-routes 490 nets again. It ends at +3.9 ps of setup at SS and +3.2 ps of hold
-at FF on extracted wires, and one input, ``eco_patch_122/B``, is at 336.5 ps of
-slew against the limit of 320 ps. The run record of e3 gives the tries and
-figures, and the README gives the sign-off of the revision.
+endpoints that do not change. With 6 isolation buffers on start nets, two of
+them with a repeater half way to new loads over 100 µm away, the revision adds
+191 cells and removes 39, moves none of the base cells, and routes 492 nets
+again. It ends at +2.5 ps of setup at SS and +3.2 ps of hold at FF on
+extracted wires, with no pin over the slew limit. The run records of e3 and
+e4 give the tries and figures, and the README gives the sign-off of the
+revision.

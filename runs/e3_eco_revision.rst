@@ -7,7 +7,8 @@ Run e3 makes the ECO revision (rotating tie priority, specification section
 database, the base revision's, and sign-off run s10 judges it. The RTL is
 the base RTL of commit ``982c290`` with ``eco/rotating_ties.patch``, and the
 scripts are those of commit ``756c18f``. Macros, clock tree and power grid
-come from run f5 unchanged.
+come from run f5 unchanged. Run e4 (``e4_eco_revision.rst``) made the revision
+again with a repeater on its long isolation nets, and replaces this database.
 
 1. Patch
 ========

@@ -29,6 +29,7 @@ f4   2026-12-21  ``982c290``         routed, hold ECO        +18.6     0.0      
 f4b  2026-12-21  ``982c290``         routed, ECO stage       +18.6     0.0       +3.2       0         12,474           88,171
 f5   2026-12-21  ``982c290``         routed, ECO stage       +18.6     0.0       +3.2       0         -                88,171
 e3   2026-12-21  ECO of ``982c290``  ECO revision, routed    +3.9      0.0       +3.2       0         -                88,321
+e4   2026-12-22  ECO of ``982c290``  ECO revision, routed    +2.5      0.0       +3.2       0         -                88,323
 ===  ==========  ==================  ======================  ========  ========  =========  ========  ===============  ======
 
 For runs p1 to p4, overflow is the global router's estimate on the placed
@@ -44,9 +45,11 @@ extracted parasitics, and so is run f4b's, whose cells and cell area are those
 of its final database, and so are run f5's, which built the same flow again
 from an empty build folder. Run e3 is the ECO revision on run f5's final
 database, with timing on extracted parasitics after its repair; its cells are
-f5's with the 189 added and the 39 removed, counted without fillers. Run r1's detailed route was stopped, so its figures are those of
+f5's with the 189 added and the 39 removed, counted without fillers. Run e4
+is the same stage with repeaters on long isolation nets, and replaces e3;
+its cells are f5's with 191 added and 39 removed. Run r1's detailed route was stopped, so its figures are those of
 its global route. Cell area counts standard cells without taps and macros, and
-was not recorded for r1, f1, f5 and e3. Cells include taps, tree and hold buffers. The
+was not recorded for r1, f1, f5, e3 and e4. Cells include taps, tree and hold buffers. The
 records below give the cause and fix of each run.
 
 2. Records
@@ -85,6 +88,11 @@ records below give the cause and fix of each run.
   committed files.
 - ``e3_eco_revision.rst``: run e3, the ECO revision on run f5's final
   database, its three tries, and sign-off run s10.
+- ``e4_eco_revision.rst``: run e4, the ECO revision again with repeaters on
+  long isolation nets, and sign-off runs s12 and s14.
 - ``signoff_s9.txt``: sign-off run s9 on run f5, and its ``rtl`` item run
   alone; ``drc_windows.txt``: the DRC windows of s9's draw and of seeds 2
   and 3 on the same GDS.
+- ``signoff_s12.txt``: sign-off run s12 (``--release``) on run e4, and its
+  ``rtl`` item run alone; ``signoff_s13.txt``: sign-off run s13 on run f5;
+  ``signoff_s14.txt``: sign-off run s14 (``--record``) on run e4.

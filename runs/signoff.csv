@@ -38,17 +38,17 @@ tms-eco,bench_spread_out_rate,1000
 tms-eco,bench_tie_group0_rate,333
 tms-eco,bench_tie_group1_rate,333
 tms-eco,bench_tie_group2_rate,333
-tms-eco,cell_area_um2,12490
+tms-eco,cell_area_um2,12490.3
 tms-eco,core_area_um2,47055.1
 tms-eco,die_area_um2,49743
-tms-eco,eco_cells_added_moved,189
+tms-eco,eco_cells_added_moved,191
 tms-eco,excepted_endpoints,9300
 tms-eco,exceptions,14
 tms-eco,hold_slack_ns,0.003195
 tms-eco,max_delays_ns,1.25
 tms-eco,period_ns,1.25
 tms-eco,power_mw,161.967
-tms-eco,setup_slack_ns,0.003885
+tms-eco,setup_slack_ns,0.002463
 tms-eco,synth_cells,77348
 tms-eco,timed_endpoints,60284
-tms-eco,wire_length_um,815119
+tms-eco,wire_length_um,815128
