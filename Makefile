@@ -385,9 +385,30 @@ check-eco-frozen-case: build/base/grid/tms.odb
 	    { echo "check-eco-frozen-case: no $$class failure reported"; exit 1; }; done
 	@echo "check-eco-frozen-case: the moved macro and the cut strap were found"
 
+# The ECO revision keeps the base revision's floorplan, grid and pins, whose
+# checks and bad cases run with the base revision. Its own checks are those of
+# its final database and RTL, and the frozen macros and grid.
 ifeq ($(VARIANT),eco)
-OWN_CHECKS += check-eco-frozen check-eco-frozen-case
+OWN_CHECKS := check-figures check-scan-flush check-four-state check-reset-sync check-ahb \
+              check-eco-frozen check-eco-frozen-case
 signoff: eco-rtl
+
+# From an empty build folder the base revision is built first
+$(ECO_START) $(ECO_START_NETLIST) $(ECO_REFERENCE) &:
+	$(MAKE) --no-print-directory VARIANT=base final
 endif
+
+# Both revisions, the base revision first, since the ECO revision starts from
+# its final database. The ECO revision is signed off even when the base
+# revision's run fails, as long as its final database was built.
+.PHONY: signoff-both
+signoff-both:
+	@status=0; \
+	$(MAKE) --no-print-directory VARIANT=base signoff || status=1; \
+	if [ -f build/base/final/tms.odb ]; then \
+	    $(MAKE) --no-print-directory VARIANT=eco signoff || status=1; \
+	else echo "signoff-both: no final database of the base revision, the ECO revision not built"; status=1; fi; \
+	echo "signoff-both: $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
+	exit $$status
 
 FORCE:

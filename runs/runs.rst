@@ -28,6 +28,7 @@ f3   2026-12-20  ``7a7f9b5``         detailed route stopped  +5.1      0.0      
 f4   2026-12-21  ``982c290``         routed, hold ECO        +18.6     0.0       +0.1       0         -                88,161
 f4b  2026-12-21  ``982c290``         routed, ECO stage       +18.6     0.0       +3.2       0         12,474           88,171
 f5   2026-12-21  ``982c290``         routed, ECO stage       +18.6     0.0       +3.2       0         -                88,171
+f6   2026-12-22  ``982c290``         routed, ECO stage       +18.6     0.0       +3.2       0         -                88,171
 e3   2026-12-21  ECO of ``982c290``  ECO revision, routed    +3.9      0.0       +3.2       0         -                88,321
 e4   2026-12-22  ECO of ``982c290``  ECO revision, routed    +2.5      0.0       +3.2       0         -                88,323
 ===  ==========  ==================  ======================  ========  ========  =========  ========  ===============  ======
@@ -96,3 +97,5 @@ records below give the cause and fix of each run.
 - ``signoff_s12.txt``: sign-off run s12 (``--release``) on run e4, and its
   ``rtl`` item run alone; ``signoff_s13.txt``: sign-off run s13 on run f5;
   ``signoff_s14.txt``: sign-off run s14 (``--record``) on run e4.
+- ``f6_rebuild.rst``: run f6, the base revision built again on a new
+  machine; ``signoff_s15.txt``: sign-off run s15 (``--release``) on run f6.

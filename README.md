@@ -128,7 +128,13 @@ neither with SIGNOFF PASS: the base revision ended in SIGNOFF OPEN in s13
 and the ECO revision in s14, each with only the two `limit:` rows of `ir`
 open. `signoff run --release` counts an open row as a failure: on the ECO
 revision it ended in SIGNOFF FAIL on `ir` and `rtl` with every other check
-passed (s12), and it was not run on the base revision.
+passed (s12), and on the base revision in SIGNOFF FAIL on `ir` alone, 28
+checks passed with `rtl` among them (s15, on run f6, `runs/signoff_s15.txt`).
+
+Run f6 (`runs/f6_rebuild.rst`) built the base revision again with `make
+final` from an empty build folder on a new machine, at commit `728e8ef`, in
+about 2 h 30 min; every stage's figures, the router's marker counts and the
+final 88,171 cells equal run f5's.
 
 ## RTL
 
@@ -192,7 +198,8 @@ Closed:
 
 Open (each failing sign-off item has a row in `signoff/pending`):
 - `signoff run --release` cannot pass while the `ir` rows stand; it failed
-  on the ECO revision (s12) and was not run on the base revision.
+  on the ECO revision (s12, on `ir` and `rtl`) and on the base revision
+  (s15, on `ir` alone).
 - Static IR drop: sign-off adds the locked macro power to each macro's
   Liberty power (4.47 mW a heap macro), so it loads a heap macro with
   5.47 mW where the requirements state 1.0 mW, and reads 3.27% and 3.33%
@@ -210,8 +217,12 @@ Open (each failing sign-off item has a row in `signoff/pending`):
   share with unchanged endpoints. The requirement of fewer than 100 gates is
   met by the RTL change (unit synthesis) and not by the layout patch.
 - Run e4 was made by `make revision VARIANT=eco` in a build folder that
-  already held f5's final database and the ECO synthesis; no single
-  `make signoff` from an empty build folder has built both revisions.
+  already held f5's final database and the ECO synthesis. `make
+  signoff-both` signs off the base revision and then the ECO revision,
+  building the base revision first where its final database is missing; it
+  has not run whole (about 2 h 30 min for the base flow, 30 min for each
+  sign-off run and the ECO stage besides), and no run has built both
+  revisions from an empty build folder.
 - Mutants 90, 92 and 107 survive. 92 is proved equal to its module
   (`make check-mutant-equiv`). 90 only reorders equal-time messages of one
   group or moves a release by a cycle, both free in the interface. 107 cannot
@@ -237,6 +248,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. `make model` also needs
 | `make ci` | the landing checks (the test command of CI): lock, design, bench, mutants and coverage of both revisions, the flow through global placement, the floorplan check and its bad case, and `signoff run --early` on the placed design |
 | `make place` ... `make groute`, `make route`, `make eco`, `make final`, `make views` | the flow stages into `build/base/` (synth, scan, floorplan, pins, grid, place, chains, repair, cts, groute, route, eco, final, views), each restarting only when the content of its inputs changes |
 | `make signoff` | everything to the GDS and views, the whole `signoff run` (extra flags in `SIGNOFF_ARGS`, such as `--record`), and every own check and bad case (hours, outside CI) |
+| `make signoff-both` | `make signoff` for the base revision and then for the ECO revision (not yet run whole) |
 | `make eco-rtl`, `make synth VARIANT=eco`, `make revision VARIANT=eco` | the patched RTL of the ECO revision, its synthesis, and its stage on the base revision's final database |
 | `make groute-report`, `make runs-picture`, `make final-picture` | timing, congestion and the layout picture after global routing; the routed picture with its wires |
 | `make check-figures`, `check-scan-flush`, `check-four-state`, `check-reset-sync`, `check-ahb`, `check-feed-points`, `check-mutant-equiv`, `check-ir-stated`, `check-eco-frozen`, `check-cases` | the project's own checks (`scripts/checks.mk`, `Makefile`) |
