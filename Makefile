@@ -393,20 +393,23 @@ OWN_CHECKS := check-figures check-scan-flush check-four-state check-reset-sync c
               check-eco-frozen check-eco-frozen-case
 signoff: eco-rtl
 
-# From an empty build folder the base revision is built first
+# From an empty build folder the base revision is built first. BUILD and
+# RTL_FILES are exported for the scripts, so a make of the other revision
+# starts without them and takes its own.
 $(ECO_START) $(ECO_START_NETLIST) $(ECO_REFERENCE) &:
-	$(MAKE) --no-print-directory VARIANT=base final
+	env -u BUILD -u RTL_FILES $(MAKE) --no-print-directory VARIANT=base final
 endif
 
 # Both revisions, the base revision first, since the ECO revision starts from
-# its final database. The ECO revision is signed off even when the base
+# its final database. Each make starts without the exported BUILD and
+# RTL_FILES of this one, which name the base revision's folder and RTL. The ECO revision is signed off even when the base
 # revision's run fails, as long as its final database was built.
 .PHONY: signoff-both
 signoff-both:
 	@status=0; \
-	$(MAKE) --no-print-directory VARIANT=base signoff || status=1; \
+	env -u BUILD -u RTL_FILES $(MAKE) --no-print-directory VARIANT=base signoff || status=1; \
 	if [ -f build/base/final/tms.odb ]; then \
-	    $(MAKE) --no-print-directory VARIANT=eco signoff || status=1; \
+	    env -u BUILD -u RTL_FILES $(MAKE) --no-print-directory VARIANT=eco signoff || status=1; \
 	else echo "signoff-both: no final database of the base revision, the ECO revision not built"; status=1; fi; \
 	echo "signoff-both: $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
 	exit $$status

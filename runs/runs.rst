@@ -29,6 +29,7 @@ f4   2026-12-21  ``982c290``         routed, hold ECO        +18.6     0.0      
 f4b  2026-12-21  ``982c290``         routed, ECO stage       +18.6     0.0       +3.2       0         12,474           88,171
 f5   2026-12-21  ``982c290``         routed, ECO stage       +18.6     0.0       +3.2       0         -                88,171
 f6   2026-12-22  ``982c290``         routed, ECO stage       +18.6     0.0       +3.2       0         -                88,171
+f7   2026-12-22  ``982c290``         routed, ECO stage       +18.6     0.0       +3.2       0         -                88,171
 e3   2026-12-21  ECO of ``982c290``  ECO revision, routed    +3.9      0.0       +3.2       0         -                88,321
 e4   2026-12-22  ECO of ``982c290``  ECO revision, routed    +2.5      0.0       +3.2       0         -                88,323
 ===  ==========  ==================  ======================  ========  ========  =========  ========  ===============  ======
@@ -43,8 +44,8 @@ give their figures after global routing and its repair; g1 is a trial from
 placement of the new repair steps on the frozen RTL, and f3 the RTL with
 the fixes of the review of the changes. Run f4's timing is its ECO stage's on
 extracted parasitics, and so is run f4b's, whose cells and cell area are those
-of its final database, and so are run f5's, which built the same flow again
-from an empty build folder. Run e3 is the ECO revision on run f5's final
+of its final database, and so are those of runs f5, f6 and f7, which built the same flow again
+from an empty build folder (f7 as the first step of ``make signoff-both``). Run e3 is the ECO revision on run f5's final
 database, with timing on extracted parasitics after its repair; its cells are
 f5's with the 189 added and the 39 removed, counted without fillers. Run e4
 is the same stage with repeaters on long isolation nets, and replaces e3;
@@ -99,3 +100,6 @@ records below give the cause and fix of each run.
   ``signoff_s14.txt``: sign-off run s14 (``--record``) on run e4.
 - ``f6_rebuild.rst``: run f6, the base revision built again on a new
   machine; ``signoff_s15.txt``: sign-off run s15 (``--release``) on run f6.
+- ``f7_signoff_both.rst``: run f7, ``make signoff-both`` from an empty build
+  folder, the fault it showed in the make of the ECO revision, and run e5;
+  ``signoff_s16.txt``: sign-off run s16 on run f7.

@@ -1,0 +1,88 @@
+=====================================================================
+Run f7: make signoff-both from an empty build folder, runs s16 and e5
+=====================================================================
+
+The machine was new again and its build folder empty. Run f7 is ``make
+signoff-both THREADS=8`` started from that empty folder at commit
+``414dc04``: the base revision's flow to its final database and views,
+sign-off run s16 with the base revision's own checks, and then the ECO
+revision. No other run of size shared the machine, apart from a clean-clone
+run of ``.ci/run`` during synthesis and placement (PASS in 667 s).
+
+1. Base revision
+================
+
+==========  =========  ========  ============  ===========================================
+Stage       Run f7     Memory    Run f6        Result of run f7
+==========  =========  ========  ============  ===========================================
+synth       52 s       0.6 GB    57 s          77,581 cells, 77,605 with the 24 macros
+place       139 s      1.5 GB    148 s
+repair      100 s      1.1 GB    94 s          setup +10.0 ps at SS, hold +14.8 ps at SS
+cts         281 s      2.1 GB    292 s         hold +6.3 ps at FF
+groute      1,275 s    3.5 GB    1,312 s       overflow 0, setup +5.4 ps, hold +11.5 ps at FF
+route       7,015 s    37.6 GB   5,751 s       0 markers after 7 passes
+eco         1,105 s    27.8 GB   952 s         setup +18.6 ps, hold +3.2 ps at FF
+final       72 s       3.0 GB    64 s
+==========  =========  ========  ============  ===========================================
+
+The router's marker counts after each pass are those of runs f4 to f6
+(23,084, 2,369, 1,338, 31, 7, 7 and 0). The ECO stage moved 46 cells to a
+slower Vt, added 2 delay cells and routed 23 nets again in two rounds, as in
+runs f5 and f6, and the final database has 88,171 cells. The figures come
+from ``build/base/*/runtime.txt``, ``build/base/*/summary.txt`` and the
+route log. The route took 21% longer than in run f6 on a machine of the same
+kind; the base flow took about 2 h 50 min.
+
+2. Sign-off run s16
+===================
+
+``signoff run signoff/tms.toml -D variant=base -j 8`` on run f7's final
+database (``signoff_s16.txt``, 1,838 s) ended in SIGNOFF OPEN: 28 checks
+passed, ``rtl`` among them (7 of 7), and only ``ir`` was open, on the two
+``limit:`` rows of ``signoff/pending`` (3.2736% and 3.3286%, as in s13 and
+s15). ``record`` found all 28 figures within 2% of the recorded run. The
+base revision's own checks then passed, each bad case failing as it should:
+design figures, scan flush of all 16 chains, four-state simulation, reset
+synchronizer and AHB benches, bump feed points, the equivalence of mutant
+92, and the drop at the stated load (0.63% and 0.67%). ``make`` printed
+``signoff: command and own checks passed``.
+
+3. The ECO revision's step, stopped
+===================================
+
+The second step, ``make VARIANT=eco signoff``, did not build the ECO
+revision in ``build/eco``. The Makefile exports ``BUILD`` and ``RTL_FILES``
+to the flow scripts and sets both with ``?=``, so the make of the ECO
+revision took the base revision's ``BUILD`` from the environment of
+``signoff-both``, and the base revision's list of RTL files, which it then
+pointed at the patched copy. It started the base revision's flow again in
+``build/base`` on the ECO revision's RTL. It was stopped in the placement
+step, after it had written the ECO revision's synthesis, scan, floorplan,
+pins and grid into ``build/base``; the base revision's placed, routed and
+final databases and its views had not been touched (their files kept the
+times of run f7).
+
+Both calls of another revision's make in the Makefile, in ``signoff-both``
+and in the rule that builds the base revision's final database for the ECO
+revision, now start without ``BUILD`` and ``RTL_FILES`` (``env -u``), so
+each make takes its own. ``make VARIANT=base grid`` then wrote the base
+revision's stages from synthesis to grid again (77,581 cells after
+synthesis, as before), and the ECO revision was made and signed off by
+``make signoff VARIANT=eco THREADS=8`` on run f7's final database, as run e5
+below. The base revision's stage stamps from placement on still name the
+grid that was overwritten, so a later ``make VARIANT=base final`` in this
+build folder would run the base flow again from placement.
+
+4. ECO revision, run e5
+=======================
+
+Run e5 (``make signoff VARIANT=eco THREADS=8`` on run f7's final database)
+had not finished at this record's commit; its figures are not given here.
+
+5. Not checked
+==============
+
+- ``make signoff-both`` has still not run whole as one command: its second
+  step was stopped for the fault above, and the ECO revision was made by its
+  own make after the fix. The fixed ``signoff-both`` did not run.
+- Run f7's database is compared with runs f5 and f6 by its figures only.

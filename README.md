@@ -216,13 +216,14 @@ Open (each failing sign-off item has a row in `signoff/pending`):
   the 38 gates of the RTL change, because it copies cone parts that old nets
   share with unchanged endpoints. The requirement of fewer than 100 gates is
   met by the RTL change (unit synthesis) and not by the layout patch.
-- Run e4 was made by `make revision VARIANT=eco` in a build folder that
-  already held f5's final database and the ECO synthesis. `make
-  signoff-both` signs off the base revision and then the ECO revision,
-  building the base revision first where its final database is missing; it
-  has not run whole (about 2 h 30 min for the base flow, 30 min for each
-  sign-off run and the ECO stage besides), and no run has built both
-  revisions from an empty build folder.
+- `make signoff-both` has not run whole as one command. Run f7
+  (`runs/f7_signoff_both.rst`) started it from an empty build folder: the
+  base revision's flow and sign-off run s16 (`runs/signoff_s16.txt`,
+  SIGNOFF OPEN on the `ir` rows alone) and its own checks passed, but the
+  make of the ECO revision took the exported `BUILD` and `RTL_FILES` of the
+  base revision and began the flow again in `build/base` on the ECO RTL. It
+  was stopped, and both calls of another revision's make now start without
+  those two variables. The fixed command has not run.
 - Mutants 90, 92 and 107 survive. 92 is proved equal to its module
   (`make check-mutant-equiv`). 90 only reorders equal-time messages of one
   group or moves a release by a cycle, both free in the interface. 107 cannot
