@@ -76,13 +76,55 @@ build folder would run the base flow again from placement.
 4. ECO revision, run e5
 =======================
 
-Run e5 (``make signoff VARIANT=eco THREADS=8`` on run f7's final database)
-had not finished at this record's commit; its figures are not given here.
+Run e5 is ``make signoff VARIANT=eco THREADS=8`` on run f7's final database,
+with the scripts of commit ``e7ec51e`` (the Makefile fix; the revision
+scripts are those of run e4, commit ``03104ff``). Its figures come from
+``build/eco/revision/placed.txt``, ``build/eco/revision/summary.txt`` and the
+logs of the revision steps.
+
+=============================================  ==============  ==============
+Item                                           Run e4          Run e5
+=============================================  ==============  ==============
+Cells added / removed                          191 / 39        191 / 39
+Isolation buffers / repeaters                  6 / 2           6 / 2
+Setup of the patch's paths at SS, placement    +31.6           +31.6
+Fillers cleared                                15,089          15,089
+Nets routed, round 1 / round 2                 460 / 492       460 / 492
+Markers after round 1 / round 2                51 / 0          51 / 0
+Route time (s)                                 3,921           2,070
+Peak memory of the route step (GB)             37.8            37.8
+New gates moved to a faster Vt                 5               5
+Setup at SS, ``func``, extracted (ps)          +2.5            +2.5
+Hold at FF / SS, extracted (ps)                +3.2 / +11.2    +3.2 / +11.2
+=============================================  ==============  ==============
+
+The steps took 139 s (placement), 2,193 s (route), 183 s (timing), 75 s
+(fill and GDS) and 221 s (views), after 59 s for the ECO revision's
+synthesis. The patch check compared 17,398 endpoints with the revised
+synthesis and found none different.
+
+Sign-off run s17, ``signoff run signoff/tms.toml -D variant=eco -j 8`` on
+run e5's final database (``signoff_s17.txt``, 2,105 s), ended in SIGNOFF
+OPEN: 29 checks passed, and only ``ir`` was open, on the same two ``limit:``
+rows (3.2736% and 3.3286%). Among the checks passed are ``frozen`` 6 of 6
+(the two pointer flops the only new clock sinks), ``equiv`` 6 of 6, ``rtl``
+7 of 7, ``electrical`` 13 of 13, ``slack`` 36 of 36, ``goals`` 6 of 6 with
+191 cells added and moved, and ``record`` 29 of 29. The ECO revision's own
+checks passed: figures (88,323 cells, 57.00%, 0.42% SLVT cells), scan flush
+of all 16 chains, four-state simulation, reset synchronizer and AHB benches,
+and frozen macros and grid against run f7's final database, with its bad
+case failing on the moved macro and the cut strap. The whole step took
+1 h 31 min.
 
 5. Not checked
 ==============
 
 - ``make signoff-both`` has still not run whole as one command: its second
   step was stopped for the fault above, and the ECO revision was made by its
-  own make after the fix. The fixed ``signoff-both`` did not run.
+  own make after the fix. The fixed ``signoff-both`` did not run. That each
+  make now takes its own folder was shown by printing ``BUILD`` and
+  ``RTL_FILES`` from a make of the ECO revision started with
+  ``BUILD=build/base`` and a list of two base RTL files in its environment:
+  with ``env -u`` it printed ``build/eco`` and the 21 files of
+  ``build/eco/rtl``, without it ``build/base`` and the two given files.
 - Run f7's database is compared with runs f5 and f6 by its figures only.

@@ -32,6 +32,7 @@ f6   2026-12-22  ``982c290``         routed, ECO stage       +18.6     0.0      
 f7   2026-12-22  ``982c290``         routed, ECO stage       +18.6     0.0       +3.2       0         -                88,171
 e3   2026-12-21  ECO of ``982c290``  ECO revision, routed    +3.9      0.0       +3.2       0         -                88,321
 e4   2026-12-22  ECO of ``982c290``  ECO revision, routed    +2.5      0.0       +3.2       0         -                88,323
+e5   2026-12-22  ECO of ``982c290``  ECO revision, routed    +2.5      0.0       +3.2       0         -                88,323
 ===  ==========  ==================  ======================  ========  ========  =========  ========  ===============  ======
 
 For runs p1 to p4, overflow is the global router's estimate on the placed
@@ -49,7 +50,8 @@ from an empty build folder (f7 as the first step of ``make signoff-both``). Run 
 database, with timing on extracted parasitics after its repair; its cells are
 f5's with the 189 added and the 39 removed, counted without fillers. Run e4
 is the same stage with repeaters on long isolation nets, and replaces e3;
-its cells are f5's with 191 added and 39 removed. Run r1's detailed route was stopped, so its figures are those of
+its cells are f5's with 191 added and 39 removed. Run e5 is the same
+stage on run f7's final database and repeats e4 figure for figure. Run r1's detailed route was stopped, so its figures are those of
 its global route. Cell area counts standard cells without taps and macros, and
 was not recorded for r1, f1, f5, e3 and e4. Cells include taps, tree and hold buffers. The
 records below give the cause and fix of each run.
@@ -102,4 +104,5 @@ records below give the cause and fix of each run.
   machine; ``signoff_s15.txt``: sign-off run s15 (``--release``) on run f6.
 - ``f7_signoff_both.rst``: run f7, ``make signoff-both`` from an empty build
   folder, the fault it showed in the make of the ECO revision, and run e5;
-  ``signoff_s16.txt``: sign-off run s16 on run f7.
+  ``signoff_s16.txt``: sign-off run s16 on run f7; ``signoff_s17.txt``:
+  sign-off run s17 on run e5.

@@ -42,6 +42,16 @@ routes 492 nets again in two rounds to 0 router markers, and ends with setup
 extracted wires. It replaces run e3 (`runs/e3_eco_revision.rst`), which
 missed the slew limit on one pin.
 
+Run f7 (`runs/f7_signoff_both.rst`) built the base revision again from an
+empty build folder on a new machine, as the first step of `make
+signoff-both` at commit `414dc04`, and run e5 built the ECO revision on its
+final database with `make signoff VARIANT=eco` at commit `e7ec51e`. Every
+stage's figures equal those of f5 and e4. Sign-off run s16 on f7
+(`runs/signoff_s16.txt`) and s17 on e5 (`runs/signoff_s17.txt`) ended in
+SIGNOFF OPEN with only `ir` open on its two `limit:` rows, `rtl` passing in
+both, and each revision's own checks passed; their figures equal those of
+the table below.
+
 The `rtl` check has failed in some whole runs and passed in others on the
 same databases. In a failing run it reads the RTL a second time, optimised,
 after its first read (40 minutes later in s12), which leaves 18 of the RTL's
@@ -49,7 +59,7 @@ registers without a partner, and then reports about 2,930 registers' next
 states and 1,104 of 3,120 macro inputs as different, in the ingress and the
 heaps as well as in the merge unit that the ECO changes. It failed so in s9
 and s11 (base) and in s10 and s12 (ECO), and passed in the whole runs s8,
-s13 (base) and s14 (ECO), the last two reading the RTL once, and with `--only rtl` on
+s13, s15 and s16 (base) and s14 and s17 (ECO), the last two reading the RTL once, and with `--only rtl` on
 every database: s9-rtl (f5, 797 s), s10-rtl (e3, 839 s) and s12-rtl (e4,
 737 s), each 7 of 7 items with 38 of about 44,850 compare points on random
 cycles. What makes the check take the second read was not found: s12 had
@@ -88,14 +98,15 @@ of 36, `equiv` 6 of 6, the goal of at most 300 cells added and moved (191),
 and `record`, 29 of 29 figures within 2% of s10's record. `signoff run
 --release` was not run for the base revision.
 
-CI names the clean-clone run of `.ci/run` (`make ci`) on commit `5f072e1`:
-PASS in 1,467 s, all five parts 0. The commits after it change only the
-README and the release notes.
+CI names the clean-clone run of `.ci/run` (`make ci`) on commit `414dc04`:
+PASS in 667 s, all five parts 0. The commits after it change the two
+calls of another revision's make in the Makefile, which `make ci` does not
+reach, the README and the run records.
 
 The following table gives the targets with the figure of each revision and
 the run behind it.
 
-| Target | Goal | Base revision (run f5) | Run | ECO revision (run e4) | Run |
+| Target | Goal | Base revision (runs f5, f7) | Run | ECO revision (runs e4, e5) | Run |
 |---|---|---|---|---|---|
 | Core clock, setup at SS, 5% OCV, 38 ps uncertainty | 800 MHz, slack >= 0 | +18.6 ps in `func`, +427.6 ps in `shift`; met at SS, TT and FF | s9, s13 | +2.5 ps in `func`, +416.7 ps in `shift`; met at SS, TT and FF | s12, s14 |
 | Hold, 8 ps uncertainty | slack >= 0 | +3.2 ps at FF in both modes (+12.0 ps at SS) | s9, s13 | +3.2 ps at FF in both modes (+12.3 ps at SS) | s12, s14 |
@@ -209,7 +220,7 @@ Open (each failing sign-off item has a row in `signoff/pending`):
   Both items stand as `limit:` rows.
 - `rtl` failed in four whole runs (s9 and s11 on the base revision, s10 and
   s12 on the ECO revision) on a second, optimised read of the RTL, and
-  passed in s8, s13 and s14 and in every `--only rtl` run, as under Targets
+  passed in s8, s13, s14, s15, s16 and s17 and in every `--only rtl` run, as under Targets
   and results. The cause in the tool was not found, so a whole run may fail
   it again on an unchanged design.
 - The ECO revision's layout patch adds 181 gates and removes 39, more than
@@ -218,12 +229,13 @@ Open (each failing sign-off item has a row in `signoff/pending`):
   met by the RTL change (unit synthesis) and not by the layout patch.
 - `make signoff-both` has not run whole as one command. Run f7
   (`runs/f7_signoff_both.rst`) started it from an empty build folder: the
-  base revision's flow and sign-off run s16 (`runs/signoff_s16.txt`,
-  SIGNOFF OPEN on the `ir` rows alone) and its own checks passed, but the
+  base revision's flow, sign-off run s16 and its own checks passed, but the
   make of the ECO revision took the exported `BUILD` and `RTL_FILES` of the
   base revision and began the flow again in `build/base` on the ECO RTL. It
-  was stopped, and both calls of another revision's make now start without
-  those two variables. The fixed command has not run.
+  was stopped, both calls of another revision's make now start without
+  those two variables, and the ECO revision was then made and signed off by
+  `make signoff VARIANT=eco` (run e5, s17). The fixed `signoff-both` has not
+  run.
 - Mutants 90, 92 and 107 survive. 92 is proved equal to its module
   (`make check-mutant-equiv`). 90 only reorders equal-time messages of one
   group or moves a release by a cycle, both free in the interface. 107 cannot
