@@ -116,6 +116,11 @@ and frozen macros and grid against run f7's final database, with its bad
 case failing on the moved macro and the cut strap. The whole step took
 1 h 31 min.
 
+DRC of run e5's GDS ran in two more draws, ``signoff run signoff/tms.toml
+-D variant=eco --only drc --seed 2`` and ``--seed 3`` (1,124 s and 1,077 s,
+each PASS, 3 of 3 items). With s17's draw they cover 208 of the die's 512
+windows, listed in ``drc_windows_eco.txt`` (``scripts/drc_windows.py``).
+
 5. Not checked
 ==============
 

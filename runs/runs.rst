@@ -105,4 +105,5 @@ records below give the cause and fix of each run.
 - ``f7_signoff_both.rst``: run f7, ``make signoff-both`` from an empty build
   folder, the fault it showed in the make of the ECO revision, and run e5;
   ``signoff_s16.txt``: sign-off run s16 on run f7; ``signoff_s17.txt``:
-  sign-off run s17 on run e5.
+  sign-off run s17 on run e5; ``drc_windows_eco.txt``: the DRC windows of
+  s17's draw and of seeds 2 and 3 on run e5's GDS.

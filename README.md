@@ -98,10 +98,9 @@ of 36, `equiv` 6 of 6, the goal of at most 300 cells added and moved (191),
 and `record`, 29 of 29 figures within 2% of s10's record. `signoff run
 --release` was not run for the base revision.
 
-CI names the clean-clone run of `.ci/run` (`make ci`) on commit `414dc04`:
-PASS in 667 s, all five parts 0. The commits after it change the two
-calls of another revision's make in the Makefile, which `make ci` does not
-reach, the README and the run records.
+CI names the clean-clone run of `.ci/run` (`make ci`) on commit `0bcb9c8`:
+PASS in 820 s, all five parts 0. The commits after it change only the
+README and the run records.
 
 The following table gives the targets with the figure of each revision and
 the run behind it.
@@ -116,7 +115,7 @@ the run behind it.
 | Static IR drop, VDD and VSS | <= 2% at 3.5 mW a payload macro and 1.0 mW a heap macro | 0.63% / 0.67% at the stated load (`make check-ir-stated` on f4b); 3.27% / 3.33% by sign-off, which adds each macro's Liberty power (open) | f4 grid; s9, s13 | the base grid, frozen; 3.27% / 3.33% by sign-off (open) | s12, s14 |
 | Utilization | 54% at RTL freeze | 54.0% in the frozen outline; 56.97% in the final database | s9, s13 | 57.00% | s14; `make check-figures` on e4 |
 | Signal layers / supply layers | M1-M7 / up to M9 | signals on M2-M7, straps on M5-M9 | s9, s13 | the same; grid unchanged (`make check-eco-frozen` on e4) | s14 |
-| DRC / LVS / routing | clean | DRC clean in 208 of 512 windows over three draws (`runs/drc_windows.txt`), LVS and routing pass, 0 router markers | s9, seeds 2 and 3 | DRC clean in 103 of 512 windows, LVS and routing pass, 0 router markers | s12, s14 |
+| DRC / LVS / routing | clean | DRC clean in 208 of 512 windows over three draws (`runs/drc_windows.txt`), LVS and routing pass, 0 router markers | s9, seeds 2 and 3 | DRC clean in 208 of 512 windows over three draws on run e5 (`runs/drc_windows_eco.txt`), LVS and routing pass, 0 router markers | s12, s14, s17, seeds 2 and 3 |
 | SLVT share of cells | <= 35% | 0.42% | `make check-figures` on f4b | 0.42% | `make check-figures` on e4 |
 | Scan | 16 chains, flushed | 16 chains, all flushed on the final netlist (`make check-scan-flush`) | own check on f4b | 16 chains flushed; chain 10 has the two pointer flops (913 flops) | `make check-scan-flush` on e4 |
 | Spread rate in / out (msg per 1,000 cycles) | 1,000 / 1,000 | 1,000 / 1,000 | s9, s13 | 1,000 / 1,000 | s12, s14 |
@@ -242,9 +241,9 @@ Open (each failing sign-off item has a row in `signoff/pending`):
   be reached with the minimum core reset of four `core_clk` edges (interface
   section 8). Mutant 5 is caught by `crowded_queue` at seed 14 and at 5 of 6
   seeds tried, and `held_queue` does not aim at it.
-- DRC was judged on 208 of the die's 512 windows of the base revision and on
-  the 103 of the default draw for the ECO revision (s12); the other windows
-  were not run.
+- DRC was judged on 208 of the die's 512 windows of each revision, in three
+  draws each (base: s9 and seeds 2 and 3 on f5; ECO: s17 and seeds 2 and 3
+  on e5); the other windows were not run.
 - Hold at FF has +3.2 ps in both revisions, after a repair that aims at
   +3 ps.
 
