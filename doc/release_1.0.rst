@@ -89,3 +89,18 @@ The items that stay open in this release are listed below.
 - Mutants 90, 92 and 107 survive in the control unit. 92 is proved equal to
   its module, 90 changes only what the interface leaves free, and 107 cannot
   be reached with the minimum core reset.
+
+5. Found after the release
+==========================
+
+The following was found after commit ``728e8ef`` and holds for release 1.0.
+
+- DRC is not clean in either revision. A sign-off DRC run with another draw
+  of windows (``--seed 9``) failed on rule V7.AUX.1 in the power grid that
+  both revisions share: in each heap column, two VDD V7 arrays sit in a
+  30 nm overlap of the heap grid's M7 straps with a core M8 strap, and their
+  cuts reach 2 nm past the M8 strap. The fix changes the grid, so both
+  revisions must be built again.
+- ``make signoff-both`` has since built and signed off both revisions from
+  an empty build folder in one command (runs f8 and e6), with the figures of
+  this release.

@@ -30,9 +30,11 @@ f4b  2026-12-21  ``982c290``         routed, ECO stage       +18.6     0.0      
 f5   2026-12-21  ``982c290``         routed, ECO stage       +18.6     0.0       +3.2       0         -                88,171
 f6   2026-12-22  ``982c290``         routed, ECO stage       +18.6     0.0       +3.2       0         -                88,171
 f7   2026-12-22  ``982c290``         routed, ECO stage       +18.6     0.0       +3.2       0         -                88,171
+f8   2026-12-23  ``982c290``         routed, ECO stage       +18.6     0.0       +3.2       0         -                88,171
 e3   2026-12-21  ECO of ``982c290``  ECO revision, routed    +3.9      0.0       +3.2       0         -                88,321
 e4   2026-12-22  ECO of ``982c290``  ECO revision, routed    +2.5      0.0       +3.2       0         -                88,323
 e5   2026-12-22  ECO of ``982c290``  ECO revision, routed    +2.5      0.0       +3.2       0         -                88,323
+e6   2026-12-23  ECO of ``982c290``  ECO revision, routed    +2.5      0.0       +3.2       0         -                88,323
 ===  ==========  ==================  ======================  ========  ========  =========  ========  ===============  ======
 
 For runs p1 to p4, overflow is the global router's estimate on the placed
@@ -45,13 +47,15 @@ give their figures after global routing and its repair; g1 is a trial from
 placement of the new repair steps on the frozen RTL, and f3 the RTL with
 the fixes of the review of the changes. Run f4's timing is its ECO stage's on
 extracted parasitics, and so is run f4b's, whose cells and cell area are those
-of its final database, and so are those of runs f5, f6 and f7, which built the same flow again
-from an empty build folder (f7 as the first step of ``make signoff-both``). Run e3 is the ECO revision on run f5's final
+of its final database, and so are those of runs f5 to f8, which built the
+same flow again from an empty build folder (f7 and f8 as the first step of
+``make signoff-both``). Run e3 is the ECO revision on run f5's final
 database, with timing on extracted parasitics after its repair; its cells are
 f5's with the 189 added and the 39 removed, counted without fillers. Run e4
 is the same stage with repeaters on long isolation nets, and replaces e3;
 its cells are f5's with 191 added and 39 removed. Run e5 is the same
-stage on run f7's final database and repeats e4 figure for figure. Run r1's detailed route was stopped, so its figures are those of
+stage on run f7's final database, and run e6 the second step of
+``make signoff-both`` on run f8's, and both repeat e4 figure for figure. Run r1's detailed route was stopped, so its figures are those of
 its global route. Cell area counts standard cells without taps and macros, and
 was not recorded for r1, f1, f5, e3 and e4. Cells include taps, tree and hold buffers. The
 records below give the cause and fix of each run.
@@ -107,3 +111,9 @@ records below give the cause and fix of each run.
   ``signoff_s16.txt``: sign-off run s16 on run f7; ``signoff_s17.txt``:
   sign-off run s17 on run e5; ``drc_windows_eco.txt``: the DRC windows of
   s17's draw and of seeds 2 and 3 on run e5's GDS.
+- ``f8_signoff_both.rst``: run f8, ``make signoff-both`` run whole from an
+  empty build folder, with run e6 of the ECO revision;
+  ``signoff_s18.txt``: sign-off run s18 on run f8; ``signoff_s19.txt``:
+  sign-off run s19 on run e6. ``drc_windows.txt`` and
+  ``drc_windows_eco.txt`` also list the windows of seeds 4 to 9 on the GDS
+  of runs f7 and e5.

@@ -1,6 +1,6 @@
 """List the die windows that one sign-off DRC run covered.
 
-Usage: $PYTHON_EXE scripts/drc_windows.py <die width um> <die height um> <columns> <rows> <drc folder> [<drc folder> ...]
+Usage: $PYTHON_EXE scripts/drc_windows.py <die width um> <die height um> <columns> <rows> <drc folder or listing> [...]
 
 Each windowN.gds that the run cut from the GDS is read. A window holds every
 shape that touches it, whole, so long straps and rails reach far out of it,
@@ -11,7 +11,9 @@ layer left out, and given as its column and row in the grid of the die
 extent in micrometres. Each folder's listing ends with its count, and the
 last line counts the grid cells that all the folders cover together. A
 folder with no window, a window that cannot be read, or one whose centre
-fits no cell of the grid, ends the listing with an error.
+fits no cell of the grid, ends the listing with an error. An argument that
+is a file, not a folder, is an earlier listing of this script, whose window
+lines are counted again without their GDS.
 """
 import glob
 import os
@@ -54,6 +56,19 @@ def folder_cells(folder, step_x, step_y, columns, rows):
     return set(cells)
 
 
+def listing_cells(path, columns, rows):
+    cells = set()
+    with open(path) as listing:
+        for line in listing:
+            match = re.match(r"window\d+\.gds\s+column\s+(\d+) row\s+(\d+)", line)
+            if match:
+                cells.add((int(match.group(1)), int(match.group(2))))
+    if not cells or any(not (0 <= c < columns and 0 <= r < rows) for c, r in cells):
+        sys.exit(f"drc_windows: {path} lists no window of this grid")
+    print(f"listing {path}: {len(cells)} distinct grid cells")
+    return cells
+
+
 def main():
     if len(sys.argv) < 6:
         sys.exit(__doc__)
@@ -62,6 +77,9 @@ def main():
     step_x, step_y = width / columns, height / rows
     covered = set()
     for folder in sys.argv[5:]:
+        if os.path.isfile(folder):
+            covered |= listing_cells(folder, columns, rows)
+            continue
         print(f"# {folder}")
         covered |= folder_cells(folder, step_x, step_y, columns, rows)
     print(f"all folders: {len(covered)} distinct grid cells of {columns * rows}")
