@@ -67,9 +67,8 @@ every whole run. `signoff/pending` holds no row for `rtl`, since the last
 whole run of each revision passed it.
 
 CI names the clean-clone run of `.ci/run` (`make ci`). It passed on commit
-`0bcb9c8` (820 s, all five parts 0) and on commit `a74ad45` (735 s). The
-commits after it change only the README, the run records and
-`scripts/drc_windows.py`, which no check or stage reads.
+`a74ad45` (735 s) and on commit `044be11` (917 s, all five parts 0), which
+holds the records of run f8. The commit after it changes only this README.
 
 The following table gives the targets with the figure of each revision and
 the runs behind it.
