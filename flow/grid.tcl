@@ -65,6 +65,13 @@ add_pdn_connect -grid payload -layers {M5 M6}
 # M7 straps take it from their M4 rails straight up to the core M8 straps. The
 # signal pins face the channel on the west edge of an R0 macro and on the east
 # edge of a mirrored one, so each orientation has its own M5 offset.
+# The heap macros stand in stacks of two. A macro grid ends its straps short
+# of the neighbouring grid's halo, so with a halo under the upper macro the
+# lower macro's M7 straps stopped 30 nm inside the core M8 strap at y 35.16
+# and took a one-row V7 array that the M8 strap does not enclose (rule
+# V7.AUX.1). No halo under a heap macro: its lower edge is the core edge or
+# the top of the macro below, whose straps now end 70 nm short of that edge,
+# 530 nm inside the M8 strap, under a V7 array of seven rows.
 proc heap_masters {pattern orient} {
     set masters {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -88,7 +95,7 @@ foreach master $heap_r0 {
     }
 }
 foreach {name masters offset} [list heap_r0 $heap_r0 $heap_m5_offset_r0 heap_my $heap_my $heap_m5_offset_my] {
-    define_pdn_grid -name $name -voltage_domains CORE -macro -cells $masters -halo {0.5 0.5 0.5 0.5}
+    define_pdn_grid -name $name -voltage_domains CORE -macro -cells $masters -halo {0.5 0 0.5 0.5}
     add_pdn_stripe -grid $name -layer M5 -width $heap_m5_width -spacing $heap_m5_spacing -pitch $heap_pitch -offset $offset
     add_pdn_stripe -grid $name -layer M6 -width $heap_m6_width -spacing $heap_m6_spacing -pitch $heap_pitch -offset 0.3
     add_pdn_stripe -grid $name -layer M7 -width $m7_width -spacing $m7_spacing -pitch $heap_m7_pitch -offset 0.5
