@@ -35,6 +35,78 @@ puts $summary "# extracted, before repair"
 write_figures $summary $corners
 
 # ----------------------------------------------------------------------------
+# Setup repair by threshold voltage
+# ----------------------------------------------------------------------------
+# An endpoint below the setup margin at SS has the logic cells of its worst
+# path moved one Vt faster (RVT to LVT, LVT to SLVT), as long as hold through
+# each cell keeps the hold margin. The wires stay as they are. Run f9 ended
+# global route 9.3 ps short on the paths from a heap's first address into its
+# level 3 entries, and this stage is the last before sign-off that can win
+# time back without new wires. Where every endpoint has the margin, nothing
+# moves.
+proc faster_master {name} {
+    foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+        if {[string match *$from $name]} {
+            return [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+        }
+    }
+    return NULL
+}
+
+set setup_swapped 0
+for {set round 0} {$round < $eco_setup_rounds && $setup_swapped < $eco_setup_swap_limit} {incr round} {
+    set ends [find_timing_paths -path_delay max -group_path_count $eco_setup_paths -endpoint_path_count 1 \
+        -slack_max $eco_setup_margin -sort_by_slack]
+    if {![llength $ends]} {
+        break
+    }
+    set candidates [dict create]
+    foreach end $ends {
+        foreach pin [lrange [[$end path] pins] 1 end] {
+            set cell [$pin instance]
+            if {$cell eq "NULL"} {
+                break
+            }
+            set inst [sta::sta_to_db_inst $cell]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} {
+                break
+            }
+            if {[get_property $pin direction] eq "output"} {
+                dict set candidates [$inst getName] [list $inst $pin]
+            }
+        }
+    }
+    set moved 0
+    dict for {name entry} $candidates {
+        lassign $entry inst pin
+        set master [$inst getMaster]
+        set faster [faster_master [$master getName]]
+        if {$faster eq "NULL" || $setup_swapped >= $eco_setup_swap_limit} {
+            continue
+        }
+        $inst swapMaster $faster
+        if {[get_property $pin slack_min] < $eco_hold_margin} {
+            $inst swapMaster $master
+            continue
+        }
+        incr moved
+        incr setup_swapped
+    }
+    foreach corner $corners {
+        read_spef -corner $corner $spef_file
+    }
+    puts "eco: setup round $round, [llength $ends] setup endpoints below the margin, $moved cells moved to a faster Vt"
+    if {!$moved} {
+        break
+    }
+}
+timing_line setup_swapped
+puts $summary "# after the setup Vt swap, same wires"
+write_figures $summary $corners
+puts $summary [format "%-28s %d" vt_faster_cells $setup_swapped]
+
+# ----------------------------------------------------------------------------
 # Hold repair by threshold voltage
 # ----------------------------------------------------------------------------
 # Each logic cell on a failing hold path moves one Vt slower (SLVT to LVT,

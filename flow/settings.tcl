@@ -203,6 +203,13 @@ set route_iterations    64
 # ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
+# Setup repair on extracted parasitics by faster Vt, with no new wires. The
+# margin is the hold stage's: sign-off's setup slack equalled this stage's.
+set eco_setup_rounds      4
+set eco_setup_margin      3
+set eco_setup_paths       200
+set eco_setup_swap_limit  400
+
 # Hold repair on extracted parasitics by slower Vt, with no new wires
 set eco_hold_rounds       6
 # Sign-off run s3 read +0.06 ps of hold at FF where this stage had ended on
