@@ -24,7 +24,7 @@ tms-base,power_mw,161.929
 tms-base,setup_slack_ns,0.018629
 tms-base,synth_cells,77581
 tms-base,timed_endpoints,60276
-tms-base,wire_length_um,812686
+tms-base,wire_length_um,831863
 tms-eco,bench_cycles,8161
 tms-eco,bench_equal_in_rate,1000
 tms-eco,bench_equal_out_rate,1000
