@@ -73,15 +73,16 @@ handshake built on it, and its path is bounded at 1.25 ns.
 
 The chip's clock tree must deliver each clock to the block's pin early by the
 block's own insertion delay, which the following table gives as the mean
-arrival at the registers, from sign-off run s3 on the final database of run
-f4. The skew among the ``core_clk`` registers is 79 ps, and the port registers
-lie within 21 ps of the mean.
+arrival at the registers, from sign-off run s20 on the final database of run
+f9. The skew among the ``core_clk`` registers is 68 ps, and the port registers
+lie within 23 ps of the mean. Release 1.0 had 401, 304 and 250 ps for
+``core_clk`` (run s3 on run f4).
 
 ==============  ========  ========  ========
 Clock           SS        TT        FF
 ==============  ========  ========  ========
-``core_clk``    401 ps    304 ps    250 ps
-``fabric_clk``  86 ps     62 ps     49 ps
+``core_clk``    396 ps    300 ps    247 ps
+``fabric_clk``  85 ps     61 ps     48 ps
 ==============  ========  ========  ========
 
 The port budgets are listed below. They count from the mean clock arrival at
@@ -127,8 +128,8 @@ each rail at four points on every M9 strap of that rail under each of its
 16 µm pads, which gives 96 feed points for each rail. The static drop inside the block is
 limited to 2% on VDD and on VSS, with 3.5 mW per payload macro and 1.0 mW per
 heap macro. At that load the grid-stage check reads 0.63% on VDD and 0.67% on
-VSS (run f4). Sign-off loads each macro with its Liberty power on top of the
-stated figure and reads 3.27% and 3.33% (run s3), so the limit is not met at
+VSS (run f9). Sign-off loads each macro with its Liberty power on top of the
+stated figure and reads 2.84% and 3.32% (run s20), so the limit is not met at
 that load. This 2% is the block's share only. The drop in the chip's bumps,
 package and upper grid adds to it and must be budgeted at chip level.
 

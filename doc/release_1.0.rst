@@ -100,7 +100,11 @@ The following was found after commit ``728e8ef`` and holds for release 1.0.
   both revisions share: in each heap column, two VDD V7 arrays sit in a
   30 nm overlap of the heap grid's M7 straps with a core M8 strap, and their
   cuts reach 2 nm past the M8 strap. The fix changes the grid, so both
-  revisions must be built again.
+  revisions must be built again. Commit ``94dcd5c`` fixes it: the heap grids
+  have no halo under their macros, and the arrays have seven rows of cuts
+  inside the M8 strap. Run f9 built both revisions again with it, and seed 9
+  passed on the base revision's new GDS. That layout is not the one of this
+  release.
 - ``make signoff-both`` has since built and signed off both revisions from
   an empty build folder in one command (runs f8 and e6), with the figures of
   this release.

@@ -707,7 +707,8 @@ the figures of the synthesis of run f4. The cell count includes the 24
 macros, which the Liberty models count as 13,685 µm². The clock tree and the
 repair and hold buffers bring the final database of run f4b, the base
 revision's, to 88,171 cells with the macros, 10,566 more than synthesis, and
-7,549 taps come on top. Sign-off's count of the same synthesis, 77,581, leaves the
+7,549 taps come on top. The final database of run f9, on the grid of commit
+``94dcd5c``, has 89,287. Sign-off's count of the same synthesis, 77,581, leaves the
 24 macros out.
 
 The size of each unit is taken from run u1 (``flow/size_units.tcl``), a
