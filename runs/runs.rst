@@ -31,10 +31,12 @@ f5   2026-12-21  ``982c290``         routed, ECO stage       +18.6     0.0      
 f6   2026-12-22  ``982c290``         routed, ECO stage       +18.6     0.0       +3.2       0         -                88,171
 f7   2026-12-22  ``982c290``         routed, ECO stage       +18.6     0.0       +3.2       0         -                88,171
 f8   2026-12-23  ``982c290``         routed, ECO stage       +18.6     0.0       +3.2       0         -                88,171
+f9   2026-12-23  ``982c290``         routed, ECO stage       +10.4     0.0       +3.0       0         12,559           89,287
 e3   2026-12-21  ECO of ``982c290``  ECO revision, routed    +3.9      0.0       +3.2       0         -                88,321
 e4   2026-12-22  ECO of ``982c290``  ECO revision, routed    +2.5      0.0       +3.2       0         -                88,323
 e5   2026-12-22  ECO of ``982c290``  ECO revision, routed    +2.5      0.0       +3.2       0         -                88,323
 e6   2026-12-23  ECO of ``982c290``  ECO revision, routed    +2.5      0.0       +3.2       0         -                88,323
+e7   2026-12-23  ECO of ``982c290``  ECO route, round 2      -         -         -          -         -                -
 ===  ==========  ==================  ======================  ========  ========  =========  ========  ===============  ======
 
 For runs p1 to p4, overflow is the global router's estimate on the placed
@@ -55,7 +57,11 @@ f5's with the 189 added and the 39 removed, counted without fillers. Run e4
 is the same stage with repeaters on long isolation nets, and replaces e3;
 its cells are f5's with 191 added and 39 removed. Run e5 is the same
 stage on run f7's final database, and run e6 the second step of
-``make signoff-both`` on run f8's, and both repeat e4 figure for figure. Run r1's detailed route was stopped, so its figures are those of
+``make signoff-both`` on run f8's, and both repeat e4 figure for figure.
+Run f9 is the base revision on the grid of commit ``94dcd5c``, whose layout
+differs from placement on, with its ECO stage's timing on extracted
+parasitics. Run e7 is the ECO revision's step on run f9's final database; its second
+route round ran out of memory, so it has no figures. Run r1's detailed route was stopped, so its figures are those of
 its global route. Cell area counts standard cells without taps and macros, and
 was not recorded for r1, f1, f5, e3 and e4. Cells include taps, tree and hold buffers. The
 records below give the cause and fix of each run.
@@ -117,3 +123,9 @@ records below give the cause and fix of each run.
   sign-off run s19 on run e6. ``drc_windows.txt`` and
   ``drc_windows_eco.txt`` also list the windows of seeds 4 to 9 on the GDS
   of runs f7 and e5.
+- ``f9_signoff_both.rst``: run f9, ``make signoff-both`` from an empty build
+  folder with the heap grid that fixes the V7.AUX.1 miss, and run e7 of the
+  ECO revision; ``signoff_s20.txt``: sign-off run s20 on run f9.
+  ``drc_windows_f9.txt``: the DRC windows of the draws on run f9's GDS.
+  ``drc_windows.txt`` and ``drc_windows_eco.txt`` hold the draws on the
+  layout of release 1.0.
