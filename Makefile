@@ -154,7 +154,8 @@ $(BUILD)/views/tms.lef: $(BUILD)/views/inputs.sha1
 	done; \
 	echo "views $$(( $$(date +%s) - start )) s $$(( $$(cat $(BUILD)/views/memory_*.txt | sort -n | tail -n 1) / 1024 )) MB" \
 	    > $(BUILD)/views/runtime.txt
-	cp $(BUILD)/final/tms.odb $(BUILD)/final/tms.gds $(BUILD)/final/tms.v $(BUILD)/final/tms.sdc flow/pin_order.csv \
+	cp $(BUILD)/final/tms.odb $(BUILD)/final/tms.gds $(BUILD)/final/tms.v $(BUILD)/final/tms_func.sdc \
+	    $(BUILD)/final/tms_shift.sdc flow/pin_order.csv \
 	    $(BUILD)/views/
 
 $(eval $(call stamp,groute-report,flow/report.tcl flow/picture.py $(COMMON) $(SDC_FILES) $(BUILD)/groute/tms.odb,Placement))

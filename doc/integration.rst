@@ -186,7 +186,8 @@ LEF          abstract with pins, obstructions on M1 to M7 and the M8 and
 Liberty      timing model at the SS corner and at the FF corner
 Netlist      final Verilog netlist with scan
 SPEF         extracted parasitics at the SS corner and at the FF corner
-SDC          constraints of ``func`` and ``shift``
+SDC          ``tms_func.sdc`` and ``tms_shift.sdc``, the constraints of
+             ``func`` and ``shift`` with propagated clocks
 Pin order    edge and order of every pin, as in section 2
 ===========  =========================================================
 

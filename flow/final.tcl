@@ -43,9 +43,14 @@ puts $lefs [concat $tech_lef $cell_lefs $macro_lefs]
 close $lefs
 write_verilog -remove_cells [concat $tap_cell $fill_cells] $out/$design.v
 
+# One file a mode, each written after the clock tree with propagated clocks.
+# Shift is read into a mode of its own, so that it holds nothing of func.
 set ::clock_tree_built 1
 read_sdc $sdc_file
-write_sdc -no_timestamp $out/$design.sdc
+write_sdc -no_timestamp $out/${design}_func.sdc
+read_sdc -mode shift $shift_sdc_file
+set_mode shift
+write_sdc -no_timestamp $out/${design}_shift.sdc
 
 # ----------------------------------------------------------------------------
 # GDS
