@@ -393,14 +393,25 @@ proc eco_route_session {dir} {
         }
         close $handle
     }
+    # Where ECO_ROUTE_FREE_LENGTH is set, a net beside a marker with more wire
+    # than that stays held, because the router's first pass routes every free
+    # net again from its guides across the die
+    set free_length 0
+    if {[info exists ::env(ECO_ROUTE_FREE_LENGTH)]} {
+        set free_length [expr {$::env(ECO_ROUTE_FREE_LENGTH) * $units}]
+    }
     set held [dict create]
     set held_shapes 0
     set beside 0
+    set beside_held 0
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $touched [$net getName]]} {
             if {[dict size $tiles] && [eco_wire_in_tiles $net $tiles $tile]} {
-                incr beside
-                continue
+                if {!$free_length || [[$net getWire] getLength] <= $free_length} {
+                    incr beside
+                    continue
+                }
+                incr beside_held
             }
             set copy [odb::dbWire_create $block]
             $copy append [$net getWire]
@@ -410,7 +421,7 @@ proc eco_route_session {dir} {
         }
     }
     puts "eco_route: [dict size $held] nets held with $held_shapes shapes, [dict size $touched] to route,\
-        $beside beside the markers left free"
+        $beside beside the markers left free, $beside_held beside them held for their length"
 
     # The guides of a special net stop the router (DRT-0218, a guide not
     # connected to the design), so the held nets give theirs up for the route
@@ -519,6 +530,11 @@ proc eco_route_session {dir} {
         error "eco_route: $unrouted touched nets left unrouted"
     }
     write_db $dir/eco_routed.odb
+
+    set handle [open /proc/self/status]
+    regexp -line {^VmHWM:\s*(\d+)} [read $handle] line peak
+    close $handle
+    puts "eco_route: route session peak [format %.1f [expr {$peak / 1048576.0}]] GB"
 
     set handle [open $dir/eco_route_figures.txt w]
     puts $handle [list rerouted_nets [expr {[dict size $touched] + $released}] released_nets $released \

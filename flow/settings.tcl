@@ -235,6 +235,11 @@ set eco_slew_margin        10
 set eco_route_iterations   8
 set eco_route_rounds       3
 
+# The ECO revision's second round left 3,416 nets beside its markers free in
+# run e7, and its route session passed 44 GB. Nets beside a marker with more
+# wire than this (um) stay held there.
+set revision_free_length   30
+
 # The ECO revision moves the cells of a path that still misses setup to a
 # faster Vt, at most this many, old cells among them
 set revision_path_swap_limit 20
