@@ -132,7 +132,8 @@ of late data until its output handshake, ``D`` rises by at most one.
 The slave serves single word transfers. A transfer is taken when ``ahb_hsel``
 and ``ahb_hready`` are high and ``ahb_htrans`` is NONSEQ or SEQ. IDLE and BUSY
 transfers get a zero-wait OKAY response and have no effect. The responses are
-listed in the following table.
+listed in the following table. The size and alignment rows apply to ``ID``
+too.
 
 =============================================  ===========  ======================
 Transfer                                       Wait states  Response
@@ -261,8 +262,9 @@ none   legal time advance                none             horizon raised
 A dropped message leaves no trace beyond its counter. It raises no horizon and
 takes no slot. Each accepted message raises its channel's horizon to
 ``time + LOOKAHEADc`` if that is larger, so a rule break never lowers a
-horizon. A time advance at or below ``D`` is always below its channel's horizon
-and counts in ``ERR_ORDER``.
+horizon. A time advance counted in ``ERR_ORDER`` leaves the horizon
+unchanged. A time advance at or below ``D`` is always below its channel's
+horizon and counts in ``ERR_ORDER``.
 
 Late data is released as a message with time ``D + 1`` would be, once the
 horizon of each enabled channel is above ``D + 1``, and its header is delivered
@@ -313,9 +315,10 @@ For the core, the four cycles are counted as rising edges of ``core_clk`` with
 ``core_rst_n`` low, which at 800 and 200 MHz is one ``fabric_clk`` period. The
 core stops being ready at the first edge of its domain reset and answers a
 request that the reset cut at the first edge after the reset ends, and both
-reach the AHB slave through synchronizers of equal length. With this length
-the slave sees the core not ready first, and ends the transfer with ERROR
-without taking that answer. If ``fabric_clk`` is slower than a quarter of
+reach the AHB slave through synchronizers of equal length. The crossing
+delays of the two paths may differ, so the slave can see the core not ready
+first or see both changes in one cycle. It ends the transfer with ERROR in
+either order. If ``fabric_clk`` is slower than a quarter of
 ``core_clk``, ``core_rst_n`` must be held low for at least one ``fabric_clk``
 period.
 
@@ -357,8 +360,11 @@ message counts from its input handshake until its output handshake, and its
 group is its channel modulo 4. Messages that the block drops (section 7) never
 leave, so a host that counts them as undelivered stays on the safe side.
 ``OCCUPANCYg`` shows the count inside the block, which never exceeds the host's.
-It follows the slot takes and frees of the group one cycle late. It is status
-only, and admission does not depend on it.
+A data message is admitted in the cycle in which it leaves the input register,
+and its slot is freed in its bank read cycle, one cycle after its merge
+decision. ``OCCUPANCYg`` shows each admission and each freed slot of the group
+two cycles after its cycle. It is status only, and admission does not depend
+on it.
 
 While 255 data messages of a group wait in the block and none of them has
 been released, ``msg_in_ready`` is high at most in every other cycle, so other
@@ -374,7 +380,8 @@ always recovers the block.
 =============
 
 The latencies that can be observed at the ports are listed in the following
-table. Cycle ``h`` is the ``core_clk`` edge of the input handshake.
+table. Cycle ``h`` ends with the ``core_clk`` edge of the input handshake, and
+cycle ``o`` with the edge of an output handshake.
 
 ==============================================  ======================================
 Event                                           Latency
@@ -391,6 +398,12 @@ merge decision in cycle ``t``                   bank read at ``t + 1``, output r
 ``msg_out_ready`` low to output stalled         output holds at once, up to three
                                                 messages wait in the skid
 step of ``D``                                   at most one per cycle
+time advance to the step of ``D`` that it       ``dtime_value`` shows the step at the
+allows                                          latest in cycle ``h + 9``, when no
+                                                other rule holds ``D``
+output handshake in cycle ``o`` of the message  ``dtime_value`` shows the step in
+that held ``D``                                 cycle ``o + 5``, when no other rule
+                                                holds ``D``
 enable of ``k`` channels by one write           no release and no step of ``D`` for
                                                 ``7 + k`` cycles from the core cycle in
                                                 which the write takes effect, at most
@@ -491,9 +504,13 @@ meet in one decision                           those whose heaps can pop  pop, t
 first decision after a core reset              group 0 first              group 0 first
 group whose head is of the oldest time and     may wait as long as lower  sent within four messages
 whose heap can pop in each decision            groups offer that time
-sustained equal times in groups 0 to 2, six    260 or 261 per group per   333 per group per 1,000
-channels each, host within the flow-control    1,000 cycles, group 2      cycles, at most 11
-rule (``+test=tie_priority``)                  reaches 255 undelivered    undelivered in a group
+sustained equal times: the 18 channels of      260 or 261 per group per   333 per group per 1,000
+groups 0 to 2 send one message each in         1,000 cycles, group 2      cycles, at most 11
+channel order at one time, the time rises by   reaches 255 undelivered    undelivered in a group
+one after each round, and the host waits
+while the group of its next message holds
+255 undelivered messages
+(``+test=tie_priority``)
 =============================================  =========================  ===============================
 
 A heap cannot pop while it is busy with the pop of the previous decision or

@@ -87,8 +87,10 @@ The items that stay open in this release are listed below.
 - Hold at FF has +3.2 ps in both revisions, after a repair that aims at
   +3 ps.
 - Mutants 90, 92 and 107 survive in the control unit. 92 is proved equal to
-  its module, 90 changes only what the interface leaves free, and 107 cannot
-  be reached with the minimum core reset.
+  its module and 90 changes only what the interface leaves free. 107 is seen
+  only when the AHB slave takes a cut request's answer in the cycle in which
+  it sees the core not ready, which unequal crossing delays allow after the
+  minimum core reset, and the testbench does not reach that case.
 
 5. Found after the release
 ==========================

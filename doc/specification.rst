@@ -906,12 +906,12 @@ message per cycle (section 10).
 
 Equal times in three groups do not. Heaps 0 and 1 take the decisions in turn
 until their heads of a time are gone, and heap 2 then sends its heads of that
-time alone, one every second cycle. With six channels of each of groups 0 to 2
-sending in turn at one time and then the next, the block delivers 260 or 261
+time alone, one every second cycle. In the tie workload the 18 channels of
+groups 0 to 2 send one message each in channel order at one time, the time
+rises by one after each round, and the host waits while the group of its next
+message holds 255 undelivered messages. The block then delivers 260 or 261
 messages per 1,000 cycles for each group over a window of 4,000 cycles after
-2,000 cycles of warm-up, and the host, which keeps to the
-flow-control rule of section 6, holds back its traffic once a group reaches
-255 undelivered messages (``+test=tie_priority``, seed 11).
+2,000 cycles of warm-up (``+test=tie_priority``, seed 11).
 
 18. ECO revision
 ================

@@ -80,12 +80,12 @@ reach its final database (section 4 of the record).
 
 | Target | Goal | Base revision (run f9) | Run | ECO revision (runs e4 to e6, on the layout of release 1.0) | Run |
 |---|---|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 38 ps uncertainty | 800 MHz, slack >= 0 | +10.4 ps in `func`, +380.6 ps in `shift`; met at SS, TT and FF | s20 | +2.5 ps in `func`, +416.7 ps in `shift`; met at SS, TT and FF | s12, s14, s19 |
-| Hold, 8 ps uncertainty | slack >= 0 | +1.5 ps at FF in `func`, +3.0 ps in `shift` (+10.0 ps at SS) | s20 | +3.2 ps at FF in both modes (+12.3 ps at SS) | s12, s14, s19 |
+| Core clock, setup at SS, 5% OCV, 38 ps uncertainty | 800 MHz, slack >= 0 | +10.4 ps in `func`, +380.6 ps in `shift`; met at SS, TT and FF, estimates on paths through the macros, whose timing views are typical only | s20 | +2.5 ps in `func`, +416.7 ps in `shift`; met at SS, TT and FF, estimates on paths through the macros | s12, s14, s19 |
+| Hold, 8 ps uncertainty | slack >= 0 | +1.5 ps at FF in `func`, +3.0 ps in `shift` (+10.0 ps at SS), estimates on paths through the macros | s20 | +3.2 ps at FF in both modes (+12.3 ps at SS), estimates on paths through the macros | s12, s14, s19 |
 | Fabric clock and crossings | 200 MHz, crossings within 1.25 ns | met; 6,597 crossings, all of the listed structure | s20 | met (`crossings` 6 of 6) | s12, s14, s19 |
 | Port budgets | 450 / 500 / 680 / 2,000 ps; scan 4 ns in `shift` | met; `constrained` 19 of 19, `exceptions` 3 of 3, `sdc` 23 of 23 | s20 | met; `constrained` 19 of 19, `exceptions` 3 of 3, `sdc` 23 of 23 | s12, s14, s19 |
 | Slew | <= 0.32 ns | no pin over (`electrical` 13 of 13) | s20 | no pin over (`electrical` 13 of 13; worst 0.287 ns at SS) | s12, s14, s19 |
-| Static IR drop, VDD and VSS | <= 2% at 3.5 mW a payload macro and 1.0 mW a heap macro | 0.63% / 0.67% at the stated load (`make check-ir-stated` on f9); 2.84% / 3.32% by sign-off, which adds each macro's Liberty power (open) | f9 grid; s20 | the base grid, frozen; 3.27% / 3.33% by sign-off (open) | s12, s14, s19 |
+| Static IR drop, VDD and VSS | <= 2% at 3.5 mW a payload macro and 1.0 mW a heap macro | 0.63% / 0.67% at the stated load (`make check-ir-stated` on f9); 2.84% / 3.32% by sign-off, which adds each macro's Liberty power (open); all estimates, since the macros' power is estimated | f9 grid; s20 | the base grid, frozen; 3.27% / 3.33% by sign-off (open); estimates, since the macros' power is estimated | s12, s14, s19 |
 | Utilization | 54% at RTL freeze | 54.0% in the frozen outline; 57.15% in the final database | s20 | 57.00% | s14; `make check-figures` on e4 and e6 |
 | Signal layers / supply layers | M1-M7 / up to M9 | signals on M2-M7, straps on M5-M9 | s20 | the same; grid unchanged (`make check-eco-frozen` on e4 and e6) | s14, s19 |
 | DRC / LVS / routing | clean | clean in the 296 of 512 windows of six draws, seed 9's window of the release 1.0 miss among them (`runs/drc_windows_f9.txt`); LVS and routing pass, 0 router markers | s20, seeds 2 to 5 and 9 | not met on the grid of release 1.0: 14 V7.AUX.1 markers (seed 9), the other 324 of 325 windows clean (`runs/drc_windows_eco.txt`); LVS and routing pass, 0 router markers | s14, s17, s19, seeds 2 to 9 |
@@ -221,9 +221,11 @@ Open (each item that fails in a whole sign-off run has a row in
   met by the RTL change (unit synthesis) and not by the layout patch.
 - Mutants 90, 92 and 107 survive. 92 is proved equal to its module
   (`make check-mutant-equiv`). 90 only reorders equal-time messages of one
-  group or moves a release by a cycle, both free in the interface. 107 cannot
-  be reached with the minimum core reset of four `core_clk` edges (interface
-  section 8). Mutant 5 is caught by `crowded_queue` at seed 14 and at 5 of 6
+  group or moves a release by a cycle, both free in the interface. 107 is
+  seen only when the AHB slave takes a cut request's answer in the cycle in
+  which it sees the core not ready, which unequal crossing delays allow
+  after the minimum core reset (interface section 8). The testbench, with
+  zero delay, does not reach that case. Mutant 5 is caught by `crowded_queue` at seed 14 and at 5 of 6
   seeds tried, and `held_queue` does not aim at it.
 - The ECO revision on run f9's base (run e7) is not signed off: run e7's second ECO route round was killed
   by the kernel's out-of-memory handler at 44.4 GB (run e6's peaked at
