@@ -84,12 +84,15 @@ high. The rules are listed below.
 For the message input the hub is the source. ``msg_in_ready`` comes from a
 flop, so it never depends on ``msg_in_valid`` in the same cycle. It falls
 whenever the input stage cannot be sure to take the next message. This
-happens for a cycle or two while a group's queue or the write buffer is full,
-in every other cycle while a group is full (section 9), and for one cycle at a
-time while the horizons of newly enabled channels are written. It stays low
-while a data message is held for a group without room (section 9). Messages
-are taken in their arrival order, so a time advance behind a held data
-message waits too.
+happens while a group's queue or the write buffer is full, for at most five
+cycles running while no group is full, because a heap starts an operation at
+most every second cycle and the insert hold can keep its queued entry back
+through up to two decisions that send heads of equal time from other heaps.
+It also happens in every other cycle while a group is full (section 9), and
+for one cycle at a time while the horizons of newly enabled channels are
+written. It stays low while a data message is held for a group without room
+(section 9). Messages are taken in their arrival order, so a time advance
+behind a held data message waits too.
 
 For the message output the block is the source. ``msg_out_valid`` and
 ``msg_out_data`` come from the output register, and ``msg_out_ready`` reaches
