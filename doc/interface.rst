@@ -318,10 +318,10 @@ For the core, the four cycles are counted as rising edges of ``core_clk`` with
 ``core_rst_n`` low, which at 800 and 200 MHz is one ``fabric_clk`` period. The
 core stops being ready at the first edge of its domain reset and answers a
 request that the reset cut at the first edge after the reset ends, and both
-reach the AHB slave through synchronizers of equal length. The crossing
-delays of the two paths may differ, so the slave can see the core not ready
-first or see both changes in one cycle. It ends the transfer with ERROR in
-either order. If ``fabric_clk`` is slower than a quarter of
+reach the AHB slave through synchronizers of equal length. With this length
+the slave sees the core not ready first, or in the same cycle as the answer
+when the crossing delays of the two paths differ, and it ends the transfer
+with ERROR in either order. If ``fabric_clk`` is slower than a quarter of
 ``core_clk``, ``core_rst_n`` must be held low for at least one ``fabric_clk``
 period.
 
