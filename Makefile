@@ -136,7 +136,7 @@ $(BUILD)/eco/tms.odb: $(BUILD)/eco/inputs.sha1
 # The final stage streams the GDS with KLayout at its end. The ECO revision
 # makes its final database from the base revision's (rules under ECO revision).
 ifneq ($(VARIANT),eco)
-$(eval $(call stamp,final,flow/final.tcl flow/stream.py $(COMMON) $(SDC_FILES) $(BUILD)/eco/tms.odb,Floorplan|Placement|Final))
+$(eval $(call stamp,final,flow/final.tcl flow/shift_sdc.tcl flow/stream.py $(COMMON) $(SDC_FILES) $(BUILD)/eco/tms.odb,Floorplan|Placement|Final))
 $(BUILD)/final/tms.gds: $(BUILD)/final/inputs.sha1
 	$(call run,final,$(OPENROAD) flow/final.tcl)
 endif
@@ -334,7 +334,7 @@ $(BUILD)/revision/patch.tcl: eco/functional_patch.py eco/patch_care.txt $(BUILD)
 # The sized patch is checked against the revised synthesis before it is
 # routed.
 $(BUILD)/final/tms.odb: $(BUILD)/revision/patch.tcl flow/revision.tcl flow/revision_timing.tcl flow/eco_route.tcl \
-                        flow/extract.tcl flow/final.tcl flow/stream.py flow/repair_common.tcl $(COMMON) \
+                        flow/extract.tcl flow/final.tcl flow/shift_sdc.tcl flow/stream.py flow/repair_common.tcl $(COMMON) \
                         $(SDC_FILES) $(ECO_START)
 	$(call run,revision-place,REVISION_STEP=place ECO_START=$(ECO_START) $(OPENROAD) flow/revision.tcl)
 	python3 eco/functional_patch.py --liberty $(ECO_LIBERTY) --care eco/patch_care.txt \

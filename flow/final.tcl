@@ -44,13 +44,12 @@ close $lefs
 write_verilog -remove_cells [concat $tap_cell $fill_cells] $out/$design.v
 
 # One file a mode, each written after the clock tree with propagated clocks.
-# Shift is read into a mode of its own, so that it holds nothing of func.
+# Shift gets a session of its own: the scan ports' input delays of func have a
+# reference pin, which a later set_input_delay cannot replace in any mode.
 set ::clock_tree_built 1
 read_sdc $sdc_file
 write_sdc -no_timestamp $out/${design}_func.sdc
-read_sdc -mode shift $shift_sdc_file
-set_mode shift
-write_sdc -no_timestamp $out/${design}_shift.sdc
+exec openroad -threads $threads -no_init -exit flow/shift_sdc.tcl >@ stdout 2>@ stderr
 
 # ----------------------------------------------------------------------------
 # GDS
