@@ -368,6 +368,10 @@ proc eco_route_session {dir} {
     set units [$block getDbUnitsPerMicron]
     set tile  [expr {2 * $units}]
     set tiles [dict create]
+    set margin 1
+    if {[info exists ::env(ECO_ROUTE_FREE_MARGIN)]} {
+        set margin $::env(ECO_ROUTE_FREE_MARGIN)
+    }
     if {[file exists $dir/eco_free.txt]} {
         set handle [open $dir/eco_free.txt]
         foreach marker [split [string trim [read $handle]] \n] {
@@ -385,8 +389,9 @@ proc eco_route_session {dir} {
                 }
                 dict set touched $name 1
             }
-            for {set row [expr {($y1 - $tile) / $tile}]} {$row <= ($y2 + $tile) / $tile} {incr row} {
-                for {set column [expr {($x1 - $tile) / $tile}]} {$column <= ($x2 + $tile) / $tile} {incr column} {
+            for {set row [expr {($y1 - $margin * $tile) / $tile}]} {$row <= ($y2 + $margin * $tile) / $tile} {incr row} {
+                for {set column [expr {($x1 - $margin * $tile) / $tile}]} {$column <= ($x2 + $margin * $tile) / $tile} \
+                        {incr column} {
                     dict set tiles $column,$row 1
                 }
             }
@@ -395,7 +400,8 @@ proc eco_route_session {dir} {
     }
     # Where ECO_ROUTE_FREE_LENGTH is set, a net beside a marker with more wire
     # than that stays held, because the router's first pass routes every free
-    # net again from its guides across the die
+    # net again from its guides across the die. ECO_ROUTE_FREE_MARGIN sets the
+    # tiles round a marker whose nets are free (one by default).
     set free_length 0
     if {[info exists ::env(ECO_ROUTE_FREE_LENGTH)]} {
         set free_length [expr {$::env(ECO_ROUTE_FREE_LENGTH) * $units}]

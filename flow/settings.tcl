@@ -236,8 +236,11 @@ set eco_route_iterations   8
 set eco_route_rounds       3
 
 # The ECO revision's second round left 3,416 nets beside its markers free in
-# run e7, and its route session passed 44 GB. Nets beside a marker with more
-# wire than this (um) stay held there.
+# run e7, and its route session passed 44 GB. In the base revision's ECO
+# stage of run f10, 325 free nets took a session from 8.6 to 15.9 GB. The
+# revision frees only the nets in a marker's own 2 um tiles (margin 0), and
+# of those only the ones with at most this much wire (um).
+set revision_free_margin   0
 set revision_free_length   30
 
 # The ECO revision moves the cells of a path that still misses setup to a
