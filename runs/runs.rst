@@ -32,6 +32,7 @@ f6   2026-12-22  ``982c290``         routed, ECO stage       +18.6     0.0      
 f7   2026-12-22  ``982c290``         routed, ECO stage       +18.6     0.0       +3.2       0         -                88,171
 f8   2026-12-23  ``982c290``         routed, ECO stage       +18.6     0.0       +3.2       0         -                88,171
 f9   2026-12-23  ``982c290``         routed, ECO stage       +10.4     0.0       +3.0       0         12,559           89,287
+f10  2026-12-23  ``982c290``         views                   +10.4     0.0       +3.0       0         -                89,287
 e3   2026-12-21  ECO of ``982c290``  ECO revision, routed    +3.9      0.0       +3.2       0         -                88,321
 e4   2026-12-22  ECO of ``982c290``  ECO revision, routed    +2.5      0.0       +3.2       0         -                88,323
 e5   2026-12-22  ECO of ``982c290``  ECO revision, routed    +2.5      0.0       +3.2       0         -                88,323
@@ -61,7 +62,8 @@ stage on run f7's final database, and run e6 the second step of
 Run f9 is the base revision on the grid of commit ``94dcd5c``, whose layout
 differs from placement on, with its ECO stage's timing on extracted
 parasitics. Run e7 is the ECO revision's step on run f9's final database; its second
-route round ran out of memory, so it has no figures. Run r1's detailed route was stopped, so its figures are those of
+route round ran out of memory, so it has no figures. Run f10 built run f9's
+layout again with the same figures, and the views of both modes. Run r1's detailed route was stopped, so its figures are those of
 its global route. Cell area counts standard cells without taps and macros, and
 was not recorded for r1, f1, f5, e3 and e4. Cells include taps, tree and hold buffers. The
 records below give the cause and fix of each run.
@@ -129,3 +131,7 @@ records below give the cause and fix of each run.
   ``drc_windows_f9.txt``: the DRC windows of the draws on run f9's GDS.
   ``drc_windows.txt`` and ``drc_windows_eco.txt`` hold the draws on the
   layout of release 1.0.
+- ``f10_views.rst``: run f10, the base revision built again with the views
+  of both modes' constraints.
+- ``v2_interface_bounds.rst``: run v2, the interface bounds on
+  ``msg_in_ready``, ``D`` and ``OCCUPANCYg`` read from the RTL and measured.

@@ -37,6 +37,9 @@ revision's own checks, then built the ECO revision on that final database
 `94dcd5c` changed the heap macro grids so that no V7 array of the power grid
 stands in a partial overlap of an M7 and an M8 strap (the DRC miss of
 release 1.0), and the layout of both revisions is new from placement on.
+Run f10 (`runs/f10_views.rst`), `make views THREADS=8` from an empty
+build folder, built run f9's base revision again with the same figures at
+every stage, and wrote its views at commit `4475170`.
 
 Sign-off run s20 on the base revision ended in SIGNOFF FAIL: 27 checks
 passed, `ir` was open on its two `limit:` rows of `signoff/pending`, and
@@ -189,8 +192,11 @@ Closed:
   at every seed tried (14, 21 to 25) in both revisions, no longer by one
   random sequence of `crowded_queue` alone.
 - Hand-off views: `make views` and `make views VARIANT=eco` build both
-  revisions' views, one OpenROAD session a corner; runs f8 and e6 built
-  both, and run f9 the base revision's.
+  revisions' views, one OpenROAD session a corner, with the constraints of
+  both modes (`tms_func.sdc` and `tms_shift.sdc`, the shift file written in
+  a session of its own). The base revision's views were rebuilt so by run
+  f10 at commit `4475170`; the views of runs f8, e6 and f9 held the SDC of
+  `func` alone.
 - Release 1.0 (commit `728e8ef`, `doc/release_1.0.rst`), with both revisions in
   SIGNOFF OPEN on the `ir` rows and the open items of its notes.
 
