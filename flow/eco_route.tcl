@@ -368,6 +368,8 @@ proc eco_route_session {dir} {
     set units [$block getDbUnitsPerMicron]
     set tile  [expr {2 * $units}]
     set tiles [dict create]
+    # ECO_ROUTE_FREE_MARGIN sets the tiles round a marker whose nets are left
+    # free, one by default
     set margin 1
     if {[info exists ::env(ECO_ROUTE_FREE_MARGIN)]} {
         set margin $::env(ECO_ROUTE_FREE_MARGIN)
@@ -398,26 +400,14 @@ proc eco_route_session {dir} {
         }
         close $handle
     }
-    # Where ECO_ROUTE_FREE_LENGTH is set, a net beside a marker with more wire
-    # than that stays held, because the router's first pass routes every free
-    # net again from its guides across the die. ECO_ROUTE_FREE_MARGIN sets the
-    # tiles round a marker whose nets are free (one by default).
-    set free_length 0
-    if {[info exists ::env(ECO_ROUTE_FREE_LENGTH)]} {
-        set free_length [expr {$::env(ECO_ROUTE_FREE_LENGTH) * $units}]
-    }
     set held [dict create]
     set held_shapes 0
     set beside 0
-    set beside_held 0
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $touched [$net getName]]} {
             if {[dict size $tiles] && [eco_wire_in_tiles $net $tiles $tile]} {
-                if {!$free_length || [[$net getWire] getLength] <= $free_length} {
-                    incr beside
-                    continue
-                }
-                incr beside_held
+                incr beside
+                continue
             }
             set copy [odb::dbWire_create $block]
             $copy append [$net getWire]
@@ -427,7 +417,7 @@ proc eco_route_session {dir} {
         }
     }
     puts "eco_route: [dict size $held] nets held with $held_shapes shapes, [dict size $touched] to route,\
-        $beside beside the markers left free, $beside_held beside them held for their length"
+        $beside beside the markers left free"
 
     # The guides of a special net stop the router (DRT-0218, a guide not
     # connected to the design), so the held nets give theirs up for the route
@@ -570,41 +560,33 @@ proc eco_check_session {dir} {
         close $handle
     }
 
-    # A box for each routed net, its guides' extent and a micrometre round
-    # it, with overlapping boxes merged
+    # Windows of the die grid that hold a routed net's guide, each grown by a
+    # micrometre. One box round all routed nets spanned most of the die in
+    # the ECO revision, and its check passed 44 GB (runs e7 and e8).
     set margin [$block getDbUnitsPerMicron]
-    set boxes {}
+    set window [expr {$::eco_check_window * $margin}]
+    set windows [dict create]
     foreach name [dict keys $routed] {
         set net [$block findNet $name]
-        if {$net eq "NULL" || [$net getWire] eq "NULL" || ![llength [$net getGuides]]} {
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
             continue
         }
-        set guides [lmap guide [$net getGuides] {$guide getBox}]
-        lappend boxes [list [expr {[tcl::mathfunc::min {*}[lmap box $guides {$box xMin}]] - $margin}] \
-            [expr {[tcl::mathfunc::min {*}[lmap box $guides {$box yMin}]] - $margin}] \
-            [expr {[tcl::mathfunc::max {*}[lmap box $guides {$box xMax}]] + $margin}] \
-            [expr {[tcl::mathfunc::max {*}[lmap box $guides {$box yMax}]] + $margin}]]
-    }
-    set merged 1
-    while {$merged} {
-        set merged 0
-        set result {}
-        foreach box $boxes {
-            lassign $box x1 y1 x2 y2
-            set kept {}
-            foreach other $result {
-                lassign $other u1 v1 u2 v2
-                if {$u1 <= $x2 && $x1 <= $u2 && $v1 <= $y2 && $y1 <= $v2} {
-                    lassign [list [expr {min($x1, $u1)}] [expr {min($y1, $v1)}] [expr {max($x2, $u2)}] \
-                        [expr {max($y2, $v2)}]] x1 y1 x2 y2
-                    set merged 1
-                } else {
-                    lappend kept $other
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            for {set row [expr {max(0, [$box yMin] - $margin) / $window}]} \
+                    {$row <= ([$box yMax] + $margin) / $window} {incr row} {
+                for {set column [expr {max(0, [$box xMin] - $margin) / $window}]} \
+                        {$column <= ([$box xMax] + $margin) / $window} {incr column} {
+                    dict set windows $column,$row 1
                 }
             }
-            set result [concat $kept [list [list $x1 $y1 $x2 $y2]]]
         }
-        set boxes $result
+    }
+    set boxes {}
+    foreach key [lsort [dict keys $windows]] {
+        lassign [split $key ,] column row
+        lappend boxes [list [expr {max(0, $column * $window - $margin)}] [expr {max(0, $row * $window - $margin)}] \
+            [expr {($column + 1) * $window + $margin}] [expr {($row + 1) * $window + $margin}]]
     }
 
     set text ""

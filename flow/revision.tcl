@@ -661,7 +661,6 @@ if {$step eq "place"} {
 # Placement and routing of the changed cells
 # ----------------------------------------------------------------------------
 if {$step eq "route"} {
-    set ::env(ECO_ROUTE_FREE_LENGTH) $revision_free_length
     set ::env(ECO_ROUTE_FREE_MARGIN) $revision_free_margin
     set routed [eco_route_finish $out]
     file copy -force [dict get $routed database] $out/$design.odb

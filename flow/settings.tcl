@@ -235,13 +235,13 @@ set eco_slew_margin        10
 set eco_route_iterations   8
 set eco_route_rounds       3
 
-# The ECO revision's second round left 3,416 nets beside its markers free in
-# run e7, and its route session passed 44 GB. In the base revision's ECO
-# stage of run f10, 325 free nets took a session from 8.6 to 15.9 GB. The
-# revision frees only the nets in a marker's own 2 um tiles (margin 0), and
-# of those only the ones with at most this much wire (um).
+# Free nets beside a marker cost the route session memory: in run f10's base
+# ECO stage, 325 of them took it from 8.6 to 15.9 GB. The ECO revision, with
+# 3,416 in run e7, frees only the nets in a marker's own 2 um tiles.
 set revision_free_margin   0
-set revision_free_length   30
+
+# The rule check after a route runs in windows of this size (um)
+set eco_check_window       20
 
 # The ECO revision moves the cells of a path that still misses setup to a
 # faster Vt, at most this many, old cells among them
