@@ -38,6 +38,8 @@ e4   2026-12-22  ECO of ``982c290``  ECO revision, routed    +2.5      0.0      
 e5   2026-12-22  ECO of ``982c290``  ECO revision, routed    +2.5      0.0       +3.2       0         -                88,323
 e6   2026-12-23  ECO of ``982c290``  ECO revision, routed    +2.5      0.0       +3.2       0         -                88,323
 e7   2026-12-23  ECO of ``982c290``  ECO route, round 2      -         -         -          -         -                -
+e8   2026-12-23  ECO of ``982c290``  ECO route, round 2      -         -         -          -         -                -
+e9   2026-12-24  ECO of ``982c290``  ECO revision, routed    +10.4     0.0       +3.0       0         -                89,439
 ===  ==========  ==================  ======================  ========  ========  =========  ========  ===============  ======
 
 For runs p1 to p4, overflow is the global router's estimate on the placed
@@ -63,7 +65,10 @@ Run f9 is the base revision on the grid of commit ``94dcd5c``, whose layout
 differs from placement on, with its ECO stage's timing on extracted
 parasitics. Run e7 is the ECO revision's step on run f9's final database; its second
 route round ran out of memory, so it has no figures. Run f10 built run f9's
-layout again with the same figures, and the views of both modes. Run r1's detailed route was stopped, so its figures are those of
+layout again with the same figures, and the views of both modes. Run e8
+is the ECO revision on run f10's final database, killed in the rule check
+after its second route round, and run e9 the same with that check in
+windows; its cells are f10's with 191 added and 39 removed. Run r1's detailed route was stopped, so its figures are those of
 its global route. Cell area counts standard cells without taps and macros, and
 was not recorded for r1, f1, f5, e3 and e4. Cells include taps, tree and hold buffers. The
 records below give the cause and fix of each run.
@@ -133,5 +138,7 @@ records below give the cause and fix of each run.
   layout of release 1.0.
 - ``f10_views.rst``: run f10, the base revision built again with the views
   of both modes' constraints.
+- ``e9_eco_revision.rst``: runs e8 and e9, the ECO revision on run f10's
+  final database, and the memory of the rule check after each route round.
 - ``v2_interface_bounds.rst``: run v2, the interface bounds on
   ``msg_in_ready``, ``D`` and ``OCCUPANCYg`` read from the RTL and measured.

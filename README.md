@@ -39,7 +39,13 @@ stands in a partial overlap of an M7 and an M8 strap (the DRC miss of
 release 1.0), and the layout of both revisions is new from placement on.
 Run f10 (`runs/f10_views.rst`), `make views THREADS=8` from an empty
 build folder, built run f9's base revision again with the same figures at
-every stage, and wrote its views at commit `4475170`.
+every stage, and wrote its views at commit `4475170`. Run e9
+(`runs/e9_eco_revision.rst`), `make views VARIANT=eco THREADS=8` in that
+build folder at commit `b557445`, built the ECO revision on run f10's final
+database and wrote its views. Its rule check after the route, which had run
+out of memory in runs e7 and e8, now runs in 20 µm windows. Run e9 ended
+with one corner-spacing marker by that check, and no sign-off run has
+judged it.
 
 Sign-off run s20 on the base revision ended in SIGNOFF FAIL: 27 checks
 passed, `ir` was open on its two `limit:` rows of `signoff/pending`, and
@@ -145,7 +151,7 @@ Closed:
   for each revision.
 - `make signoff-both` builds and signs off both revisions from an empty
   build folder in one command (run f8; run f9 failed in the ECO revision's
-  route, as under Open): base flow, sign-off and the
+  route check, whose memory commit `b557445` bounds): base flow, sign-off and the
   base revision's own checks, the ECO revision's step, its sign-off and its
   own checks, each make in its own build folder.
 - The DRC miss of release 1.0 in the power grid (V7.AUX.1, one-row V7 arrays
@@ -195,8 +201,8 @@ Closed:
   revisions' views, one OpenROAD session a corner, with the constraints of
   both modes (`tms_func.sdc` and `tms_shift.sdc`, the shift file written in
   a session of its own). The base revision's views were rebuilt so by run
-  f10 at commit `4475170`; the views of runs f8, e6 and f9 held the SDC of
-  `func` alone.
+  f10 at commit `4475170` and the ECO revision's by run e9 at commit
+  `b557445`; the views of runs f8, e6 and f9 held the SDC of `func` alone.
 - Release 1.0 (commit `728e8ef`, `doc/release_1.0.rst`), with both revisions in
   SIGNOFF OPEN on the `ir` rows and the open items of its notes.
 
@@ -233,12 +239,12 @@ Open (each item that fails in a whole sign-off run has a row in
   after the minimum core reset (interface section 8). The testbench, with
   zero delay, does not reach that case. Mutant 5 is caught by `crowded_queue` at seed 14 and at 5 of 6
   seeds tried, and `held_queue` does not aim at it.
-- The ECO revision on run f9's base (run e7) is not signed off: run e7's second ECO route round was killed
-  by the kernel's out-of-memory handler at 44.4 GB (run e6's peaked at
-  37.8 GB), so it has no final database (`runs/f9_signoff_both.rst`,
-  section 4). The ECO route must be made to fit the machine before
-  `make signoff VARIANT=eco` in a build folder that holds f9, or `make
-  signoff-both` from an empty one, can make it.
+- The ECO revision on the layout of runs f9 and f10 is not signed off. Run
+  e9 reached its final database and views once the rule check after each
+  route ran in windows (runs e7 and e8 were killed in that check at
+  44.4 GB), but its third route round left one corner spacing on M2
+  between `_019144_` and `_019616_` at (184.07, 148.12) µm, and the stage
+  stops at three rounds. Sign-off run s21 was not run on it.
 - DRC windows: on run f9's base GDS, 296 of the 512 windows were judged in
   six draws, all clean; the others were not run. The ECO revision's draws
   (325 windows, `runs/drc_windows_eco.txt`) were on the layout of release
