@@ -69,6 +69,12 @@ Run e9 built the ECO revision's views with both modes' constraints.
 
 ``make check-eco-frozen check-figures VARIANT=eco`` passed on run e9's final
 database: macros and grid unchanged against run f10's, 89,439 cells,
-utilization 57.18%, 0.86% SLVT cells and no clock sink on a port net. The
-other own checks of the ECO revision and the whole sign-off run s21 were not
-run in this session.
+utilization 57.18%, 0.86% SLVT cells and no clock sink on a port net. Sign-off's routing check alone (run s21r, ``--only routing``, 824 s,
+``signoff_s21r.txt``) failed on the same marker and on nothing else:
+
+.. code-block:: text
+
+   fail rules/Corner_Spacing/M2: 1 ... _019144_ and _019616_ at 184.082 148.131 um
+
+It read a wire length of 833,950 µm. The other own checks of the ECO
+revision and the whole sign-off run s21 were not run.

@@ -139,6 +139,7 @@ records below give the cause and fix of each run.
 - ``f10_views.rst``: run f10, the base revision built again with the views
   of both modes' constraints.
 - ``e9_eco_revision.rst``: runs e8 and e9, the ECO revision on run f10's
-  final database, and the memory of the rule check after each route round.
+  final database, and the memory of the rule check after each route round;
+  ``signoff_s21r.txt``: sign-off's routing check alone on run e9.
 - ``v2_interface_bounds.rst``: run v2, the interface bounds on
   ``msg_in_ready``, ``D`` and ``OCCUPANCYg`` read from the RTL and measured.

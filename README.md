@@ -44,8 +44,8 @@ every stage, and wrote its views at commit `4475170`. Run e9
 build folder at commit `b557445`, built the ECO revision on run f10's final
 database and wrote its views. Its rule check after the route, which had run
 out of memory in runs e7 and e8, now runs in 20 µm windows. Run e9 ended
-with one corner-spacing marker by that check, and no sign-off run has
-judged it.
+with one corner-spacing marker by that check, which sign-off's routing
+check alone (s21r) also found; no whole sign-off run has judged it.
 
 Sign-off run s20 on the base revision ended in SIGNOFF FAIL: 27 checks
 passed, `ir` was open on its two `limit:` rows of `signoff/pending`, and
@@ -77,9 +77,9 @@ passed in every whole run. `signoff/pending` holds no row for `rtl`, since
 the last whole run of each revision passed it.
 
 CI names the clean-clone run of `.ci/run` (`make ci`). It passed on commit
-`f4842f3` (869 s, all five parts 0), which holds the new grid, and on
-commit `88102a9` (870 s), which holds the scripts and documents of run f9.
-The commits after it change only records and this README.
+`badaf9e` (791 s, all five parts 0), which holds the scripts and documents
+of runs f10 and e9. The commits after it change only records and this
+README.
 
 The following table gives the targets with the figure of each revision and
 the runs behind it. The base revision's column is run f9. The ECO
@@ -244,7 +244,9 @@ Open (each item that fails in a whole sign-off run has a row in
   route ran in windows (runs e7 and e8 were killed in that check at
   44.4 GB), but its third route round left one corner spacing on M2
   between `_019144_` and `_019616_` at (184.07, 148.12) µm, and the stage
-  stops at three rounds. Sign-off run s21 was not run on it.
+  stops at three rounds. Sign-off's routing check alone (s21r,
+  `runs/signoff_s21r.txt`) failed on that marker and nothing else; the
+  whole sign-off run s21 was not run.
 - DRC windows: on run f9's base GDS, 296 of the 512 windows were judged in
   six draws, all clean; the others were not run. The ECO revision's draws
   (325 windows, `runs/drc_windows_eco.txt`) were on the layout of release
