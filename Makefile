@@ -234,8 +234,9 @@ signoff: final views
 # ----------------------------------------------------------------------------
 # Landing checks
 # ----------------------------------------------------------------------------
-# The functional checks, coverage, the ECO revision's functional checks and the
-# flow run side by side, each into its own log, and every verdict counts.
+# The functional checks, coverage, the ECO revision's functional checks, the
+# bench on its fault cases and the flow run side by side, each into its own
+# log, and every verdict counts.
 # Coverage has a run of its own so that it does not wait for the mutants. The
 # early sign-off needs the placed database, so it runs only once the flow has
 # passed.
@@ -244,7 +245,7 @@ CI_OUT := build/ci
 ci:
 	@mkdir -p $(CI_OUT)
 	@start=$$(date +%s); \
-	echo "ci: function, coverage and flow started, logs in $(CI_OUT)"; \
+	echo "ci: function, coverage, ECO revision, bench fault cases and flow started, logs in $(CI_OUT)"; \
 	signoff run signoff/tms.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/function \
 	    > $(CI_OUT)/function.log 2>&1 & function_job=$$!; \
 	signoff run signoff/tms.toml --only coverage -j 3 --out $(CI_OUT)/coverage \
@@ -253,14 +254,17 @@ ci:
 	{ $(MAKE) --no-print-directory eco-rtl && \
 	  signoff run signoff/tms.toml -D variant=eco --only design,bench,coverage,mutants -j 3 --out $(CI_OUT)/eco; } \
 	    > $(CI_OUT)/eco.log 2>&1 & eco_job=$$!; \
-	trap 'kill $$function_job $$coverage_job $$flow_job $$eco_job 2>/dev/null; exit 1' INT TERM; \
+	$(MAKE) --no-print-directory -j 2 check-bench-cases > $(CI_OUT)/cases.log 2>&1 & cases_job=$$!; \
+	trap 'kill $$function_job $$coverage_job $$flow_job $$eco_job $$cases_job 2>/dev/null; exit 1' INT TERM; \
 	wait $$function_job; function_status=$$?; \
 	wait $$coverage_job; coverage_status=$$?; \
 	wait $$eco_job; eco_status=$$?; \
+	wait $$cases_job; cases_status=$$?; \
 	wait $$flow_job; flow_status=$$?; \
 	echo "ci: function exit $$function_status"; tail -n 40 $(CI_OUT)/function.log; \
 	echo "ci: coverage exit $$coverage_status"; tail -n 20 $(CI_OUT)/coverage.log; \
 	echo "ci: ECO revision exit $$eco_status"; tail -n 40 $(CI_OUT)/eco.log; \
+	echo "ci: bench fault cases exit $$cases_status"; tail -n 20 $(CI_OUT)/cases.log; \
 	echo "ci: flow exit $$flow_status"; tail -n 40 $(CI_OUT)/flow.log; \
 	early_status=1; \
 	if [ $$flow_status -eq 0 ]; then \
@@ -272,8 +276,8 @@ ci:
 	fi; \
 	verdict=PASS; \
 	if [ $$function_status -ne 0 ] || [ $$coverage_status -ne 0 ] || [ $$eco_status -ne 0 ] || \
-	   [ $$flow_status -ne 0 ] || [ $$early_status -ne 0 ]; then verdict=FAIL; fi; \
-	echo "ci: $$verdict (function $$function_status, coverage $$coverage_status, ECO revision $$eco_status, flow $$flow_status, early $$early_status) in $$(( $$(date +%s) - start )) s"; \
+	   [ $$cases_status -ne 0 ] || [ $$flow_status -ne 0 ] || [ $$early_status -ne 0 ]; then verdict=FAIL; fi; \
+	echo "ci: $$verdict (function $$function_status, coverage $$coverage_status, ECO revision $$eco_status, bench fault cases $$cases_status, flow $$flow_status, early $$early_status) in $$(( $$(date +%s) - start )) s"; \
 	[ $$verdict = PASS ]
 
 # ----------------------------------------------------------------------------

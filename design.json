@@ -60,7 +60,7 @@
     "seconds": 3,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=rates +seed=2",
+      "+test=rates,group_order +seed=2",
       "+test=traffic,single +seed=3",
       "+test=full,full_group +seed=6",
       "+test=errors +seed=7",

@@ -488,6 +488,15 @@ so a message costs 1.25 cycles on average, or about 800 per 1,000 cycles. The
 testbench prints the paired and random rates as well, and the README reports
 them beside the goals as a stated limit of the design.
 
+With the output ready and its head eligible, a message leaves in the cycle
+after the message before it, or in the second cycle when its group sent that
+message as well. The insert hold of section 7 keeps the heap with the next head
+free for its pop, so that a queued insert does not cost a cycle.
+``+test=group_order`` checks this cadence for every message of a random group
+order over two windows of 2,000 cycles, at a lookahead of 1 and of 96. A hold
+that falls on the wrong heap makes messages leave a cycle late while their
+order stays right, which no rate goal shows.
+
 11. Floorplan
 =============
 

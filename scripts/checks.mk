@@ -6,7 +6,8 @@
 .PHONY: check-floorplan check-floorplan-case check-figures check-figures-case \
         check-scan-flush check-scan-flush-case check-feed-points check-feed-points-case \
         check-four-state check-four-state-case check-reset-sync check-reset-sync-case check-ahb \
-        check-mutant-equiv check-mutant-equiv-case check-ir-stated check-ir-stated-case check-cases
+        check-mutant-equiv check-mutant-equiv-case check-ir-stated check-ir-stated-case check-cases \
+        check-bench-cases
 
 CASES := $(BUILD)/cases
 
@@ -186,8 +187,26 @@ check-mutant-equiv-case:
 	@echo "check-mutant-equiv-case: the stale answer without ERROR was found"
 
 # ----------------------------------------------------------------------------
+# Testbench on faults
+# ----------------------------------------------------------------------------
+# A fault that once passed every run of the bench, with the test that now
+# fails on it and the failure that test must report, in both revisions.
+BENCH_CASE_REVISIONS := base eco
+
+check-bench-cases: $(addprefix check-bench-case-,$(BENCH_CASE_REVISIONS))
+
+check-bench-case-%:
+	@mkdir -p $(CASES)
+	@if scripts/bench_case.sh $(CASES)/bench-merge-equal-$* tests/cases/mutant_merge_equal_1.patch \
+	        group_order $* > $(CASES)/bench_merge_equal_$*.log 2>&1; then \
+	    echo "check-bench-case-$*: group_order passed heads 0 and 1 always equal"; exit 1; fi
+	@grep -m 1 "BENCH FAIL group order: .* left late" $(CASES)/bench-merge-equal-$*/run.log || \
+	    { tail -n 20 $(CASES)/bench_merge_equal_$*.log; echo "check-bench-case-$*: no late message reported"; exit 1; }
+	@echo "check-bench-case-$*: heads 0 and 1 always equal were found ($* revision)"
+
+# ----------------------------------------------------------------------------
 # All faulty inputs
 # ----------------------------------------------------------------------------
 check-cases: check-floorplan-case check-figures-case check-scan-flush-case check-feed-points-case \
              check-four-state-case check-reset-sync-case check-mutant-equiv-case \
-             check-ir-stated-case
+             check-ir-stated-case check-bench-cases

@@ -71,6 +71,9 @@ module tms_tb;
   localparam int          FREEZE_WARM_UP   = 300;
   localparam int          FREEZE_AFTER     = 60;
   localparam int          FREEZE_STALL     = 2;
+  localparam int          ORDER_LOOKAHEAD  = 96;
+  localparam int          ORDER_WARM_UP    = 400;
+  localparam int          ORDER_WINDOW     = 2000;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_LOW    = 1;
@@ -173,6 +176,9 @@ module tms_tb;
   bit          traffic_stop = 1'b0;
   int          traffic_busy = 0;
   bit          stream_stop  = 1'b0;
+  bit          order_watch  = 1'b0;
+  longint      order_cycles [$];
+  int          order_groups [$];
   int          send_wait    = 0;
   int          ahb_waits    = 0;
   logic [1:0]  ahb_trans    = 2'b10;
@@ -382,6 +388,10 @@ module tms_tb;
               fail($sformatf("%0d newer messages delivered ahead of late message serial %0d keyed at most %0d",
                              late_overtakes[serial], serial, model.pending[serial].key + 1));
           end
+        end
+        if (order_watch) begin
+          order_cycles.push_back(cycle);
+          order_groups.push_back(message_channel(msg_out_data) % 4);
         end
         out_count++;
       end
@@ -1100,6 +1110,73 @@ module tms_tb;
     check_occupancy("rates");
     if (single_in < 500 || single_out < 500)
       fail($sformatf("single-group rates %0d in, %0d out, goal 500", single_in, single_out));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Output cadence of a random group order
+  // --------------------------------------------------------------------------
+  // Data with times rising by one comes from the groups in a random order and
+  // the output stays ready. Each message then leaves in the cycle after the
+  // one before it, or in the second cycle when the same group sent that one,
+  // because its heap is still busy with the pop (specification, section 10).
+  // A heap that starts an insert in the cycle in which its head is next
+  // costs a cycle more, which the insert hold of section 7 prevents.
+  task automatic test_group_order();
+    longint base;
+    int     late_cycles;
+    int     late_gaps;
+    int     same_group;
+    int     transfers;
+    longint gap;
+    longint need;
+    late_cycles = 0;
+    late_gaps   = 0;
+    same_group  = 0;
+    transfers   = 0;
+    // a lookahead of 1 makes the heads eligible just in time, a long one
+    // leaves many eligible heads waiting in every heap
+    for (int round = 0; round < 2; round++) begin
+      configure(all_channels(), (round == 0) ? 1 : ORDER_LOOKAHEAD);
+      base        = horizon_top() + 4;
+      ready_mode  = READY_ALWAYS;
+      stream_stop = 1'b0;
+      fork
+        stream(PATTERN_RANDOM, base);
+      join_none
+      wait_cycles(ORDER_WARM_UP);
+      order_cycles.delete();
+      order_groups.delete();
+      order_watch = 1'b1;
+      wait_cycles(ORDER_WINDOW);
+      order_watch = 1'b0;
+      stream_stop = 1'b1;
+      while (msg_in_valid)
+        @(negedge core_clk);
+      for (int k = 1; k < order_cycles.size(); k++) begin
+        gap  = order_cycles[k] - order_cycles[k-1];
+        need = (order_groups[k] == order_groups[k-1]) ? 2 : 1;
+        if (need == 2)
+          same_group++;
+        if (gap < need)
+          fail($sformatf("group %0d sent in cycles %0d and %0d", order_groups[k], order_cycles[k-1], order_cycles[k]));
+        if (gap > need) begin
+          late_gaps++;
+          late_cycles += int'(gap - need);
+          if (late_gaps <= 5)
+            $display("group order: group %0d after group %0d left in cycle %0d, %0d late",
+                     order_groups[k], order_groups[k-1], order_cycles[k], gap - need);
+        end
+      end
+      transfers += order_cycles.size();
+      flush("group order");
+    end
+    $display("group order: %0d transfers, %0d after the same group, %0d late by %0d cycles in all",
+             transfers, same_group, late_gaps, late_cycles);
+    $display("FIGURE group_order_late_cycles %0d", late_cycles);
+    check_counters("group order");
+    check_occupancy("group order");
+    if (late_cycles != 0)
+      fail($sformatf("group order: %0d messages left late, by %0d cycles in all", late_gaps, late_cycles));
   endtask
 
   // --------------------------------------------------------------------------
@@ -3468,6 +3545,7 @@ module tms_tb;
     case (name)
       "workload":      fork test_workload(); join
       "rates":         fork test_rates(); join
+      "group_order":   fork test_group_order(); join
       "traffic":       fork test_traffic(all_channels(), 15000); join
       "single":        fork test_traffic(group_channels($urandom_range(0, 3)), 8000); join
       "full":          fork test_full(); join

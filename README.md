@@ -194,6 +194,13 @@ Closed:
   ECO revision. The base revision's passed on f9's final database, and the
   ECO revision's (figures, scan flush, four-state, reset synchronizer, AHB,
   frozen macros and grid) on e4's and e6's.
+- A fault that passed every run of the bench, heads 0 and 1 taken as equal
+  whenever both are valid in the insert hold's rank (`rtl/tms_merge.sv`,
+  `equal_1`), moves the hold off the heap whose head is next, so that messages
+  leave a cycle late in the right order. `group_order` (specification,
+  section 10) checks the output cadence of a random group order and fails on
+  it in both revisions; `make check-bench-cases` applies
+  `tests/cases/mutant_merge_equal_1.patch` and requires that failure, in CI.
 - Mutant 1 (admission at a flight count of 4 or 5) is caught by `held_queue`
   at every seed tried (14, 21 to 25) in both revisions, no longer by one
   random sequence of `crowded_queue` alone.
@@ -266,13 +273,13 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. `make model` also needs
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command of CI): lock, design, bench, mutants and coverage of both revisions, the flow through global placement, the floorplan check and its bad case, and `signoff run --early` on the placed design |
+| `make ci` | the landing checks (the test command of CI): lock, design, bench, mutants and coverage of both revisions, the bench on its fault cases (`check-bench-cases`), the flow through global placement, the floorplan check and its bad case, and `signoff run --early` on the placed design |
 | `make place` ... `make groute`, `make route`, `make eco`, `make final`, `make views` | the flow stages into `build/base/` (synth, scan, floorplan, pins, grid, place, chains, repair, cts, groute, route, eco, final, views), each restarting only when the content of its inputs changes |
 | `make signoff` | everything to the GDS and views, the whole `signoff run` (extra flags in `SIGNOFF_ARGS`, such as `--record`), and every own check and bad case (hours, outside CI) |
 | `make signoff-both` | `make signoff` for the base revision and then for the ECO revision, from an empty build folder in about 5 h 20 min |
 | `make eco-rtl`, `make synth VARIANT=eco`, `make revision VARIANT=eco` | the patched RTL of the ECO revision, its synthesis, and its stage on the base revision's final database |
 | `make groute-report`, `make runs-picture`, `make final-picture` | timing, congestion and the layout picture after global routing; the routed picture with its wires |
-| `make check-figures`, `check-scan-flush`, `check-four-state`, `check-reset-sync`, `check-ahb`, `check-feed-points`, `check-mutant-equiv`, `check-ir-stated`, `check-eco-frozen`, `check-cases` | the project's own checks (`scripts/checks.mk`, `Makefile`) |
+| `make check-figures`, `check-scan-flush`, `check-four-state`, `check-reset-sync`, `check-ahb`, `check-feed-points`, `check-mutant-equiv`, `check-ir-stated`, `check-eco-frozen`, `check-bench-cases`, `check-cases` | the project's own checks (`scripts/checks.mk`, `Makefile`) |
 | `make signoff/power_sources.toml` | the bump feed points of the IR-drop check, from the grid database |
 | `make ir-grid` | static IR drop on the floorplan grid with the routed design's power and sign-off's feed points (`IR_MACRO=stated` for the macro power alone) |
 | `make size-units` | cells, flops and area by unit, from a synthesis that keeps each unit a module |
