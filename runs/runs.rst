@@ -143,3 +143,5 @@ records below give the cause and fix of each run.
   ``signoff_s21r.txt``: sign-off's routing check alone on run e9.
 - ``v2_interface_bounds.rst``: run v2, the interface bounds on
   ``msg_in_ready``, ``D`` and ``OCCUPANCYg`` read from the RTL and measured.
+- ``v3_group_order.rst``: run v3, the output cadence of a random group order
+  and the fault of heads 0 and 1 taken as equal in the insert hold.

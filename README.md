@@ -77,9 +77,9 @@ passed in every whole run. `signoff/pending` holds no row for `rtl`, since
 the last whole run of each revision passed it.
 
 CI names the clean-clone run of `.ci/run` (`make ci`). It passed on commit
-`badaf9e` (791 s, all five parts 0), which holds the scripts and documents
-of runs f10 and e9. The commits after it change only records and this
-README.
+`9733934` (1,432 s, all six parts 0, the bench fault cases among them), which
+holds the bench, scripts and documents of run v3. The commits after it
+change only records and this README.
 
 The following table gives the targets with the figure of each revision and
 the runs behind it. The base revision's column is run f9. The ECO
