@@ -490,8 +490,11 @@ them beside the goals as a stated limit of the design.
 
 With the output ready and its head eligible, a message leaves in the cycle
 after the message before it, or in the second cycle when its group sent that
-message as well. The insert hold of section 7 keeps the heap with the next head
-free for its pop, so that a queued insert does not cost a cycle.
+message as well. The first message decided after the merge freeze, or after
+``msg_out_ready`` was low, can leave one cycle later, because no insert hold
+is set during the freeze or while no output credit is free. The insert hold
+of section 7 keeps the heap with the next head free for its pop, so that a
+queued insert does not cost a cycle otherwise.
 ``+test=group_order`` checks this cadence for every message of a random group
 order over two windows of 2,000 cycles, at a lookahead of 1 and of 96. A hold
 that falls on the wrong heap makes messages leave a cycle late while their
@@ -991,8 +994,9 @@ winner was ranked first, the pointer then moves one step on, so the decision
 in which the hold acts ranks the held heap first among the heaps that can pop.
 This is the first of the equal oldest heads in the pointer order of that
 decision, as the table gives. After a decision that sends nothing the hold
-falls on that decision's winner, as in the base revision, except under the
-merge freeze, where neither revision sets a hold (section 8).
+falls on that decision's winner when its head is eligible, as in the base
+revision. Neither revision sets a hold under the merge freeze or while no
+output credit is free (sections 7 and 8).
 
 The pointer follows the issued decisions and not the winner, for two reasons.
 It needs only the issue signal, which already drives the pop flops, and no

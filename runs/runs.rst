@@ -145,3 +145,5 @@ records below give the cause and fix of each run.
   ``msg_in_ready``, ``D`` and ``OCCUPANCYg`` read from the RTL and measured.
 - ``v3_group_order.rst``: run v3, the output cadence of a random group order
   and the fault of heads 0 and 1 taken as equal in the insert hold.
+- ``v4_output_stall.rst``: run v4, the cycle that the first decision after an
+  output stall can lose, and the corrected cadence of the specification.

@@ -246,6 +246,11 @@ Open (each item that fails in a whole sign-off run has a row in
   after the minimum core reset (interface section 8). The testbench, with
   zero delay, does not reach that case. Mutant 5 is caught by `crowded_queue` at seed 14 and at 5 of 6
   seeds tried, and `held_queue` does not aim at it.
+- `group_order` checks the output cadence with the output always ready, 24
+  channels and distinct times. After an output stall or an enable's freeze
+  the first decision can lose one cycle (specification, section 10). Probe
+  run v4 (`runs/v4_output_stall.rst`) measured it at 53 of 400 stall ends in
+  each revision, one cycle each, and no test in CI counts or limits it.
 - The ECO revision on the layout of runs f9 and f10 is not signed off. Run
   e9 reached its final database and views once the rule check after each
   route ran in windows (runs e7 and e8 were killed in that check at
