@@ -77,9 +77,9 @@ passed in every whole run. `signoff/pending` holds no row for `rtl`, since
 the last whole run of each revision passed it.
 
 CI names the clean-clone run of `.ci/run` (`make ci`). It passed on commit
-`9733934` (1,432 s, all six parts 0, the bench fault cases among them), which
-holds the bench, scripts and documents of run v3. The commits after it
-change only records and this README.
+`f7062f5` (1,274 s, all six parts 0, the bench fault cases among them), which
+holds the bench and scripts of run v3 and the specification of run v4. The
+commits after it change only this README.
 
 The following table gives the targets with the figure of each revision and
 the runs behind it. The base revision's column is run f9. The ECO
